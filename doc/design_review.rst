@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second reading of the plan later added
+findings R14 to R18. Each row gives the failing case as it stood in the plan,
+its severity, the fix taken into the specification, and the test or run that
+covers it. Bench runs are named by their plusargs (``test=...``) in
+``design.json``. Sign-off items are named as the sign-off command reports
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With every input registered before any logic, the result streamer
+       learns of ``result_ready`` a cycle late and repeats or drops a beat,
+       and the first beat of a set that follows ``match_last`` at once lands
+       in the running job.
+     - serious
+     - The handshake inputs pass through a few gates into the enables of the
+       first registers. Outputs stay registered. ``match_ready`` falls in the
+       cycle after the last beat is taken.
+     - ``test=small_sets`` (random ``result_ready``, two sets with no gap)
+   * - R2
+     - A reset asserted between clock edges reached ``match_ready`` late
+       through a scan flop without asynchronous clear, and an AHB transfer
+       just after ``fab_rst_n`` rose met a slave still in reset.
+     - serious
+     - The reset synchronizer catches the reset in two flops with
+       asynchronous clear. ``fab_rst_n`` is the AHB reset, released
+       synchronously by the fabric and used without a synchronizer. See also
+       R15.
+     - ``test=resets``
+   * - R3
+     - A reset of one domain alone cleared only its own half of a
+       core-fabric handshake, so a toggle could start a phantom request, and
+       an AHB read of core state during a core reset waited for an
+       acknowledge that never came.
+     - serious
+     - Each reset is synchronized into the domain it handshakes with and
+       clears both halves. Core-side AHB accesses during a core reset end at
+       once with ERROR.
+     - ``test=resets``, ``test=ahb``
+   * - R4
+     - A set smaller than the sample size can never yield distinct indices,
+       so no hypothesis is counted, nothing stops the job and the match port
+       stays closed.
+     - serious
+     - Such a set ends at once with status SHORT and an empty mask. Beats
+       past 2,048 are taken, dropped and flagged.
+     - ``test=small_sets`` (N = 1, s - 1, s, and 2,049 beats)
+   * - R5
+     - With ``scan_en`` held constant in every mode its network is never
+       timed, and in shift every register behind a clock gate with its test
+       enable at 1 is untimed.
+     - serious
+     - ``scan_en`` is left free in ``shift`` with its 40% input delay.
+     - sign-off: constrained, slack and electrical in ``shift``
+   * - R6
+     - Scan port delays of 4 ns applied in the 1.25 ns and 2.5 ns modes give
+       about -2.8 ns at ``scan_out``.
+     - serious
+     - Scan port budgets apply in ``shift`` only. Elsewhere ``scan_out`` has a
+       false path with a written reason.
+     - sign-off: sdc and slack in ``capture`` and ``func``
+   * - R7
+     - A unit whose clock gate is closed at power-up never sees its
+       synchronous reset, so control outputs keep their power-up values.
+     - serious
+     - Every clock-gate enable includes the unit's reset, and the reset
+       copies are on the ungated clock.
+     - four-state simulation after reset; gate-level runs from random starts
+   * - R8
+     - BIST walking addresses 0 to 255 aliases the 64-word scratch macro, so
+       a good macro fails at address 64.
+     - minor
+     - Each collar tests only its own depth.
+     - ``test=bist_tap`` (BIST passes on good macros)
+   * - R9
+     - Measured from "sample ready", the F solve figure counts the wait
+       behind the previous solve and reads about 4,000 cycles.
+     - minor
+     - Solve figures run from the solver taking the first beat of a sample
+       to its model being valid for the lanes (PERF_SOLVE).
+     - ``test=workload``, ``test=homography`` figures and the sign-off goals
+   * - R10
+     - Bumps at 50 um in a checkerboard give each rail one bump per
+       5,000 um2, and a plain grid drops about 2.7% at peak, over the 2.4%
+       that the limit means at peak load.
+     - serious
+     - The supply-only M8 and M9 mesh is sized from a drop estimate before
+       it is drawn, with the bump array over the banks.
+     - sign-off: ir
+   * - R11
+     - 256x32 macros laid flat turn their horizontal M4 supply bars
+       vertical, parallel to the M5 straps.
+     - serious
+     - Every macro keeps an upright orientation.
+     - sign-off: grid and macros; the floorplan check in CI
+   * - R12
+     - If the first synthesis picks two lanes, fixed bounds of 2,048 cycles a
+       pass fail and "each lane between its two banks" means nothing.
+     - minor
+     - Throughput bounds scale with ``NUM_LANES``, and the floorplan script
+       derives places from it.
+     - sign-off: goals
+   * - R13
+     - A repeated or collinear sample gives a zero pivot, whose Newton-Raphson
+       reciprocal never converges.
+     - minor
+     - A pivot below a stated fraction of its column's reference marks the
+       column as failed (see R14), and the reciprocal is never taken of it.
+     - ``test=degenerate``
+   * - R14
+     - Pure forward translation with matches balanced about the focus of
+       expansion, or pure sideways motion, makes two columns of the F system
+       equal. Partial pivoting swaps only rows, so the second of them has a
+       zero pivot, every outlier-free sample is called degenerate, and the
+       job returns no model.
+     - serious
+     - A column with no acceptable pivot becomes the free column and
+       elimination goes on with the next column. The sample is degenerate
+       only when a second column fails.
+     - ``test=degenerate`` (forward and sideways translation)
+   * - R15
+     - The asynchronous clear of the reset synchronizer, gating
+       ``match_ready`` and ``result_valid`` directly, changes them between
+       clock edges, inside the setup window of the neighbouring pipeline,
+       which is not being reset and can be corrupted. Timing sign-off does not
+       cover a path from an asynchronous port.
+     - serious
+     - Two plain flops follow the asynchronous-clear pair, and their output
+       resets the units and the port registers, so both outputs change only
+       on a ``core_clk`` edge. The cross-domain reset copies are built the
+       same way.
+     - ``test=resets`` (resets moved off clock edges, outputs checked only to
+       change on ``core_clk`` edges)
+   * - R16
+     - A set that starts while BIST runs is accepted and its writes are lost
+       behind the collars, so the job scores false matches and reports normal
+       status. A first beat in the cycle of a BIST start was undefined.
+     - serious
+     - BIST is granted only when no set loads, no job runs and no result is
+       pending. ``match_ready`` is 0 from the cycle after the grant until
+       BIST ends. A first beat in the cycle of a start wins and the start is
+       refused.
+     - ``test=ahb`` (BIST start against a first beat and during a job)
+   * - R17
+     - With ``ahb_haddr`` registered before any logic and ``ahb_hrdata`` from
+       a register, a zero-wait read is impossible. The repair of decoding the
+       address directly returns old data in a read right after a write.
+     - serious
+     - Reads take one wait state and load ``ahb_hrdata`` from the registered
+       address. Writes take none and load the register at the end of the
+       data phase.
+     - ``test=ahb`` (back-to-back write then read of one register)
+   * - R18
+     - ``bist_mode`` had case analysis in every mode, so the switch of about
+       750 collar selects from the busy register was never timed, and a slow
+       select could corrupt the first March write.
+     - serious
+     - ``bist_mode`` has no case analysis in the ``bist`` mode, so the path
+       from the busy register through the collar selects is timed at 1.25 ns.
+     - sign-off: slack in ``bist``
