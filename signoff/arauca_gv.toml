@@ -69,3 +69,5 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "fakeregfile_64x64"
+# the kit's model has the wrong ports
+model = ["tb/models/fakeregfile_64x64.sv"]
