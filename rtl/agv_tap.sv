@@ -89,7 +89,8 @@ module agv_tap (
     end
   end
 
-  // bist_status[10:0] is held in the core while it is read, so only the flags are synchronized
+  // The fail flags are held in the core once a run is done, so only the three flags are
+  // synchronized and the fail flags are taken while the synchronized done is set.
   agv_sync #(
     .WIDTH (3)
   ) u_status_sync (
@@ -106,7 +107,7 @@ module agv_tap (
     end else if (state == CAPTURE_DR) begin
       case (instruction)
         IDCODE:  dr_shift <= IDCODE_VALUE;
-        BIST:    dr_shift <= {16'd0, 2'b00, status_sync, bist_status[10:0]};
+        BIST:    dr_shift <= {16'd0, 2'b00, status_sync, status_sync[1] ? bist_status[10:0] : 11'd0};
         default: dr_shift <= 32'd0;
       endcase
     end else if (state == SHIFT_DR) begin
