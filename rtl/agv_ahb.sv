@@ -121,8 +121,8 @@ module agv_ahb #(
   logic        event_launch;
 
   // transfer decode
-  // Only the coarse test of haddr[7:5] comes before a register. It gives every access outside
-  // the fabric registers a first wait state, in which the registered address is decoded.
+  // only haddr[7:5] is tested before a register, so every access outside the fabric
+  // registers gets a first wait state in which the registered address is decoded
   assign take = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign wide_address = |ahb_haddr[7:5];
   assign core_side = (address >= FIRST_CORE) && (address <= LAST_CORE);
@@ -252,8 +252,8 @@ module agv_ahb #(
     end
   end
 
-  // Every crossing is a four-phase handshake. Either reset clears both halves, and a
-  // half that leaves reset starts no transfer from the falling request of the other.
+  // every crossing is a four-phase handshake whose halves both clear on either reset,
+  // so a request that falls because of a reset starts nothing on the other side
 
   // configuration copy, fabric half
   assign copy_launch = copy_dirty & ~copy_req & ~copy_ack_sync;

@@ -62,7 +62,7 @@ module agv_bank (
   // test bypass keeps array X away from the scan flops
   assign read_data = test_mode ? wdata : ram_rdata;
 
-  // The macro output is undefined after an idle or write cycle, so the last read word is kept here.
+  // the macro output is undefined after an idle or write cycle, so the last read word is kept here
   always_ff @(posedge clk) begin
     read_done <= ram_ce & ~ram_we;
   end

@@ -18,7 +18,7 @@ module agv_fwb_stage (
     end
   end
 
-  // The data registers have no reset, so the gate enable needs none.
+  // the data registers have no reset, so the gate enable needs none
   agv_clock_gate u_clock_gate (
     .clk     (clk),
     .enable  (in_valid),

@@ -71,7 +71,7 @@ module agv_scratch (
   // test bypass keeps array X away from the scan flops
   assign read_data = test_mode ? wdata : ram_rdata;
 
-  // The macro output is undefined after a cycle without a read, so the last read word is kept here.
+  // the macro output is undefined after a cycle without a read, so the last read word is kept here
   always_ff @(posedge clk) begin
     read_done <= ram_ren;
   end

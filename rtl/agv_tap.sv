@@ -89,8 +89,8 @@ module agv_tap (
     end
   end
 
-  // The fail flags are held in the core once a run is done, so only the three flags are
-  // synchronized and the fail flags are taken while the synchronized done is set.
+  // the fail flags are held in the core once a run is done, so only the three flags are
+  // synchronized and the fail flags are taken while the synchronized done is set
   agv_sync #(
     .WIDTH (3)
   ) u_status_sync (

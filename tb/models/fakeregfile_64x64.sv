@@ -19,8 +19,8 @@ module fakeregfile_64x64 (
     end
   end
 
-  // A read at the address being written returns the old word. Without a read the
-  // output is undefined, as in the kit's other RAM models.
+  // a read of the word being written returns the old word, and without a read the
+  // output is undefined as in the kit's other RAM models
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
