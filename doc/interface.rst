@@ -89,7 +89,10 @@ Ports
 Every output comes from a register. Data inputs are registered before any
 logic. The handshake inputs ``match_valid``, ``match_last``, ``result_ready``,
 ``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite`` and ``ahb_hready`` pass through a
-few gates into the enables of the first registers.
+few gates into the enables of the first registers. So do ``ahb_haddr[7:5]``,
+through one OR gate, because the slave must know in the address phase whether
+a transfer goes to a fabric-side register (no wait state for a write) or
+elsewhere.
 
 .. list-table::
    :header-rows: 1
@@ -247,20 +250,29 @@ response.
 * A write to a fabric-side register completes with no wait state. The register
   takes ``ahb_hwdata`` at the end of the data phase, so a read in the next
   transfer returns the new value.
-* A read of a fabric-side register has one wait state. The address is
+* A read of a fabric-side register (offsets 0x000 to 0x01C) has one wait
+  state. The address is
   registered at the end of the address phase, ``ahb_hrdata`` is loaded during
   the wait state from that address, and ``ahb_hreadyout`` rises with it.
   ``ahb_haddr`` must be registered before any logic and ``ahb_hrdata`` must
   come from a register, which leaves no zero-wait read.
-* An access to a core-side register crosses to ``core_clk`` and back, with
-  wait states until the core answers (at most 24 ``fab_clk`` cycles at the
-  nominal clocks). Writes and reads are taken by the core in the order given.
+* Every other access starts with one wait state with an OKAY response,
+  while the registered address is decoded. An access to a core-side register
+  then crosses to ``core_clk`` and back, with wait states until the core
+  answers (at most 24 ``fab_clk`` cycles at the nominal clocks). Writes and
+  reads are taken by the core in the order given.
 * While the core is in reset (as seen by the synchronized copy of
   ``core_rst_n`` in the fabric domain), an access to a core-side register
   completes with a two-cycle ERROR response (``ahb_hresp`` 1 with
-  ``ahb_hreadyout`` 0, then both 1), and a write is lost. A core reset that
-  arrives while a core-side access waits ends that access with ERROR too.
-* Unmapped addresses read as 0 and ignore writes, with an OKAY response.
+  ``ahb_hreadyout`` 0, then both 1) after the first wait state, and a write
+  is lost. A core reset that arrives while a core-side access waits ends that
+  access with ERROR too. The fabric sees the core leave reset about four
+  ``fab_clk`` cycles after ``core_rst_n`` rises, and core-side accesses get
+  ERROR until then.
+* Unmapped addresses read as 0 and ignore writes, with an OKAY response
+  after the first wait state.
+* Registers read back the value written. Where a value of 0 is replaced
+  (MAX_HYP, SEED), the replacement happens in the core's copy.
 
 Fabric-side registers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -517,6 +529,9 @@ Requests that meet
    * - result back-pressure while a new set arrives
      - the new set loads once the previous hypothesis loop has ended; its own
        hypothesis loop waits until the previous packet's last beat is taken
+   * - job-done or BIST-done event in the cycle of a write that clears it
+       in IRQ_STATUS
+     - the event wins and the bit stays set
    * - AHB read of LOG_DATA during a hypothesis loop
      - answered when the tracker leaves the count log free
    * - core reset during a core-side AHB access
