@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the stopping-rule table as reStructuredText, or with --sv as case items."""
+"""Print the stopping-rule table as reStructuredText, or with --sv as case items for F and H."""
 import math
 import sys
 
@@ -29,13 +29,15 @@ def rst():
         print("   * - " + "\n     - ".join(cells))
 
 
-def verilog():
+def verilog(name, s):
     for i in range(64):
-        print(f"      6'd{i}: begin f_hyp = 16'd{hypotheses(i, 8)}; h_hyp = 16'd{hypotheses(i, 4)}; end")
+        label = "default" if i == 63 else f"6'd{i}"
+        print(f"      {label}: {name} = 16'd{hypotheses(i, s)};")
 
 
 if __name__ == "__main__":
     if sys.argv[1:] == ["--sv"]:
-        verilog()
+        verilog("f_hyp", 8)
+        verilog("h_hyp", 4)
     else:
         rst()
