@@ -1,0 +1,53 @@
+export DESIGN_NAME     = arauca_gv
+export DESIGN_NICKNAME = arauca_gv
+export PLATFORM        = asap7
+
+export FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# constraints
+export TIMING_MODE ?= func
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/arauca_gv.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# libraries
+export CORNER       = WC
+export ASAP7_USE_VT ?= LVT RVT SLVT
+
+MACRO_NAMES = fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# The macros have a typical view only, so both corners read the same file.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
+# floorplan
+export CORE_UTILIZATION  = 54
+export CORE_ASPECT_RATIO = 0.7143
+export CORE_MARGIN       = 2.16
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/check_constraints.tcl
+
+# macros and pins
+export NUM_LANES ?= 4
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pin_place.tcl
+
+# taps and scan flops
+export TAPCELL_TCL      = $(FLOW_DIR)/tapcell.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# power grid
+export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
+
+# placement
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.62
+export TNS_END_PERCENT        = 100
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/report_place.tcl
