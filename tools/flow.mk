@@ -1,0 +1,50 @@
+# Place and route through global placement on laypnr, which runs the stock
+# OpenROAD-flow-scripts with the settings and hooks in flow/.
+
+BUILD         ?= build
+FLOW_HOME     ?= /opt/orfs/flow
+ROUTER        ?= /usr/local/bin/laypnr
+FLOW_CORES    ?= 4
+TIMING_MODE   ?= func
+SYNTH_NETLIST ?= $(BUILD)/synth/arauca_gv.v
+FLOW_WORK     ?= $(BUILD)/flow/work
+
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/arauca_gv/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/arauca_gv/base
+FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/arauca_gv/base
+
+# The platform sets its own list, so extend it on the command line. DFFHQx4
+# has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(abspath $(FLOW_WORK)) \
+	OPENROAD_EXE=$(ROUTER) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	TIMING_MODE=$(TIMING_MODE) \
+	-o $(abspath $(FLOW_RESULTS)/1_2_yosys.v) \
+	-o $(abspath $(FLOW_RESULTS)/1_2_yosys.sdc)
+
+FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+# The router's database can't be read by other tools, so every stage is
+# also written as DEF.
+flow-place: $(SYNTH_NETLIST)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp constraints/arauca_gv.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) place
+	for stage in $(FLOW_STAGES); do \
+	  echo "read_db $(FLOW_RESULTS)/$$stage.odb; write_def $(FLOW_RESULTS)/$$stage.def" \
+	    > $(FLOW_WORK)/write_def.tcl; \
+	  $(ROUTER) -exit $(FLOW_WORK)/write_def.tcl > /dev/null; \
+	done
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
+
+.PHONY: flow-place flow-clean
