@@ -1,0 +1,302 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF of arauca_gv and the flow settings to the floorplan and scan targets."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
+                "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+UPRIGHT = {"R0", "R180", "MY", "MX"}
+PINS_EAST = {"MY", "R180"}
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+NON_SCAN = re.compile(r"^(u_tap|u_core_rst|u_fab_rst_core|u_core_rst_fab)[./]")
+SOUTH = re.compile(r"^(match_|result_|core_clk$|core_rst_n$)")
+
+UTILIZATION = 54.0
+ASPECT = 1.4
+HALO_UM = 1.08
+MAX_LAYER = "M7"
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lefs(platform):
+    masters = {}
+    for path in glob.glob(os.path.join(platform, "lef", "*.lef")):
+        name = None
+        for line in open(path, errors="replace"):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"class": "", "size": (0.0, 0.0)}
+            elif name and words[0] == "CLASS":
+                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "END" and words[1:2] == [name]:
+                name = None
+    return masters
+
+
+def statements(lines):
+    text = []
+    for line in lines:
+        text.append(line.strip())
+        if line.rstrip().endswith(";"):
+            yield " ".join(text)
+            text = []
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "units": 1000}
+    section = None
+    body = []
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if section is None:
+            if words[0] == "UNITS":
+                design["units"] = int(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [int(n) for n in re.findall(r"-?\d+", line)]
+                design["die"] = numbers[:4]
+            elif words[0] in ("COMPONENTS", "PINS", "NETS"):
+                section = words[0]
+                body = []
+        elif words[0] == "END" and words[1] == section:
+            parse_section(design, section, body)
+            section = None
+        else:
+            body.append(line)
+    return design
+
+
+def parse_section(design, section, body):
+    for statement in statements(body):
+        if not statement.startswith("-"):
+            continue
+        words = statement.split()
+        name = words[1]
+        if section == "COMPONENTS":
+            match = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+            design["components"][name] = {
+                "master": words[2],
+                "status": match.group(1) if match else "UNPLACED",
+                "x": int(match.group(2)) if match else 0,
+                "y": int(match.group(3)) if match else 0,
+                "orient": ORIENTATIONS[match.group(4)] if match else "R0",
+            }
+        elif section == "PINS":
+            layer = re.search(r"\+ LAYER (\w+)", statement)
+            place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+            special = "+ SPECIAL" in statement or "USE POWER" in statement or "USE GROUND" in statement
+            design["pins"][name] = {
+                "layer": layer.group(1) if layer else None,
+                "x": int(place.group(2)) if place else None,
+                "y": int(place.group(3)) if place else None,
+                "supply": special,
+            }
+        else:
+            design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+
+
+def box(component, masters, units):
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("R90", "R270", "MXR90", "MYR90"):
+        width, height = height, width
+    x0 = component["x"] / units
+    y0 = component["y"] / units
+    return (x0, y0, x0 + width, y0 + height)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--config", default=os.path.join(os.path.dirname(__file__), "..", "flow", "config.mk"))
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                           "platforms", "asap7"))
+    args = parser.parse_args()
+
+    faults = []
+    settings = read_settings(args.config)
+    masters = read_lefs(args.platform)
+    design = read_def(args.def_file)
+    units = design["units"]
+    components = design["components"]
+
+    # flow settings
+    expected = {"CORE_UTILIZATION": UTILIZATION, "CORE_ASPECT_RATIO": round(1 / ASPECT, 4)}
+    for name, value in expected.items():
+        if abs(float(settings.get(name, "nan")) - value) > 1e-3:
+            faults.append(f"setting {name} is {settings.get(name)}, not {value}")
+    if settings.get("MAX_ROUTING_LAYER") != MAX_LAYER:
+        faults.append(f"setting MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not {MAX_LAYER}")
+
+    # core from the rows
+    rows = [line.split() for line in open(args.def_file) if line.startswith("ROW ")]
+    row_x0 = min(int(r[3]) for r in rows) / units
+    row_y0 = min(int(r[4]) for r in rows) / units
+    row_x1 = max(int(r[3]) + int(r[7]) * int(r[11]) for r in rows) / units
+    row_y1 = max(int(r[4]) for r in rows) / units + masters_row_height(masters)
+    core = (row_x0, row_y0, row_x1, row_y1)
+    core_w = row_x1 - row_x0
+    core_h = row_y1 - row_y0
+    if abs(core_w / core_h - ASPECT) > 0.03:
+        faults.append(f"core {core_w:.1f} x {core_h:.1f} um is not {ASPECT}:1 with the long side east-west")
+
+    # utilization
+    used = 0.0
+    macros = {}
+    cells = []
+    for name, component in components.items():
+        master = masters.get(component["master"])
+        if master is None:
+            faults.append(f"{name} has an unknown master {component['master']}")
+            continue
+        width, height = master["size"]
+        used += width * height
+        if component["status"] == "UNPLACED":
+            faults.append(f"{name} is not placed")
+        if master["class"].startswith("BLOCK"):
+            macros[name] = component
+        else:
+            cells.append((name, component))
+    utilization = 100 * used / (core_w * core_h)
+    if not UTILIZATION <= utilization <= 72:
+        faults.append(f"utilization {utilization:.1f}% lies outside {UTILIZATION}% to 72%")
+
+    # macros
+    if len(macros) != 11:
+        faults.append(f"{len(macros)} macros, not 11")
+    boxes = {name: box(component, masters, units) for name, component in macros.items()}
+    for name, component in macros.items():
+        if component["orient"] not in UPRIGHT:
+            faults.append(f"macro {name} is turned ({component['orient']})")
+        if component["status"] not in ("FIXED", "COVER"):
+            faults.append(f"macro {name} is not fixed")
+        x0, y0, x1, y1 = boxes[name]
+        if x0 < core[0] - 1e-6 or y0 < core[1] - 1e-6 or x1 > core[2] + 1e-6 or y1 > core[3] + 1e-6:
+            faults.append(f"macro {name} lies outside the core")
+    banks = sorted(((n, c) for n, c in macros.items() if c["master"] == "fakeram_256x64"),
+                   key=lambda item: (item[1]["y"], item[1]["x"]))
+    for row in (banks[:4], banks[4:]):
+        for index, (name, component) in enumerate(row):
+            faces_east = component["orient"] in PINS_EAST
+            if faces_east != (index % 2 == 0):
+                faults.append(f"bank {name} does not face its lane ({component['orient']})")
+    for name, component in macros.items():
+        if component["master"] == "fakeram7_256x32" and abs(boxes[name][1] - core[1]) > 1e-6:
+            faults.append(f"tracker macro {name} is not flush with the south edge")
+        # rows and M4 tracks meet only every 2.16 um, so a macro's top edge can't
+        # always meet the core's; flush means no row fits above it
+        if component["master"] == "fakeregfile_64x64" and core[3] - boxes[name][3] > HALO_UM + 0.27:
+            faults.append(f"scratch macro {name} is not flush with the north edge")
+
+    # keep-outs
+    for name, component in cells:
+        master = masters[component["master"]]
+        if master["class"] == "CORE WELLTAP":
+            continue
+        cx0, cy0, cx1, cy1 = box(component, masters, units)
+        for macro, (x0, y0, x1, y1) in boxes.items():
+            if cx0 < x1 + HALO_UM - 1e-6 and x0 - HALO_UM + 1e-6 < cx1 \
+                    and cy0 < y1 + HALO_UM - 1e-6 and y0 - HALO_UM + 1e-6 < cy1:
+                faults.append(f"cell {name} lies within the halo of {macro}")
+
+    # pins
+    die = [n / units for n in design["die"]]
+    west = {}
+    east = {}
+    for name, pin in design["pins"].items():
+        if pin["supply"]:
+            continue
+        if pin["x"] is None:
+            faults.append(f"pin {name} is not placed")
+            continue
+        x = pin["x"] / units
+        y = pin["y"] / units
+        side = min((abs(x - die[0]), "west"), (abs(x - die[2]), "east"),
+                   (abs(y - die[1]), "south"), (abs(y - die[3]), "north"))[1]
+        if name.startswith("fwb_in_"):
+            wanted = "west"
+            west[name[len("fwb_in_"):]] = (y, pin["layer"])
+        elif name.startswith("fwb_out_"):
+            wanted = "east"
+            east[name[len("fwb_out_"):]] = (y, pin["layer"])
+        elif SOUTH.match(name):
+            wanted = "south"
+        else:
+            wanted = "north"
+        if side != wanted:
+            faults.append(f"pin {name} is on the {side} edge, not the {wanted}")
+        if pin["layer"] not in LAYER_ORDER or LAYER_ORDER.index(pin["layer"]) > LAYER_ORDER.index(MAX_LAYER):
+            faults.append(f"pin {name} is on {pin['layer']}, above {MAX_LAYER}")
+    for bit, (y, layer) in west.items():
+        if bit not in east or abs(east[bit][0] - y) > 0.1 or east[bit][1] != layer:
+            faults.append(f"bus bit {bit} does not leave at the height and layer it enters")
+    layers = [layer for y, layer in sorted(west.values())]
+    if any(a == b for a, b in zip(layers, layers[1:])):
+        faults.append("bus pins do not alternate between layers")
+
+    # scan
+    scan_loads = scan_enable_loads(design, components)
+    for name, component in cells:
+        master = component["master"]
+        if master.startswith("DFF") and not NON_SCAN.match(name):
+            faults.append(f"register {name} is not a scan flop ({master})")
+        if master.startswith("SDF") and (name, "SE") not in scan_loads:
+            faults.append(f"scan flop {name} has SE off scan_en")
+
+    for fault in faults[:50]:
+        print(f"FAIL {fault}")
+    if len(faults) > 50:
+        print(f"FAIL and {len(faults) - 50} more")
+    print(f"core {core_w:.1f} x {core_h:.1f} um, utilization {utilization:.1f}%, "
+          f"{len(macros)} macros, {len(design['pins'])} pins")
+    print("floorplan check: " + ("FAIL" if faults else "PASS"))
+    return 1 if faults else 0
+
+
+def masters_row_height(masters):
+    return masters.get("TAPCELL_ASAP7_75t_R", {"size": (0, 0.27)})["size"][1]
+
+
+def scan_enable_loads(design, components):
+    """Pins that scan_en reaches through its buffer tree, in true polarity."""
+    output_net = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if pin == "Y":
+                output_net[inst] = net
+    loads = set()
+    pending = [("scan_en", False)]
+    seen = set()
+    while pending:
+        net, inverted = pending.pop()
+        if (net, inverted) in seen:
+            continue
+        seen.add((net, inverted))
+        for inst, pin in design["nets"].get(net, []):
+            if not inverted:
+                loads.add((inst, pin))
+            master = components.get(inst, {}).get("master", "")
+            if pin == "A" and inst in output_net and master.startswith(("BUF", "INV")):
+                pending.append((output_net[inst], inverted != master.startswith("INV")))
+    return loads
+
+
+if __name__ == "__main__":
+    sys.exit(main())
