@@ -338,7 +338,7 @@ module agv_ctrl #(
   logic [1:0] issue_group;
 
   assign begin_pass = slot == 3'd7 && !reading && job_state == J_LOOP && !discard && model_ready
-                      && (inflight == 3'd0 || (inflight == 3'd1 && job_reads >= 12'd4));
+                      && (inflight == 3'd0 || (inflight == 3'd1 && job_reads >= 12'd8));
   assign issue = (slot[1:0] == 2'd3) && ((reading && !discard) || begin_pass);
   assign issue_index = begin_pass ? 12'd0 : read_index;
   assign issue_group = (GROUPS == 1) ? 2'd0 : 2'(issue_index % 12'(GROUPS));

@@ -72,6 +72,8 @@ module agv_tracker #(
   logic [11:0] fin_count;
   logic accept;
   logic degenerate_finish;
+  logic degenerate_waiting;
+  logic transfer;
   logic log_reading;
   logic log_read_done;
   logic pack_write;
@@ -86,7 +88,7 @@ module agv_tracker #(
 
   agv_clock_gate u_clock_gate (
     .clk     (clk),
-    .enable  (!unit_rst_n || job_start || discard || pass_start || sol_valid || pending_valid
+    .enable  (!unit_rst_n || job_start || discard || pass_start || sol_valid || pending_valid || degenerate_waiting
               || lane_valid || fin_valid || dn_done || log_read_req || log_reading || log_read_done
               || log_ce || mask_ce || result_start || stream_state != ST_IDLE || result_done),
     .scan_en (scan_en),
@@ -97,26 +99,35 @@ module agv_tracker #(
   assign sol_ready = discard || !pending_valid;
   assign model_ready = pending_valid && !pending_degenerate && !pending_started;
   assign accept = fin_valid && fin_ready;
-  assign degenerate_finish = pending_valid && pending_degenerate && !current_busy && !fin_valid && !lane_valid;
+  assign degenerate_finish = degenerate_waiting && !current_busy && !fin_valid && !lane_valid;
+  assign transfer = pending_started && !current_busy && !degenerate_waiting;
 
+  // a degenerate model leaves the buffer at once, so the next model can start its pass;
+  // its finish still waits for the pass before it
   always_ff @(posedge gclk) begin
     if (!unit_rst_n || job_start || discard) begin
       pending_valid <= 1'b0;
       pending_started <= 1'b0;
       current_busy <= 1'b0;
+      degenerate_waiting <= 1'b0;
     end else begin
       if (sol_valid && sol_ready) begin
         pending_valid <= 1'b1;
         pending_started <= 1'b0;
-      end else if (degenerate_finish) begin
+      end else if (pending_valid && pending_degenerate && !degenerate_waiting) begin
         pending_valid <= 1'b0;
-      end else if (pending_started && !current_busy) begin
+      end else if (transfer) begin
         pending_valid <= 1'b0;
         pending_started <= 1'b0;
       end else if (pass_start) begin
         pending_started <= 1'b1;
       end
-      if (pending_started && !current_busy) begin
+      if (pending_valid && pending_degenerate && !degenerate_waiting) begin
+        degenerate_waiting <= 1'b1;
+      end else if (degenerate_finish) begin
+        degenerate_waiting <= 1'b0;
+      end
+      if (transfer) begin
         current_busy <= 1'b1;
       end else if (accept && !fin_degenerate) begin
         current_busy <= 1'b0;
@@ -130,7 +141,7 @@ module agv_tracker #(
       model_bfp <= sol_bfp;
       pending_fp <= sol_fp;
     end
-    if (pending_started && !current_busy) begin
+    if (transfer) begin
       current_fp <= pending_fp;
     end
   end
