@@ -201,8 +201,8 @@ def main():
         if component["master"] == "fakeram7_256x32" and abs(boxes[name][1] - core[1]) > 1e-6:
             faults.append(f"tracker macro {name} is not flush with the south edge")
         # rows and M4 tracks meet only every 2.16 um, so a macro's top edge can't
-        # always meet the core's; flush means no row fits above it
-        if component["master"] == "fakeregfile_64x64" and core[3] - boxes[name][3] > HALO_UM + 0.27:
+        # always meet the core's
+        if component["master"] == "fakeregfile_64x64" and core[3] - boxes[name][3] >= 2.16:
             faults.append(f"scratch macro {name} is not flush with the north edge")
 
     # keep-outs
