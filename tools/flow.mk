@@ -8,6 +8,7 @@ FLOW_CORES    ?= 4
 TIMING_MODE   ?= func
 SYNTH_NETLIST ?= $(BUILD)/synth/arauca_gv.v
 FLOW_WORK     ?= $(BUILD)/flow/work
+FLOW_ARGS     ?=
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/arauca_gv/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/arauca_gv/base
@@ -26,7 +27,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	TIMING_MODE=$(TIMING_MODE) \
 	-o $(abspath $(FLOW_RESULTS)/1_2_yosys.v) \
-	-o $(abspath $(FLOW_RESULTS)/1_2_yosys.sdc)
+	-o $(abspath $(FLOW_RESULTS)/1_2_yosys.sdc) \
+	$(FLOW_ARGS)
 
 FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
 	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
