@@ -199,8 +199,8 @@ With ``P = tm * Dt`` (unsigned, below 2^34), the match is an inlier when
 * ``err * 2^lambda < P * 2^pi``
 
 which is an exact integer comparison. The lane evaluates it on 50 bits: the
-left side is below 2^49, and a right side of 2^49 or more is clamped, which
-does not change the result. A threshold of 0 makes no match an inlier.
+left side is below 2^49, and a right side of 2^50 or more is clamped to
+2^50 - 1, which does not change the result. A threshold of 0 makes no match an inlier.
 
 Precision
 ~~~~~~~~~
@@ -222,8 +222,10 @@ A lane has six 18 x 18 signed multipliers, each followed by a register and
 used once a cycle over a four-cycle schedule: three for the ten products of
 l, l2 and g, two for the products of r or e and the squares of D, and one for
 err and P. The coefficients of the pass are held in the lane and loaded from a
-broadcast register, so a pass can follow the previous one with no gap. The
-result of a read is ready 15 cycles after the read.
+broadcast register, so a pass of at least 8 reads a lane can follow the
+previous one with no gap. A shorter pass starts only after the previous
+hypothesis has finished, which leaves the stopping check time between
+finishes. The result of a read is ready 15 cycles after the read.
 
 Hypothesis loop
 ---------------
@@ -233,7 +235,9 @@ included. Hypothesis j is finished when the solver has marked its sample
 degenerate (``sol_degenerate``), or when all N matches have been scored
 against its model. Finishing is in order of j. The count ``c_j`` of a scored
 hypothesis is its number of inliers among matches 0 to N - 1, and a degenerate
-hypothesis has ``c_j`` = 0.
+hypothesis has ``c_j`` = 0. A degenerate model leaves the model buffer at once,
+so the next model can start its pass, but its hypothesis still finishes after
+the pass before it.
 
 ``B_j`` is the best count over hypotheses 0 to j. A count strictly greater
 than the best so far replaces it, so the first of equal counts is kept, and
@@ -598,6 +602,6 @@ A pass that is cut short by the stop of the job counts for PERF_INTERVAL only.
 Events
 ~~~~~~
 
-The control unit sends ``evt_job_done`` to the AHB slave in the cycle after
-the last beat of a packet is taken, and ``evt_bist_done`` in the cycle after
-the BIST controller ends a run. Each is a one-cycle pulse.
+The control unit sends ``evt_job_done`` to the AHB slave two cycles after the
+last beat of a packet is taken, and ``evt_bist_done`` one cycle after the
+BIST controller ends a run. Each is a one-cycle pulse.
