@@ -496,6 +496,9 @@ value of the instruction register is 0001.
      - 1000
      - 16 bits. Capture: [10:0] fail flags, [11] BIST running, [12] done,
        [13] last start refused. Update with bit 15 set requests a BIST start.
+       The request is held until the core acknowledges it, so a TAP reset
+       withdraws a request that the core has not seen and never starts a
+       run.
    * - SCAN_MODE
      - 1001
      - bypass register (1 bit). While this instruction is in the instruction
@@ -524,6 +527,8 @@ Requests that meet
      - refused, and reported in STATUS, BIST_CTRL and the TAP's BIST register
    * - AHB and TAP BIST starts in the same cycle
      - one BIST run, started once
+   * - BIST start while BIST runs
+     - refused
    * - first match beat in the cycle of a BIST start
      - the beat is taken and the start is refused
    * - result back-pressure while a new set arrives

@@ -39,7 +39,7 @@ Units
        3x3 Jacobi rank-two step for F, Newton-Raphson reciprocal and
        reciprocal square root, block fixed point conversion, final
        denormalization
-   * - ``u_lane_0`` ...
+   * - ``g_lane[l].u_lane``
      - ``agv_lane``
      - scores one match every four cycles in block fixed point (Sampson error
        for F, transfer error for H) against a double-buffered model

@@ -66,6 +66,7 @@ module agv_ctrl #(
   input  logic [10:0] bist_fail,
   input  logic [87:0] bist_fail_addr,
   input  logic        bist_request,
+  output logic        bist_ack,
   output logic [13:0] bist_status
 );
 
@@ -489,7 +490,9 @@ module agv_ctrl #(
     .q     (tap_request)
   );
 
-  // the toggle keeps its level through a core reset, so edges count only once the synchronizer has settled
+  // the request is a level held by the tap until it sees the acknowledge, and only its rising edge
+  // starts a run, so a request withdrawn by a tap reset starts nothing; edges count only once the
+  // synchronizer has settled after a core reset
   always_ff @(posedge clk) begin
     tap_previous <= tap_request;
     if (!unit_rst_n) begin
@@ -499,7 +502,8 @@ module agv_ctrl #(
     end
   end
 
-  assign tap_edge = tap_arm == 3'd4 && tap_request != tap_previous;
+  assign tap_edge = tap_arm == 3'd4 && tap_request && !tap_previous;
+  assign bist_ack = tap_request;
   assign ahb_start = creg_req && creg_write && creg_addr == 6'd11 && creg_wdata[0];
   assign start_request = tap_edge || ahb_start;
   assign engine_idle = !set_loading && !set_held && job_state == J_IDLE && !streaming && !bist_hold && !bist_busy;

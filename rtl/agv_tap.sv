@@ -7,6 +7,7 @@ module agv_tap (
   output logic        tdo_en,
   output logic        test_mode,
   output logic        bist_request,
+  input  logic        bist_ack,
   input  logic [13:0] bist_status
 );
 
@@ -41,6 +42,7 @@ module agv_tap (
   logic [3:0]  ir_shift;
   logic [31:0] dr_shift;
   logic [2:0]  status_sync;
+  logic        ack_sync;
   logic        scan_mode;
 
   // controller
@@ -119,11 +121,21 @@ module agv_tap (
     end
   end
 
+  // start request, held until the core acknowledges it, so a tap reset only withdraws a request
+  agv_sync u_ack_sync (
+    .clk   (tck),
+    .rst_n (trst_n),
+    .d     (bist_ack),
+    .q     (ack_sync)
+  );
+
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_request <= 1'b0;
+    end else if (ack_sync) begin
+      bist_request <= 1'b0;
     end else if ((state == UPDATE_DR) && (instruction == BIST) && dr_shift[15]) begin
-      bist_request <= ~bist_request;
+      bist_request <= 1'b1;
     end
   end
 

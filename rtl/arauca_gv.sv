@@ -150,6 +150,7 @@ module arauca_gv #(
 
   // test
   logic        bist_request;
+  logic        bist_ack;
   logic [13:0] bist_status;
   logic        bist_start;
   logic        bist_mode;
@@ -170,6 +171,7 @@ module arauca_gv #(
     .tdo_en       (tdo_en),
     .test_mode    (test_mode),
     .bist_request (bist_request),
+    .bist_ack     (bist_ack),
     .bist_status  (bist_status)
   );
 
@@ -709,6 +711,7 @@ module arauca_gv #(
     .bist_fail      (bist_fail),
     .bist_fail_addr (bist_fail_addr),
     .bist_request   (bist_request),
+    .bist_ack       (bist_ack),
     .bist_status    (bist_status)
   );
 
