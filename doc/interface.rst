@@ -213,7 +213,8 @@ set.
 ``match_ready`` is 1 only when all of these hold: the core is out of reset,
 BIST is not running and has not been granted, and the banks are free (no set
 loading since its last beat, no hypothesis loop of an earlier job running).
-It rises again once the hypothesis loop of the job ends. The next set can then
+It rises again once the hypothesis loop of the job has ended and drained
+(models and samples already in the solver are finished and dropped). The next set can then
 load while the previous result packet is still being sent, and its hypothesis
 loop starts after the receiver has taken the last beat of the previous packet.
 
@@ -347,8 +348,8 @@ Core-side registers
    * - 0x020
      - STATUS
      - RO
-     - [0] set loading, [1] job running (normalization, hypothesis loop or
-       denormalization), [2] result packet pending, [3] BIST running, [4] BIST
+     - [0] set loading, [1] job running (waiting for the previous packet,
+       normalization, hypothesis loop or denormalization), [2] result packet pending, [3] BIST running, [4] BIST
        done since the last start, [5] last BIST start refused, [15:8] status
        code of the last finished job, [31:16] finished jobs (wraps)
    * - 0x024
@@ -398,8 +399,8 @@ Core-side registers
    * - 0x04C
      - PERF_PASS
      - RO
-     - [15:0] cycles from the first to the last bank read of the last scoring
-       pass of the last job
+     - [15:0] cycles from the first to the last bank read of the last complete
+       scoring pass of the last job, both counted (4K - 3 for K reads a lane)
    * - 0x050
      - PERF_MATCHES
      - RO
@@ -519,8 +520,9 @@ Requests that meet
    * - Case
      - Outcome
    * - bank reads of the lanes against sample fetches
-     - each bank has one read slot in eight for its lane and seven for sample
-       fetches; a fetch waits for a free slot, and the lanes never wait
+     - each bank has one read slot in eight for its lane (two with eight
+       lanes) and the others for sample fetches; a fetch waits for a free
+       slot, and the lanes never wait
    * - AHB write of configuration during a job
      - the job keeps the configuration captured at its first beat
    * - AHB or TAP BIST start during a job, a load or a pending result
