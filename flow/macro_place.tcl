@@ -166,3 +166,7 @@ place_one [dict get $trackers u_mask_store] [expr {($core_w + $middle_channel) /
 place_one $scratch [expr {($core_w - $scratch_w) / 2}] [expr {$core_h - $scratch_h}] R0 -1
 
 source $::env(FLOW_DIR)/check_macros.tcl
+
+set ::bus_strip $strip
+set ::bus_halo $halo
+source $::env(FLOW_DIR)/bus_strips.tcl

@@ -33,11 +33,15 @@ foreach inst [$block getInsts] {
   set clock [[$inst findITerm CLK] getNet]
   set data [[$inst findITerm D] getNet]
   set output [[$inst findITerm QN] getNet]
+  set group [$inst getGroup]
   if {$output eq "NULL"} {
     set output [odb::dbNet_create $block ${name}_qn]
   }
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block $scan_master $name]
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
   [$flop findITerm CLK] connect $clock
   [$flop findITerm D] connect $data
   [$flop findITerm QN] connect $output
