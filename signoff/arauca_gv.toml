@@ -61,6 +61,73 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched on the placed database; the RTL leaves scan_in unread and scan_out low"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]",
+         "ahb_htrans[0]", "ahb_hsize", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "the slave decodes a word index from haddr[7:2], takes a transfer on htrans[1] and serves only single 32-bit accesses"
+
+# crossings
+
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["core_rst_n", "fab_rst_n"]
+reason = "in test mode each reset synchronizer passes its port straight through, so the tester drives every unit reset"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["scan_en"]
+reason = "in shift the tester drives core_clk and fab_clk from one source, and the SDC times scan_en into both domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst.meta", "u_core_rst.sync", "u_core_rst_fab.meta", "u_core_rst_fab.sync"]
+reason = "core_rst_n is asserted at any time and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_rst_core.meta", "u_fab_rst_core.sync"]
+reason = "the fabric reset reaches the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fab_rst_n"]
+reason = "outside test mode the bypass multiplexer of each reset synchronizer keeps the raw reset only in its hazard-free consensus term, which cannot move the output while test_mode is 0"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n clears the TAP asynchronously as IEEE 1149.1 requires, and its release moves nothing because the TAP stays in Test-Logic-Reset while tms is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.copy_req", "u_ahb.copy_ack", "u_ahb.access_req", "u_ahb.access_ack", "u_ahb.event_req", "u_ahb.event_ack"]
+reason = "four-phase handshakes of the configuration copy, the core-side register access and the core events"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_request", "u_ctrl.bist_done_flag", "u_ctrl.bist_hold", "u_ctrl.bist_refused"]
+reason = "the TAP's BIST request toggle into the core, and the BIST state flags into the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.shadow_model_h", "u_ahb.shadow_threshold", "u_ahb.shadow_max_hyp", "u_ahb.shadow_seed", "u_ahb.write", "u_ahb.address", "u_ahb.access_wdata"]
+reason = "fabric registers held while the core takes them under the synchronized copy or access request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.event_bits", "u_ahb.access_rdata"]
+reason = "core registers held while the fabric takes them under the synchronized event request or access acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_bist.fail"]
+reason = "the fail flags stand still once BIST is done, and the TAP masks them with its synchronized done flag, so a capture sees either zeros or the final flags"
+
 [[macro]]
 name = "fakeram_256x64"
 
