@@ -1,0 +1,523 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set max_hop [expr {30 * $dbu}]
+set cluster_link [expr {12 * $dbu}]
+set column_width [expr {2 * $dbu}]
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+
+# clock domains
+# A flop's domain is the clock port that its CLK pin traces back to through
+# buffers and clock gates. An inverter on the way would turn the flop into a
+# falling-edge one, which the lockup scheme does not cover, so it stops the
+# script.
+set ::scan_roots [dict create]
+
+proc clock_root {net} {
+  set visited {}
+  set root ""
+  while {$net ne "NULL"} {
+    set name [$net getName]
+    if {[dict exists $::scan_roots $name]} {
+      set root [dict get $::scan_roots $name]
+      break
+    }
+    lappend visited $name
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set root [$bterm getName]
+      }
+    }
+    if {$root ne ""} {
+      break
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^ICG} $cell]} {
+        set next [[[$iterm getInst] findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|HB)} $cell]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      } elseif {[regexp {^(INV|CKINV)} $cell]} {
+        error "clock net $name is inverted by [[$iterm getInst] getName]"
+      }
+    }
+    set net $next
+  }
+  foreach name $visited {
+    dict set ::scan_roots $name $root
+  }
+  return $root
+}
+
+# scan elements
+set elements {}
+set domain_count [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SI] eq "NULL" || [$master findMTerm QN] eq "NULL"} {
+    continue
+  }
+  set id [llength $elements]
+  set box [$inst getBBox]
+  set ::scan_x($id) [expr {([$box xMin] + [$box xMax]) / 2}]
+  set ::scan_y($id) [expr {([$box yMin] + [$box yMax]) / 2}]
+  set domain [clock_root [[$inst findITerm CLK] getNet]]
+  if {$domain eq ""} {
+    error "scan flop [$inst getName] has a clock that reaches no clock port"
+  }
+  set ::scan_domain($id) $domain
+  dict incr domain_count $domain
+  lappend elements $inst
+}
+
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+  incr chain_count
+}
+if {$chain_count == 0 || [llength $elements] < $chain_count} {
+  error "[llength $elements] scan flops for $chain_count scan_in ports"
+}
+
+# The domain with the most flops is laid out as one serpentine. Flops of every
+# other domain are grouped into clusters, and each cluster is spliced into it
+# whole, so that a chain meets a crossing only where it enters or leaves one.
+set main_domain ""
+dict for {domain count} $domain_count {
+  if {$main_domain eq "" || $count > [dict get $domain_count $main_domain]} {
+    set main_domain $domain
+  }
+}
+set main_ids {}
+set other_ids [dict create]
+for {set id 0} {$id < [llength $elements]} {incr id} {
+  if {$::scan_domain($id) eq $main_domain} {
+    lappend main_ids $id
+  } else {
+    dict lappend other_ids $::scan_domain($id) $id
+  }
+}
+
+proc distance {a b} {
+  return [expr {abs($::scan_x($a) - $::scan_x($b)) + abs($::scan_y($a) - $::scan_y($b))}]
+}
+
+# The path advances band by band along one axis and walks each band across
+# the other in narrow columns. Bands and columns start from the end nearer to
+# the last flop, so a chain crosses a macro along its short side.
+proc serpentine {ids band_height column_width from_high across_high along across} {
+  upvar #0 $along position
+  upvar #0 $across offset
+  set sorted [lsort -integer [lmap id $ids {set position($id)}]]
+  set low [lindex $sorted 0]
+  set band_count [expr {([lindex $sorted end] - $low) / $band_height + 1}]
+  set offsets [lsort -integer [lmap id $ids {set offset($id)}]]
+  set offset_min [lindex $offsets 0]
+  foreach id $ids {
+    set band [expr {($position($id) - $low) / $band_height}]
+    if {$from_high} {
+      set band [expr {$band_count - 1 - $band}]
+    }
+    set column [expr {($offset($id) - $offset_min) / $column_width}]
+    if {![info exists cell($band,$column)]} {
+      lappend columns_of($band) $column
+    }
+    lappend cell($band,$column) $id
+  }
+  set order {}
+  set here_position [expr {$from_high ? [lindex $sorted end] : $low}]
+  set here_offset [lindex $offsets [expr {$across_high ? "end" : 0}]]
+  for {set band 0} {$band < $band_count} {incr band} {
+    if {![info exists columns_of($band)]} {
+      continue
+    }
+    set columns [lsort -integer $columns_of($band)]
+    set first_offset [expr {$offset_min + [lindex $columns 0] * $column_width}]
+    set last_offset [expr {$offset_min + [lindex $columns end] * $column_width}]
+    if {abs($here_offset - $last_offset) < abs($here_offset - $first_offset)} {
+      set columns [lreverse $columns]
+    }
+    foreach column $columns {
+      set column_ids [lsort -command [list apply {{array a b} {
+        upvar #0 $array value
+        expr {$value($a) - $value($b)}
+      }} $along] $cell($band,$column)]
+      set bottom $position([lindex $column_ids 0])
+      set top $position([lindex $column_ids end])
+      if {abs($here_position - $top) < abs($here_position - $bottom)} {
+        set column_ids [lreverse $column_ids]
+      }
+      lappend order {*}$column_ids
+      set here_position $position([lindex $order end])
+      set here_offset $offset([lindex $order end])
+    }
+  }
+  return $order
+}
+
+# flops closer than the link distance join one cluster
+proc clusters {ids link} {
+  foreach id $ids {
+    set parent($id) $id
+    lappend grid([expr {$::scan_x($id) / $link}],[expr {$::scan_y($id) / $link}]) $id
+  }
+  foreach id $ids {
+    set gx [expr {$::scan_x($id) / $link}]
+    set gy [expr {$::scan_y($id) / $link}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [expr {$gx + $dx}],[expr {$gy + $dy}]
+        if {![info exists grid($key)]} {
+          continue
+        }
+        foreach other $grid($key) {
+          if {$other >= $id || [distance $id $other] > $link} {
+            continue
+          }
+          set a $id
+          while {$parent($a) ne $a} { set a $parent($a) }
+          set b $other
+          while {$parent($b) ne $b} { set b $parent($b) }
+          set parent($a) $b
+        }
+      }
+    }
+  }
+  set groups [dict create]
+  foreach id $ids {
+    set root $id
+    while {$parent($root) ne $root} { set root $parent($root) }
+    dict lappend groups $root $id
+  }
+  return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [dict values $groups]]
+}
+
+# A cluster is walked out along its long axis in one half and back in the
+# other, so that it can be spliced into the path at a single point.
+proc loop_orders {ids band_height column_width} {
+  set xs [lsort -integer [lmap id $ids {set ::scan_x($id)}]]
+  set ys [lsort -integer [lmap id $ids {set ::scan_y($id)}]]
+  if {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0]} {
+    set along ::scan_x
+    set across ::scan_y
+  } else {
+    set along ::scan_y
+    set across ::scan_x
+  }
+  set by_across [lsort -command [list apply {{array a b} {
+    upvar #0 $array value
+    expr {$value($a) - $value($b)}
+  }} $across] $ids]
+  set half [expr {[llength $ids] / 2}]
+  set near [lrange $by_across 0 [expr {$half - 1}]]
+  set far [lrange $by_across $half end]
+  set orders {}
+  foreach from_high {0 1} {
+    set loop {}
+    if {[llength $near] > 0} {
+      set loop [serpentine $near $band_height $column_width $from_high 0 $along $across]
+    }
+    lappend loop {*}[serpentine $far $band_height $column_width [expr {!$from_high}] 1 $along $across]
+    lappend orders $loop [lreverse $loop]
+  }
+  return $orders
+}
+
+# cheapest splice of a cluster into the path, at either end or between two flops
+proc splice {path cluster_ids band_height column_width} {
+  set best {}
+  set best_cost ""
+  set length [llength $path]
+  foreach order [loop_orders $cluster_ids $band_height $column_width] {
+    set first [lindex $order 0]
+    set last [lindex $order end]
+    set candidates [list [list 0 [distance $last [lindex $path 0]]] \
+      [list $length [distance [lindex $path end] $first]]]
+    for {set i 1} {$i < $length} {incr i} {
+      set before [lindex $path [expr {$i - 1}]]
+      set after [lindex $path $i]
+      set cost [expr {[distance $before $first] + [distance $last $after] - [distance $before $after]}]
+      lappend candidates [list $i $cost]
+    }
+    foreach candidate $candidates {
+      lassign $candidate position cost
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set best [list $position $order]
+      }
+    }
+  }
+  lassign $best position order
+  return [linsert $path $position {*}$order]
+}
+
+# A long hop is mended by reversing the stretch between it and a nearby hop,
+# where that shortens both new hops and adds no domain change.
+proc untangle {path max_hop window} {
+  set count [llength $path]
+  for {set i 0} {$i < $count - 1} {incr i} {
+    set a [lindex $path $i]
+    set b [lindex $path $i+1]
+    set hop [distance $a $b]
+    if {$hop <= $max_hop} {
+      continue
+    }
+    set best -1
+    set best_worst $hop
+    set crossings [expr {($::scan_domain($a) ne $::scan_domain($b))}]
+    set from [expr {max(0, $i - $window)}]
+    set to [expr {min($count - 1, $i + $window)}]
+    for {set j $from} {$j < $to} {incr j} {
+      if {$j == $i} {
+        continue
+      }
+      set c [lindex $path $j]
+      set d [lindex $path $j+1]
+      set worst [expr {max([distance $a $c], [distance $b $d])}]
+      if {$worst >= $best_worst} {
+        continue
+      }
+      set new_crossings [expr {($::scan_domain($a) ne $::scan_domain($c)) + ($::scan_domain($b) ne $::scan_domain($d))}]
+      if {$new_crossings > $crossings + ($::scan_domain($c) ne $::scan_domain($d))} {
+        continue
+      }
+      set best $j
+      set best_worst $worst
+    }
+    if {$best > $i} {
+      set path [concat [lrange $path 0 $i] [lreverse [lrange $path $i+1 $best]] [lrange $path $best+1 end]]
+    } elseif {$best >= 0} {
+      set path [concat [lrange $path 0 $best] [lreverse [lrange $path $best+1 $i]] [lrange $path $i+1 end]]
+    }
+  }
+  return $path
+}
+
+proc path_cost {path max_hop} {
+  set long 0
+  set total 0
+  for {set i 1} {$i < [llength $path]} {incr i} {
+    set hop [distance [lindex $path [expr {$i - 1}]] [lindex $path $i]]
+    incr total $hop
+    if {$hop > $max_hop} {
+      incr long
+    }
+  }
+  return [list $long $total]
+}
+
+# path through every flop
+# Each start corner and band height is tried, and the path with the fewest
+# long hops, then the least wire, is kept.
+set cluster_list {}
+dict for {domain ids} $other_ids {
+  lappend cluster_list {*}[clusters $ids $cluster_link]
+}
+set best_path {}
+set best_cost {}
+foreach band_um {6 8 10 12} {
+  foreach from_top {1 0} {
+    foreach west_first {1 0} {
+      set path [serpentine $main_ids [expr {$band_um * $dbu}] $column_width $from_top [expr {!$west_first}] \
+        ::scan_y ::scan_x]
+      foreach cluster $cluster_list {
+        set path [splice $path $cluster [expr {4 * $dbu}] $column_width]
+      }
+      set path [untangle [untangle $path $max_hop 400] $max_hop 400]
+      set cost [path_cost $path $max_hop]
+      if {$best_cost eq "" || [lindex $cost 0] < [lindex $best_cost 0]
+          || ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
+        set best_cost $cost
+        set best_path $path
+      }
+    }
+  }
+}
+
+# equal lengths
+set total [llength $best_path]
+set base [expr {$total / $chain_count}]
+set extra [expr {$total % $chain_count}]
+set pieces {}
+set start 0
+for {set k 0} {$k < $chain_count} {incr k} {
+  set size [expr {$base + ($k < $extra)}]
+  lappend pieces [lrange $best_path $start [expr {$start + $size - 1}]]
+  incr start $size
+}
+
+# ports
+# Each piece goes to the port pair, and runs in the direction, that needs the
+# least wire to the north edge, picked greedily from the cheapest match.
+proc port_point {block name} {
+  set bterm [$block findBTerm $name]
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc point_distance {point id} {
+  lassign $point x y
+  return [expr {abs($x - $::scan_x($id)) + abs($y - $::scan_y($id))}]
+}
+set matches {}
+for {set port 0} {$port < $chain_count} {incr port} {
+  set in_point [port_point $block "scan_in\[$port\]"]
+  set out_point [port_point $block "scan_out\[$port\]"]
+  for {set k 0} {$k < $chain_count} {incr k} {
+    set piece [lindex $pieces $k]
+    set forward [expr {[point_distance $in_point [lindex $piece 0]] + [point_distance $out_point [lindex $piece end]]}]
+    set backward [expr {[point_distance $in_point [lindex $piece end]] + [point_distance $out_point [lindex $piece 0]]}]
+    lappend matches [list $forward $k $port 0] [list $backward $k $port 1]
+  }
+}
+set chains [dict create]
+set used_ports {}
+foreach match [lsort -integer -index 0 $matches] {
+  lassign $match cost k port reversed
+  if {[dict exists $chains $port] || $k in $used_ports} {
+    continue
+  }
+  lappend used_ports $k
+  set piece [lindex $pieces $k]
+  dict set chains $port [expr {$reversed ? [lreverse $piece] : $piece}]
+}
+
+proc place_next_to {inst neighbour} {
+  set location [$neighbour getLocation]
+  $inst setLocation [lindex $location 0] [lindex $location 1]
+  $inst setPlacementStatus PLACED
+}
+
+# A driver that is left with nothing to drive is removed, and so is any cell
+# that fed only that driver, such as the tie cell behind scan_out.
+proc remove_driver {block iterm} {
+  set inst [$iterm getInst]
+  $iterm disconnect
+  foreach other [$inst getITerms] {
+    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+      return
+    }
+  }
+  set inputs {}
+  foreach other [$inst getITerms] {
+    if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+      lappend inputs [$other getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    set loads 0
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      foreach other [$net getITerms] {
+        remove_driver $block $other
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# stitching
+set lockups 0
+set longest 0
+set longest_chain 0
+set summary {}
+for {set port 0} {$port < $chain_count} {incr port} {
+  set chain [dict get $chains $port]
+  set first [lindex $elements [lindex $chain 0]]
+  set last [lindex $elements [lindex $chain end]]
+
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$port]
+  place_next_to $buffer $first
+  [$buffer findITerm A] connect [port_net $block "scan_in\[$port\]"]
+  set previous [odb::dbNet_create $block scan_in_buffer_${port}_out]
+  [$buffer findITerm Y] connect $previous
+
+  set chain_lockups 0
+  set chain_longest 0
+  set domains [list $::scan_domain([lindex $chain 0])]
+  for {set i 0} {$i < [llength $chain]} {incr i} {
+    set id [lindex $chain $i]
+    set inst [lindex $elements $id]
+    if {$i > 0} {
+      set before [lindex $chain [expr {$i - 1}]]
+      set hop [distance $before $id]
+      if {$hop > $chain_longest} {
+        set chain_longest $hop
+      }
+      if {$::scan_domain($before) ne $::scan_domain($id)} {
+        # the latch holds the launched bit through the high phase, so the
+        # other domain may be clocked up to half a period late
+        set launch [lindex $elements $before]
+        set latch [odb::dbInst_create $block $lockup_master scan_lockup_${port}_$chain_lockups]
+        place_next_to $latch $launch
+        [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+        [$latch findITerm D] connect $previous
+        set previous [odb::dbNet_create $block scan_lockup_${port}_${chain_lockups}_q]
+        [$latch findITerm Q] connect $previous
+        incr chain_lockups
+        lappend domains $::scan_domain($id)
+      }
+    }
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # scan_out loses its tie cell
+  set out_net [port_net $block "scan_out\[$port\]"]
+  set shared 0
+  foreach iterm [$out_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set shared 1
+    }
+  }
+  if {$shared} {
+    set bterm [$block findBTerm "scan_out\[$port\]"]
+    $bterm disconnect
+    set out_net [odb::dbNet_create $block scan_out_buffer_${port}_out]
+    $bterm connect $out_net
+  }
+  foreach iterm [$out_net getITerms] {
+    remove_driver $block $iterm
+  }
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$port]
+  place_next_to $buffer $last
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+
+  incr lockups $chain_lockups
+  if {$chain_longest > $longest} {
+    set longest $chain_longest
+    set longest_chain $port
+  }
+  lappend summary [format "%5d %7d %8d  %-24s %7.1f" $port [llength $chain] $chain_lockups \
+    [join $domains ">"] [expr {double($chain_longest) / $dbu}]]
+}
+
+puts "scan stitch: [llength $elements] scan flops in $chain_count chains of $base to\
+  [expr {$base + ($extra > 0)}], $lockups lockup latches, longest hop\
+  [format %.1f [expr {double($longest) / $dbu}]] um (chain $longest_chain)"
+puts "chain  length  lockups  domains                  longest hop (um)"
+foreach line $summary {
+  puts $line
+}
