@@ -1,0 +1,312 @@
+Floorplan
+=========
+
+``arauca_gv`` is one rectangle, 1.4 times as wide as it is tall, with its
+long side east-west. The eight match banks stand in two rows of four in the
+middle of the core, with a lane slot between the two banks of each lane. The
+north band holds the AHB slave, the TAP, the BIST controller, the sampler and
+the solver with its scratch macro. The south band holds the load unit, the
+tracker and the result streamer, whose two 256x32 macros stand on the south
+edge between the two lane slots of the south row. The two stages of the
+pass-through bus sit in strips along the west and east edges.
+
+The flow derives every place below from the netlist and from ``NUM_LANES``
+when it runs. The scripts are in ``flow/`` and find the macros by master
+name and instance name, so no coordinate is written down anywhere.
+
+Core size
+---------
+
+The core is sized at 54% utilization over the cell and macro area of the
+synthesized netlist, before the scan flops are swapped in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - plan
+     - four-lane netlist
+   * - cells
+     - 49,000
+     - 58,591
+   * - cell area (um2)
+     - 6,125 (0.125 um2 a cell)
+     - 7,831
+   * - macro area (um2)
+     - 6,554
+     - 6,554
+   * - core area at 54% (um2)
+     - 23,480
+     - 26,640
+   * - core (um)
+     - 181.3 x 129.5
+     - 193.4 x 138.0
+
+The macro area is eight ``fakeram_256x64`` (16.72 x 42.0 um), two
+``fakeram7_256x32`` (8.36 x 42.0 um) and one ``fakeregfile_64x64``
+(8.36 x 28.0 um). Width and height follow from the area A as
+W = (1.4 A)^1/2 and H = W / 1.4. The die adds a 2.16 um margin on every
+side, which puts the core origin on a multiple of both the row height
+(0.27 um) and the M4 track pitch (0.048 um).
+
+The four-lane netlist is the first full synthesis with the solver still a
+black box, so its row of the table will change once the solver is in.
+
+Macro places
+------------
+
+Vertically the core holds, from south to north, the south band, the south
+bank row, a channel, the north bank row and the north band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height
+     - four-lane netlist (um)
+   * - north band
+     - scratch height plus two halos, 28 + 2 x 1.08
+     - 30.16
+   * - bank rows
+     - 42.0 each
+     - 84.0
+   * - south band
+     - 60% of what is left
+     - 14.0
+   * - channel between the rows
+     - 40% of what is left
+     - 9.8
+
+Horizontally each bank row holds, from west to east, the west strip, two
+banks with a lane slot between them, the middle gap, two more banks with a
+lane slot, and the east strip. The middle gap is as wide as the two tracker
+macros, the channel between them and four halos, 2 x 8.36 + 17.28 +
+4 x 1.08 = 38.32 um. A lane slot takes what is left,
+(W - 2 x 16.2 - 4 x 16.72 - 38.32) / 2, which is 21.9 um on the planned core
+and 27.8 um on the four-lane core.
+
+Lane l serves banks l + k x ``NUM_LANES``. Each bank row takes half of the
+lanes, and each lane takes 8 / ``NUM_LANES`` of the row's four bank columns,
+so the lanes form a 2 x 2 arrangement with four lanes, share a slot in pairs
+with eight, and span both slots of a row with two. All pins of a bank are on
+one edge on M4, and the bank west of its slot is mirrored so that both banks
+of a slot face it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - lane
+     - place in the four-lane core (um from the core origin)
+     - orientation
+   * - ``u_bank_0``, ``u_bank_4``
+     - 0
+     - (16.20, 14.04), (60.75, 14.04)
+     - R180, MX
+   * - ``u_bank_1``, ``u_bank_5``
+     - 1
+     - (115.78, 14.04), (160.38, 14.04)
+     - R180, MX
+   * - ``u_bank_2``, ``u_bank_6``
+     - 2
+     - (16.20, 65.88), (60.75, 65.88)
+     - R180, MX
+   * - ``u_bank_3``, ``u_bank_7``
+     - 3
+     - (115.78, 65.88), (160.38, 65.88)
+     - R180, MX
+   * - ``u_count_log``, ``u_mask_store``
+     -
+     - (79.65, 0.00), (105.30, 0.00)
+     - MY, R0
+   * - ``u_scratch``
+     -
+     - (92.45, 108.00)
+     - R0
+
+Every macro keeps an upright orientation (R0, MX, MY or R180), because its
+supply pins are horizontal M4 bars that the vertical M5 straps must cross.
+A macro sits on the site and row grid, and its signal pins must also lie on
+M4 tracks. Rows and M4 tracks coincide only every 2.16 um, so the script
+searches rows from the wanted place and takes the first one where the macro,
+or its copy flipped upside down, has its pins on track. This is why the
+banks above stand as R180 and MX rather than MY and R0. The tracker macros
+sit flush with the south edge. The scratch macro can't always meet the north
+edge for the same reason, and it stays within 2.16 um of it, where no row
+fits.
+
+Channels and keep-outs
+----------------------
+
+Rows stop 1.08 um short of every macro, and no cell is placed in that halo.
+A row piece shorter than 14 um gets no tap and is removed, so every channel
+that must hold cells is wider than 14 um plus its halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - width (um)
+     - reason
+   * - west and east strips
+     - 16.2
+     - 257 bus flops each, and a row piece of 15.12 um beside the banks
+   * - between the tracker macros
+     - 17.28
+     - the tracker's logic, with both macros' pins facing it
+   * - lane slots
+     - 21.9 or more
+     - the lane's input registers at its banks' pin edges
+
+A scan chain steps across one bank in 16.72 + 2 x 1.08 = 18.9 um, and across
+a bank and the tracker macro beside it in 29.4 um, so no hop has to exceed
+30 um. The banks are 42 um tall, and chains pass them through the bands and
+the channel between the rows rather than along their long side.
+
+The two bus stages are held in the strips by inclusive regions, which other
+cells may share. Without them both stages settled near the west edge.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - count
+     - layers
+   * - west
+     - ``fwb_in_valid``, ``fwb_in_data[255:0]``
+     - 257
+     - M4 and M6 alternating
+   * - east
+     - ``fwb_out_valid``, ``fwb_out_data[255:0]``
+     - 257
+     - M4 and M6 alternating
+   * - south
+     - match and result ports, ``core_clk``, ``core_rst_n``
+     - 136
+     - M5
+   * - north
+     - AHB, ``irq``, JTAG, scan, ``fab_clk``, ``fab_rst_n``
+     - 136
+     - M5
+
+Bit i of the bus enters on the west edge and leaves on the east edge at the
+same height and on the same layer, with valid in the middle of the word, so
+every bit crosses the block in a straight line on M6 over the lanes. The
+257 pins share the core height less 2 um at each end, a pin every 0.52 um,
+which leaves each layer a pin every 1.04 um (21 M4 or 16 M6 tracks). On the
+south edge the match stream takes the part west of the centre and the result
+stream the part east of it, and no pin is placed along the tracker macros.
+All pins are fixed once placed.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch per net (um)
+   * - M1, M2
+     - rails
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4 (2.7 over macros)
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 12.5
+   * - M8
+     - horizontal
+     - 1.6
+     - 12.5
+   * - M9
+     - vertical
+     - 1.6
+     - 12.5
+
+Each macro gets its own grid of M5 straps at 2.7 um, joined to its M4 supply
+bars below and to the M6 straps above. The vias between M6 and M7 and between
+M8 and M9 use a cut pitch of 0.078 um and 0.114 um, because the default via
+arrays break the kit's cut spacing. The supply pins of the block are on M9.
+
+The M8 and M9 mesh carries no signals and is sized from the following
+estimate of the static drop on one rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - peak power, lanes, solver and bus active
+     - 50 mW (2.1 W/mm2)
+   * - peak current at 0.70 V
+     - 71 mA
+   * - limit at peak load (3% at 1.25 times peak)
+     - 2.4%, 16.8 mV
+   * - bumps of one rail (50 um checkerboard)
+     - one per 5,000 um2, 4.7 over the core
+   * - current per bump
+     - 15.1 mA
+   * - mesh resistance, 0.4 ohm a square at 1.6 um every 12.5 um
+     - 3.1 ohm a square
+   * - mesh drop, fed under a 16 um pad to 40 um around it
+     - 8.5 mV
+   * - mesh drop with 25% for uneven load
+     - 10.6 mV
+   * - M7 down to the rails
+     - 2.1 mV (0.3%)
+   * - total at peak
+     - 12.7 mV, 1.8%
+
+The mesh drop treats each bump as the centre of a disc of 5,000 um2 that
+draws its current evenly, fed over a radius of 8 um. That gives
+I R / (2 pi) (ln(R / r) - (1 - r^2 / R^2) / 2) = 0.18 I R for R = 40 um and
+r = 8 um. The result, 1.8% at peak or 2.3% at 1.25 times peak, leaves 0.6
+points of the limit for the estimate of peak power. The bumps should sit over
+the banks, each pad over at least one M9 strap of its own net, which a
+12.5 um pitch under a 16 um pad always gives.
+
+M8 and M9 have no resistance in the platform, which stops the drop analysis.
+The flow gives them the extraction rules' values in ``flow/set_rc.tcl``.
+
+Scan flops
+----------
+
+After the taps are placed, every ``DFFHQNx`` and ``DFFLQNx`` flop is replaced
+by the scan flop of the same drive (``SDFHx``, ``SDFLx``) under the same
+name. The TAP's registers and both stages of each reset synchronizer stay
+non-scan, because they need an asynchronous clear that no ASAP7 scan flop
+has. SE is on ``scan_en`` and SI is looped back from the flop's own QN until
+the chains are stitched in placement order. On the four-lane netlist the taps
+and the swap add 808 um2, 10% of the cell area, which raises utilization from
+54% to 57%. Repair during placement brings it to 59%.
+
+Checks
+------
+
+The flow stops with an error on:
+
+- any warning while the SDC is read, such as a pattern that matches nothing
+- an unconstrained endpoint reported by ``check_setup``
+- a macro that is turned, off the row grid, with pins off the M4 tracks,
+  outside the core, overlapping another or not fixed
+- a supply pin on no net, or a supply shape cut off from the grid
+- a register outside the TAP and the reset synchronizers left without scan
+
+``scripts/check_floorplan.py`` reads a placed DEF and holds it to the
+floorplan: the settings above, aspect ratio, utilization from 54% to 72%,
+the halos, the pin edges and the paired bus pins, bank orientation, pin
+layers up to M7, and ``scan_en`` on every SE pin through its buffer tree.

@@ -1,0 +1,42 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - place_01_four_lanes
+     - detailed placement
+     - -6.6
+     - -6.6
+     - not run
+     - 0.095
+     - not run
+     - 15,614
+   * - place_02_strip_width
+     - detailed placement
+     - +0.9
+     - 0
+     - not run
+     - 0.099
+     - not run
+     - 15,536
+   * - place_03_flow_stops
+     - floorplan, failed on purpose
+     -
+     -
+     -
+     -
+     -
+     -
+
+WNS and TNS are setup on ``core_clk`` in ``func`` at the slow corner after
+detailed placement, with ideal clocks and estimated wires. Area counts cells,
+taps and macros.
