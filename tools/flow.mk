@@ -45,8 +45,13 @@ flow-place: $(SYNTH_NETLIST)
 	    > $(FLOW_WORK)/write_def.tcl; \
 	  $(ROUTER) -exit $(FLOW_WORK)/write_def.tcl > /dev/null; \
 	done
+	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/3_5_place_dp.def
+
+flow-picture:
+	LAYOUT_DEF=$(FLOW_RESULTS)/3_5_place_dp.def LAYOUT_PNG=doc/layout.png \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 python3 flow/layout_image.py
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
 
-.PHONY: flow-place flow-clean
+.PHONY: flow-place flow-picture flow-clean
