@@ -18,6 +18,8 @@ package agv_model_pkg;
     int        centroid [4];
     int        shift;
     bit [31:0] normalized [9];
+    int        perf_pass;
+    int        perf_matches;
   } agv_job_t;
 
   typedef struct {
@@ -37,10 +39,10 @@ package agv_model_pkg;
   localparam bit [31:0] SEED_DEFAULT    = 32'h2545_F491;
   localparam int        MAX_MATCHES     = 2048;
 
-  localparam bit [31:0] FP_ZERO  = 32'h0000_0000;
-  localparam bit [31:0] FP_ONE   = 32'h3F80_0000;
-  localparam bit [31:0] FP_HALF  = 32'h3F00_0000;
-  localparam bit [31:0] FP_3_8   = 32'h3EC0_0000;
+  localparam bit [31:0] FP_ZERO          = 32'h0000_0000;
+  localparam bit [31:0] FP_ONE           = 32'h3F80_0000;
+  localparam bit [31:0] FP_HALF          = 32'h3F00_0000;
+  localparam bit [31:0] FP_THREE_EIGHTHS = 32'h3EC0_0000;
 
   // fp32 fused multiply-add
 
@@ -54,32 +56,45 @@ package agv_model_pkg;
     return -1;
   endfunction
 
-  // Operands are placed in a 128-bit window whose bit 100 is at or above the
-  // larger top bit, and the smaller one is jammed into bit 0 when it falls out.
-  // The rounding point then stays at least 70 bits above the jam bit.
+  // a part that falls below the window is jammed into bit 0. this rounds
+  // exactly because the rounding point always stays 70 bits or more above it.
+  function automatic bit [FMA_WIDTH-1:0] agv_align(bit [47:0] significand, int shift);
+    bit [FMA_WIDTH-1:0] window;
+    bit [FMA_WIDTH-1:0] lost;
+    if (significand == 0)
+      return '0;
+    if (shift >= 0)
+      return FMA_WIDTH'(significand) << shift;
+    if (shift <= -FMA_WIDTH)
+      return 1;
+    window = FMA_WIDTH'(significand) >> (-shift);
+    lost = FMA_WIDTH'(significand) & ((FMA_WIDTH'(1) << (-shift)) - 1);
+    window[0] = window[0] | (lost != 0);
+    return window;
+  endfunction
+
   function automatic bit [31:0] agv_fma32(bit [31:0] a, bit [31:0] b, bit [31:0] c);
-    bit                     product_sign;
-    bit                     addend_sign;
-    bit                     result_sign;
-    bit [47:0]              product;
-    bit [23:0]              addend;
-    int                     product_exp;
-    int                     addend_exp;
-    int                     window_exp;
-    int                     shift;
-    bit [FMA_WIDTH-1:0]     product_window;
-    bit [FMA_WIDTH-1:0]     addend_window;
-    bit [FMA_WIDTH-1:0]     sum;
-    bit [FMA_WIDTH-1:0]     lost;
-    int                     top;
-    bit [24:0]              mantissa;
-    bit                     guard;
-    bit                     sticky;
-    int                     result_exp;
+    bit                 product_sign;
+    bit                 addend_sign;
+    bit                 result_sign;
+    bit [47:0]          product;
+    bit [23:0]          addend;
+    int                 product_exp;
+    int                 addend_exp;
+    int                 window_exp;
+    bit [FMA_WIDTH-1:0] product_window;
+    bit [FMA_WIDTH-1:0] addend_window;
+    bit [FMA_WIDTH-1:0] sum;
+    int                 top;
+    int                 shift;
+    bit [24:0]          mantissa;
+    bit                 guard;
+    bit                 sticky;
+    int                 result_exp;
 
     // unpack, subnormals as zero
     product_sign = a[31] ^ b[31];
-    addend_sign  = c[31];
+    addend_sign = c[31];
     if (a[30:23] == 0 || b[30:23] == 0)
       product = 0;
     else
@@ -92,45 +107,15 @@ package agv_model_pkg;
     addend_exp = int'(c[30:23]) - 150;
 
     if (product == 0 && addend == 0)
-      return 32'h0000_0000;
+      return FP_ZERO;
 
-    // align
-    if (product == 0)
-      window_exp = addend_exp + 23 - FMA_TOP;
-    else if (addend == 0)
-      window_exp = product_exp + 47 - FMA_TOP;
-    else if (product_exp + 47 > addend_exp + 23)
+    // align below bit FMA_TOP
+    if (addend == 0 || (product != 0 && product_exp + 47 > addend_exp + 23))
       window_exp = product_exp + 47 - FMA_TOP;
     else
       window_exp = addend_exp + 23 - FMA_TOP;
-
-    product_window = 0;
-    if (product != 0) begin
-      shift = product_exp - window_exp;
-      if (shift >= 0) begin
-        product_window = FMA_WIDTH'(product) << shift;
-      end else if (shift > -FMA_WIDTH) begin
-        product_window = FMA_WIDTH'(product) >> (-shift);
-        lost = FMA_WIDTH'(product) & ((FMA_WIDTH'(1) << (-shift)) - 1);
-        product_window[0] = product_window[0] | (lost != 0);
-      end else begin
-        product_window = 1;
-      end
-    end
-
-    addend_window = 0;
-    if (addend != 0) begin
-      shift = addend_exp - window_exp;
-      if (shift >= 0) begin
-        addend_window = FMA_WIDTH'(addend) << shift;
-      end else if (shift > -FMA_WIDTH) begin
-        addend_window = FMA_WIDTH'(addend) >> (-shift);
-        lost = FMA_WIDTH'(addend) & ((FMA_WIDTH'(1) << (-shift)) - 1);
-        addend_window[0] = addend_window[0] | (lost != 0);
-      end else begin
-        addend_window = 1;
-      end
-    end
+    product_window = agv_align(product, product_exp - window_exp);
+    addend_window = agv_align(48'(addend), addend_exp - window_exp);
 
     // add magnitudes
     if (product_sign == addend_sign) begin
@@ -145,7 +130,7 @@ package agv_model_pkg;
     end
 
     if (sum == 0)
-      return 32'h0000_0000;
+      return FP_ZERO;
 
     // round to nearest even
     top = agv_msb(sum);
@@ -157,7 +142,6 @@ package agv_model_pkg;
       if (guard && (sticky || mantissa[0]))
         mantissa = mantissa + 1;
     end else begin
-      shift = 0;
       mantissa = 25'(sum << (23 - top));
     end
     result_exp = top + window_exp + 127;
@@ -168,7 +152,7 @@ package agv_model_pkg;
 
     // flush and saturate
     if (result_exp <= 0)
-      return 32'h0000_0000;
+      return FP_ZERO;
     if (result_exp >= 255)
       return {result_sign, 31'h7F7F_FFFF};
     return {result_sign, 8'(result_exp), mantissa[22:0]};
@@ -267,25 +251,25 @@ package agv_model_pkg;
   function automatic bit [31:0] agv_recip(bit [31:0] d);
     bit [31:0] seed;
     bit [31:0] error;
-    bit [31:0] poly;
-    seed  = agv_recip_seed(d);
+    bit [31:0] correction;
+    seed = agv_recip_seed(d);
     error = agv_fma32(agv_neg(d), seed, FP_ONE);
-    poly  = agv_fma32(error, error, error);
-    return agv_fma32(seed, poly, seed);
+    correction = agv_fma32(error, error, error);
+    return agv_fma32(seed, correction, seed);
   endfunction
 
   function automatic bit [31:0] agv_rsqrt(bit [31:0] x);
     bit [31:0] seed;
     bit [31:0] product;
     bit [31:0] error;
-    bit [31:0] poly;
+    bit [31:0] correction;
     bit [31:0] step;
-    seed    = agv_rsqrt_seed(x);
+    seed = agv_rsqrt_seed(x);
     product = agv_mul(x, seed);
-    error   = agv_fma32(agv_neg(seed), product, FP_ONE);
-    poly    = agv_fma32(error, FP_3_8, FP_HALF);
-    step    = agv_mul(seed, error);
-    return agv_fma32(step, poly, seed);
+    error = agv_fma32(agv_neg(seed), product, FP_ONE);
+    correction = agv_fma32(error, FP_THREE_EIGHTHS, FP_HALF);
+    step = agv_mul(seed, error);
+    return agv_fma32(step, correction, seed);
   endfunction
 
   // load statistics
@@ -430,6 +414,9 @@ package agv_model_pkg;
                                            input bit [63:0] sample [8], output agv_system_t a);
     int        x1, y1, x2, y2;
     bit [31:0] u1, v1, u2, v2;
+
+    // entries are set one by one because verilator 5.046 keeps only the first
+    // function call of an assignment pattern and leaves the others zero
     for (int i = 0; i < (model_h ? 4 : 8); i++) begin
       agv_split(sample[i], x1, y1, x2, y2);
       u1 = agv_normalized(x1, norm.cx1, norm.shift);
@@ -539,9 +526,9 @@ package agv_model_pkg;
 
   // solver: rank-two step
 
-  typedef bit [31:0] agv_mat3_t [3][3];
+  typedef bit [31:0] agv_matrix_t [3][3];
 
-  function automatic void agv_rotate(inout agv_mat3_t g, inout agv_mat3_t v, input int p, input int q);
+  function automatic void agv_rotate(inout agv_matrix_t g, inout agv_matrix_t v, input int p, input int q);
     int        k;
     bit [31:0] half_q, a, aa, h, y, root, w, d, bb, h2, y2, cosine, sine;
     bit [31:0] gkp, gkq, vip, viq;
@@ -584,7 +571,7 @@ package agv_model_pkg;
   endfunction
 
   function automatic void agv_rank_two(inout bit [31:0] x [9]);
-    agv_mat3_t f, g, v;
+    agv_matrix_t f, g, v;
     bit [31:0] t, z;
     int        smallest;
     int        pairs [3][2] = '{'{0, 1}, '{0, 2}, '{1, 2}};
@@ -673,7 +660,7 @@ package agv_model_pkg;
   endfunction
 
   function automatic longint agv_lane_coordinate(int coordinate, int centroid, int shift);
-    return agv_sat18((longint'(coordinate - centroid) <<< 12) >>> shift);
+    return agv_sat18(((longint'(coordinate) - longint'(centroid)) <<< 12) >>> shift);
   endfunction
 
   function automatic void agv_lane_points(input agv_norm_t norm, input agv_load_t load,
@@ -777,7 +764,7 @@ package agv_model_pkg;
 
   function automatic void agv_denormalize(input bit model_h, input agv_norm_t norm,
                                           input bit [31:0] coef [9], output bit [31:0] result [9]);
-    agv_mat3_t m, n, p;
+    agv_matrix_t m, n, p;
     bit [31:0] scale_down, scale_up;
     bit [31:0] x1, y1, x2, y2;
     bit [31:0] t;
@@ -846,6 +833,8 @@ package agv_model_pkg;
 
   // job
 
+  // call it after time 0. verilator compiles code that runs at time 0 for size,
+  // and a 2,048-match job of 300 hypotheses then takes about 0.8 s instead of 0.1 s.
   function automatic void agv_model_job(input agv_cfg_t cfg, input bit [63:0] beats [$],
                                         output bit [63:0] packet [$], output agv_job_t job);
     agv_load_t             load;
@@ -898,6 +887,12 @@ package agv_model_pkg;
         hyp.count = agv_score(cfg.model_h, norm, hyp.bfp, load.n, points, mask);
       agv_trace.push_back(hyp);
       agv_count_log[j % 256] = {16'(j), 3'b0, hyp.degenerate, 12'(hyp.count)};
+
+      // every pass of a job has the same length, so any scored hypothesis fixes them
+      if (!hyp.degenerate && cfg.num_lanes > 0) begin
+        job.perf_pass = 4 * ((load.n + cfg.num_lanes - 1) / cfg.num_lanes) - 3;
+        job.perf_matches = load.n;
+      end
 
       if (hyp.count > job.best_count) begin
         job.best_count = hyp.count;
