@@ -25,7 +25,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros: M5 straps across the horizontal M4 supply bars
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
-  -orient {R0 MX MY R180} -halo {1.08 1.08 1.08 1.08}
+  -orient {R0 MX MY R180} -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

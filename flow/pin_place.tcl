@@ -50,7 +50,7 @@ proc track_grid {block layer} {
 }
 set tracks [dict create M4 [track_grid $block M4] M6 [track_grid $block M6]]
 set widths [dict create M4 0.024 M6 0.032]
-set length 0.08
+set length 0.12
 
 set margin [expr {2 * $dbu}]
 set bottom [expr {[$core yMin] + $margin}]
