@@ -2,8 +2,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-set max_hop [expr {30 * $dbu}]
-set cluster_link [expr {12 * $dbu}]
+# The stitch aims 4 um under the 30 um hop limit, because repair and
+# legalization still move the flops after it.
+set max_hop [expr {26 * $dbu}]
 set column_width [expr {2 * $dbu}]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
@@ -14,6 +15,9 @@ set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 # falling-edge one, which the lockup scheme does not cover, so it stops the
 # script.
 set ::scan_roots [dict create]
+foreach name {scan_x scan_y scan_domain} {
+  array unset ::$name
+}
 
 proc clock_root {net} {
   set visited {}
@@ -228,29 +232,43 @@ proc loop_orders {ids band_height column_width} {
   return $orders
 }
 
-# cheapest splice of a cluster into the path, at either end or between two flops
-proc splice {path cluster_ids band_height column_width} {
+# Splice one of the orders into the path where it adds the least wire,
+# preferring places whose new hops stay short. With strict set, only such
+# places count, and an empty result means there is none.
+proc splice {path orders max_hop strict} {
   set best {}
   set best_cost ""
   set length [llength $path]
-  foreach order [loop_orders $cluster_ids $band_height $column_width] {
+  foreach order $orders {
     set first [lindex $order 0]
     set last [lindex $order end]
-    set candidates [list [list 0 [distance $last [lindex $path 0]]] \
-      [list $length [distance [lindex $path end] $first]]]
+    set candidates [list [list 0 [distance $last [lindex $path 0]] 0] \
+      [list $length [distance [lindex $path end] $first] 0]]
     for {set i 1} {$i < $length} {incr i} {
-      set before [lindex $path [expr {$i - 1}]]
+      set before [lindex $path $i-1]
       set after [lindex $path $i]
-      set cost [expr {[distance $before $first] + [distance $last $after] - [distance $before $after]}]
-      lappend candidates [list $i $cost]
+      set in [distance $before $first]
+      set out [distance $last $after]
+      lappend candidates [list $i [expr {$in + $out - [distance $before $after]}] [expr {max($in, $out)}]]
     }
+    lset candidates 0 2 [lindex $candidates 0 1]
+    lset candidates 1 2 [lindex $candidates 1 1]
     foreach candidate $candidates {
-      lassign $candidate position cost
+      lassign $candidate position cost worst
+      if {$worst > $max_hop} {
+        if {$strict} {
+          continue
+        }
+        set cost [expr {$cost + 1000 * $max_hop}]
+      }
       if {$best_cost eq "" || $cost < $best_cost} {
         set best_cost $cost
         set best [list $position $order]
       }
     }
+  }
+  if {$best eq ""} {
+    return ""
   }
   lassign $best position order
   return [linsert $path $position {*}$order]
@@ -298,58 +316,137 @@ proc untangle {path max_hop window} {
   return $path
 }
 
-proc path_cost {path max_hop} {
+proc crossings {path} {
+  set count 0
+  for {set i 1} {$i < [llength $path]} {incr i} {
+    if {$::scan_domain([lindex $path $i-1]) ne $::scan_domain([lindex $path $i])} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Where a band crosses two macros side by side, it and the next band both hop
+# too far. The stretch between the two hops ends at the far side twice, so it
+# is cut out, the near side is joined, and the stretch is spliced in where
+# another band passes the far side.
+proc reroute {path max_hop window} {
+  for {set round 0} {$round < 200} {incr round} {
+    set long {}
+    for {set i 0} {$i < [llength $path] - 1} {incr i} {
+      if {[distance [lindex $path $i] [lindex $path $i+1]] > $max_hop} {
+        lappend long $i
+      }
+    }
+    set mended 0
+    foreach i $long {
+      foreach j $long {
+        if {$j <= $i || $j - $i > $window} {
+          continue
+        }
+        if {[distance [lindex $path $i] [lindex $path $j+1]] > $max_hop} {
+          continue
+        }
+        set stretch [lrange $path $i+1 $j]
+        set rest [concat [lrange $path 0 $i] [lrange $path $j+1 end]]
+        set spliced [splice $rest [list $stretch [lreverse $stretch]] $max_hop 1]
+        if {$spliced ne "" && [crossings $spliced] <= [crossings $path]} {
+          set path $spliced
+          set mended 1
+          break
+        }
+      }
+      if {$mended} {
+        break
+      }
+    }
+    if {!$mended} {
+      break
+    }
+  }
+  return $path
+}
+
+# Candidate paths are ranked by long hops, then by domain changes past two
+# in a chain once it is cut, then by lockup latches, then by wire.
+proc path_cost {path max_hop chain_count} {
   set long 0
   set total 0
   for {set i 1} {$i < [llength $path]} {incr i} {
-    set hop [distance [lindex $path [expr {$i - 1}]] [lindex $path $i]]
+    set hop [distance [lindex $path $i-1] [lindex $path $i]]
     incr total $hop
     if {$hop > $max_hop} {
       incr long
     }
   }
-  return [list $long $total]
+  set excess 0
+  foreach piece [cut $path $chain_count] {
+    set changes [crossings $piece]
+    if {$changes > 2} {
+      incr excess [expr {$changes - 2}]
+    }
+  }
+  return [list $long $excess [crossings $path] $total]
+}
+
+proc ranks_before {cost other} {
+  foreach a $cost b $other {
+    if {$a != $b} {
+      return [expr {$a < $b}]
+    }
+  }
+  return 0
+}
+
+proc cut {path chain_count} {
+  set base [expr {[llength $path] / $chain_count}]
+  set extra [expr {[llength $path] % $chain_count}]
+  set pieces {}
+  set start 0
+  for {set k 0} {$k < $chain_count} {incr k} {
+    set size [expr {$base + ($k < $extra)}]
+    lappend pieces [lrange $path $start [expr {$start + $size - 1}]]
+    incr start $size
+  }
+  return $pieces
 }
 
 # path through every flop
-# Each start corner and band height is tried, and the path with the fewest
-# long hops, then the least wire, is kept.
-set cluster_list {}
-dict for {domain ids} $other_ids {
-  lappend cluster_list {*}[clusters $ids $cluster_link]
-}
+# Every band height, start corner and cluster reach is tried. A wide reach
+# joins the pieces of a bus strip and saves lockup latches, but a sprawling
+# cluster can leave a long hop inside its loop.
 set best_path {}
 set best_cost {}
-foreach band_um {6 8 10 12} {
-  foreach from_top {1 0} {
-    foreach west_first {1 0} {
-      set path [serpentine $main_ids [expr {$band_um * $dbu}] $column_width $from_top [expr {!$west_first}] \
-        ::scan_y ::scan_x]
-      foreach cluster $cluster_list {
-        set path [splice $path $cluster [expr {4 * $dbu}] $column_width]
-      }
-      set path [untangle [untangle $path $max_hop 400] $max_hop 400]
-      set cost [path_cost $path $max_hop]
-      if {$best_cost eq "" || [lindex $cost 0] < [lindex $best_cost 0]
-          || ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
-        set best_cost $cost
-        set best_path $path
+foreach link_um {12 16 20} {
+  set cluster_list {}
+  dict for {domain ids} $other_ids {
+    lappend cluster_list {*}[clusters $ids [expr {$link_um * $dbu}]]
+  }
+  foreach band_um {6 8 10 12} {
+    foreach from_top {1 0} {
+      foreach west_first {1 0} {
+        set path [serpentine $main_ids [expr {$band_um * $dbu}] $column_width $from_top [expr {!$west_first}] \
+          ::scan_y ::scan_x]
+        foreach cluster $cluster_list {
+          set path [splice $path [loop_orders $cluster [expr {4 * $dbu}] $column_width] $max_hop 0]
+        }
+        set path [reroute [untangle [untangle $path $max_hop 400] $max_hop 400] $max_hop 3000]
+        set cost [path_cost $path $max_hop $chain_count]
+        if {$best_cost eq "" || [ranks_before $cost $best_cost]} {
+          set best_cost $cost
+          set best_path $path
+          set best_setting "clusters within $link_um um: [lmap c $cluster_list {llength $c}],\
+            bands of $band_um um"
+        }
       }
     }
   }
 }
+puts "scan stitch: $best_setting"
 
-# equal lengths
-set total [llength $best_path]
-set base [expr {$total / $chain_count}]
-set extra [expr {$total % $chain_count}]
-set pieces {}
-set start 0
-for {set k 0} {$k < $chain_count} {incr k} {
-  set size [expr {$base + ($k < $extra)}]
-  lappend pieces [lrange $best_path $start [expr {$start + $size - 1}]]
-  incr start $size
-}
+set pieces [cut $best_path $chain_count]
+set base [expr {[llength $best_path] / $chain_count}]
+set extra [expr {[llength $best_path] % $chain_count}]
 
 # ports
 # Each piece goes to the port pair, and runs in the direction, that needs the
@@ -375,13 +472,13 @@ for {set port 0} {$port < $chain_count} {incr port} {
   }
 }
 set chains [dict create]
-set used_ports {}
+set used_pieces {}
 foreach match [lsort -integer -index 0 $matches] {
   lassign $match cost k port reversed
-  if {[dict exists $chains $port] || $k in $used_ports} {
+  if {[dict exists $chains $port] || $k in $used_pieces} {
     continue
   }
-  lappend used_ports $k
+  lappend used_pieces $k
   set piece [lindex $pieces $k]
   dict set chains $port [expr {$reversed ? [lreverse $piece] : $piece}]
 }
