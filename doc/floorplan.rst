@@ -219,11 +219,11 @@ Power grid
    * - M5
      - vertical
      - 0.12
-     - 5.4 (2.7 over macros)
+     - 2.7
    * - M6
      - horizontal
      - 0.288
-     - 5.4
+     - 2.7
    * - M7
      - vertical
      - 0.544
@@ -231,19 +231,21 @@ Power grid
    * - M8
      - horizontal
      - 1.6
-     - 12.5
+     - 6.25
    * - M9
      - vertical
      - 1.6
-     - 12.5
+     - 6.25
 
 Each macro gets its own grid of M5 straps at 2.7 um, joined to its M4 supply
 bars below and to the M6 straps above. The vias between M6 and M7 and between
 M8 and M9 use a cut pitch of 0.078 um and 0.114 um, because the default via
 arrays break the kit's cut spacing. The supply pins of the block are on M9.
 
-The M8 and M9 mesh carries no signals and is sized from the following
-estimate of the static drop on one rail.
+The grid is sized for the specification's limit of 3% per rail at 1.25
+times peak load, held as 2.4% at peak load. The bumps are on a 50 um
+checkerboard with VDD and VSS alternating, so each rail has one bump per
+5,000 um2, and each bump feeds the M9 straps under its 16 um pad.
 
 .. list-table::
    :header-rows: 1
@@ -252,32 +254,36 @@ estimate of the static drop on one rail.
      - value
    * - peak power, lanes, solver and bus active
      - 50 mW (2.1 W/mm2)
-   * - peak current at 0.70 V
-     - 71 mA
-   * - limit at peak load (3% at 1.25 times peak)
-     - 2.4%, 16.8 mV
-   * - bumps of one rail (50 um checkerboard)
-     - one per 5,000 um2, 4.7 over the core
+   * - peak current at 0.63 V
+     - 79 mA
+   * - limit at peak load
+     - 2.4%, 15.1 mV
+   * - bumps of one rail
+     - 4.7 over a core of 23,500 um2
    * - current per bump
-     - 15.1 mA
-   * - mesh resistance, 0.4 ohm a square at 1.6 um every 12.5 um
-     - 3.1 ohm a square
+     - 16.9 mA
+   * - M8 and M9 mesh, 0.4 ohm a square at 1.6 um every 6.25 um
+     - 1.56 ohm a square
    * - mesh drop, fed under a 16 um pad to 40 um around it
-     - 8.5 mV
+     - 4.7 mV
    * - mesh drop with 25% for uneven load
-     - 10.6 mV
-   * - M7 down to the rails
-     - 2.1 mV (0.3%)
-   * - total at peak
-     - 12.7 mV, 1.8%
+     - 5.9 mV
+   * - left for M7 down to the rails
+     - 9.2 mV
 
 The mesh drop treats each bump as the centre of a disc of 5,000 um2 that
 draws its current evenly, fed over a radius of 8 um. That gives
 I R / (2 pi) (ln(R / r) - (1 - r^2 / R^2) / 2) = 0.18 I R for R = 40 um and
-r = 8 um. The result, 1.8% at peak or 2.3% at 1.25 times peak, leaves 0.6
-points of the limit for the estimate of peak power. The bumps should sit over
-the banks, each pad over at least one M9 strap of its own net, which a
-12.5 um pitch under a 16 um pad always gives.
+r = 8 um.
+
+The grid below M8 doesn't lend itself to such an estimate, so the drop of
+the whole grid was computed on the placed four-lane netlist at default
+activity, with the bumps anchored over ``u_bank_0``. The first grid, with
+M5 and M6 at 5.4 um and M8 and M9 at 12.5 um, dropped 4.4% at 50 mW. Halving
+the pitch of M5 and M6 and of M8 and M9 brought the worst rail to 29.9 mV at
+111 mW, which is 13.5 mV or 2.1% at 50 mW. The grid therefore holds the
+limit up to a peak of about 56 mW. Sign-off repeats the analysis with the
+workload's power.
 
 M8 and M9 have no resistance in the platform, which stops the drop analysis.
 The flow gives them the extraction rules' values in ``flow/set_rc.tcl``.

@@ -28,3 +28,8 @@ close $channel
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end >> $report
 report_checks -path_delay max -corner slow -path_group core_clk -group_path_count 3 -fields {slew cap fanout} >> $report
 report_design_area >> $report
+
+# static drop at default activity, to size the supply mesh
+if {[info exists ::env(DROP_CHECK)] && $::env(DROP_CHECK)} {
+  source $::env(FLOW_DIR)/drop_check.tcl
+}
