@@ -1,0 +1,698 @@
+  // workload: F job of 2,048 matches with the bus busy every cycle
+  task automatic test_workload();
+    bit [63:0] beats[$];
+    int passes;
+    int pass_bound;
+    int interval_bound;
+    ahb_write(REG_IRQ_ENABLE, 32'h1);
+    configure(0, 24'h000400, 16'd6, 32'h0BAD_5EED);
+    scene_f(beats, 2048, 60, motion_general(0.02, -0.01, 0.3, 0.05, -1.0));
+    bus_percent = 100;
+    run_job(beats);
+    passes = scored_hypotheses();
+    if (passes < 4)
+      fail($sformatf("workload scored only %0d models, at least 4 are needed", passes));
+
+    read_perf();
+    pass_bound = 4 * perf_matches / num_lanes;
+    interval_bound = 8192 / num_lanes > 2500 ? 8192 / num_lanes : 2500;
+    $display("FIGURE lanes %0d", num_lanes);
+    $display("FIGURE score_matches %0d", perf_matches);
+    $display("FIGURE score_cycles %0d", perf_pass);
+    $display("FIGURE solve8_cycles %0d", perf_solve);
+    $display("FIGURE interval8_cycles %0d", perf_interval);
+    if (perf_matches != 2048)
+      fail($sformatf("PERF_MATCHES %0d, the pass must score all 2,048 matches", perf_matches));
+    if (perf_pass > pass_bound)
+      fail($sformatf("scoring pass took %0d cycles, bound 4 * %0d / %0d = %0d",
+                     perf_pass, perf_matches, num_lanes, pass_bound));
+    if (perf_solve > 2500 || perf_solve == 0)
+      fail($sformatf("F solve took %0d cycles, bound 2,500", perf_solve));
+    if (perf_interval > interval_bound || perf_interval == 0)
+      fail($sformatf("F pass interval %0d cycles, bound %0d", perf_interval, interval_bound));
+    check_job_done_irq();
+    bus_percent = 0;
+  endtask
+
+  // H job of 2,048 matches
+  task automatic test_homography();
+    bit [63:0] beats[$];
+    int interval_bound;
+    configure(1, 24'h000400, 16'd6, 32'h0000_C0DE);
+    scene_h(beats, 2048, 55, homography_general());
+    bus_percent = 50;
+    run_job(beats);
+    if (scored_hypotheses() < 4)
+      fail($sformatf("homography job scored only %0d models, at least 4 are needed", scored_hypotheses()));
+    read_perf();
+    interval_bound = 8192 / num_lanes > 1500 ? 8192 / num_lanes : 1500;
+    $display("FIGURE solve4_cycles %0d", perf_solve);
+    $display("FIGURE interval4_cycles %0d", perf_interval);
+    if (perf_solve > 1500 || perf_solve == 0)
+      fail($sformatf("H solve took %0d cycles, bound 1,500", perf_solve));
+    if (perf_interval > interval_bound || perf_interval == 0)
+      fail($sformatf("H pass interval %0d cycles, bound %0d", perf_interval, interval_bound));
+    if (perf_pass > 4 * perf_matches / num_lanes)
+      fail($sformatf("H scoring pass took %0d cycles for %0d matches", perf_pass, perf_matches));
+    bus_percent = 0;
+  endtask
+
+  // set sizes around the sample size, overflow, and sets back to back
+  task automatic test_small_sets();
+    bit [63:0] beats[$];
+    bit [63:0] second[$];
+    bit [64:0] stream[$];
+    motion_t   motion;
+    int        sets_before;
+    ready_percent = 45;
+    ahb_write(REG_IRQ_ENABLE, 32'h3);
+    motion = motion_general(0.01, 0.02, 0.4, -0.1, -0.8);
+
+    configure(0, 24'h000400, 16'd4, 32'h0000_0011);
+    for (int size = 1; size <= 8; size++) begin
+      if (size == 1 || size >= 7) begin
+        scene_f(beats, size, 100, motion);
+        run_job(beats);
+      end
+    end
+    check_job_done_irq();
+
+    configure(1, 24'h000400, 16'd4, 32'h0000_0022);
+    for (int size = 1; size <= 4; size++) begin
+      if (size == 1 || size >= 3) begin
+        scene_h(beats, size, 100, homography_general());
+        run_job(beats);
+      end
+    end
+
+    // 2,049 beats: the last is dropped and flagged
+    configure(1, 24'h000400, 16'd3, 32'h0000_0033);
+    scene_h(beats, 2049, 70, homography_general());
+    run_job(beats);
+    if (!last_done_job.overflow || last_done_job.n != 2048)
+      fail("model did not flag the 2,049-beat set as an overflow");
+
+    // two sets with no gap, the second held behind the first's packet
+    configure(1, 24'h000800, 16'd5, 32'h0000_0044);
+    scene_h(beats, 150, 70, homography_general());
+    scene_h(second, 90, 60, homography_general());
+    stream.delete();
+    append_set(stream, beats);
+    append_set(stream, second);
+    ready_percent = 0;
+    sets_before = sets_taken;
+    send_stream(stream);
+    if (sets_taken != sets_before + 2)
+      fail("back-to-back sets were not both taken");
+    core_tick(3000);
+    ready_percent = 45;
+    wait_results();
+    check_job_registers();
+
+    // sets with idle cycles between beats
+    driver_idle_percent = 30;
+    configure(0, 24'h000400, 16'd3, 32'h0000_0055);
+    scene_f(beats, 70, 80, motion);
+    run_job(beats);
+    driver_idle_percent = 0;
+  endtask
+
+  // repeated, collinear and degenerate-motion samples
+  task automatic test_degenerate();
+    bit [63:0] beats[$];
+    bit [63:0] base[$];
+    motion_t   motion;
+    ready_percent = 70;
+    motion = motion_general(0.02, 0.0, 0.2, 0.1, -1.0);
+
+    configure(0, 24'h000400, 16'd6, 32'h0000_0101);
+    scene_f(base, 8, 100, motion);
+    beats.delete();
+    foreach (base[i]) begin
+      beats.push_back(base[i]);
+      beats.push_back(base[i]);
+    end
+    shuffle(beats);
+    run_job(beats);
+
+    beats.delete();
+    repeat (9)
+      beats.push_back(base[0]);
+    run_job(beats);
+
+    configure(1, 24'h000400, 16'd6, 32'h0000_0202);
+    scene_h(beats, 12, 100, homography_general(), 12);
+    run_job(beats);
+    scene_h(beats, 40, 100, homography_general(), 14);
+    run_job(beats);
+
+    // pure forward and pure sideways motion, balanced about the centre
+    configure(0, 24'h000400, 16'd6, 32'h0000_0303);
+    scene_f(beats, 64, 100, motion_general(0.0, 0.0, 0.0, 0.0, -1.0), 1);
+    run_job(beats);
+    scene_f(beats, 64, 100, motion_general(0.0, 0.0, 1.0, 0.0, 0.0), 1);
+    run_job(beats);
+    scene_f(beats, 64, 100, motion_general(0.0, 0.0, 0.0, 0.0, -1.0), 0);
+    run_job(beats);
+  endtask
+
+  // AHB rules, unmapped addresses and BIST starts against jobs
+  task automatic test_ahb();
+    bit [63:0] beats[$];
+    bit [31:0] value;
+    bit [11:0] unmapped [4] = '{12'h058, 12'h0FC, 12'h07C, 12'hF60};
+
+    // writes back to back, then reads, then each write followed by its read
+    ahb_ops.delete();
+    ahb_add(1, REG_CONFIG, 32'h1);
+    ahb_add(1, REG_THRESHOLD, 32'hFF12_3456);
+    ahb_add(1, REG_MAX_HYP, 32'hFFFF_00F0);
+    ahb_add(1, REG_SEED, 32'hDEAD_BEEF);
+    ahb_add(1, REG_IRQ_ENABLE, 32'h2);
+    ahb_add(0, REG_CONFIG);
+    ahb_add(0, REG_THRESHOLD);
+    ahb_add(0, REG_MAX_HYP);
+    ahb_add(0, REG_SEED);
+    ahb_add(0, REG_IRQ_ENABLE);
+    ahb_add(0, REG_ID);
+    ahb_add(0, REG_INFO);
+    ahb_add(1, REG_SEED, 32'h0000_0000);
+    ahb_add(0, REG_SEED);
+    ahb_add(1, REG_THRESHOLD, 32'h0000_0001);
+    ahb_add(0, REG_THRESHOLD);
+    ahb_add_idle();
+    ahb_add(1, REG_CONFIG, 32'h0);
+    ahb_add(0, REG_CONFIG);
+    ahb_add(1, REG_MAX_HYP, 32'h0000_0000);
+    ahb_add(0, REG_MAX_HYP);
+    ahb_add(1, REG_IRQ_ENABLE, 32'h0);
+    ahb_add(0, REG_IRQ_ENABLE);
+    ahb_run();
+
+    // address bits 11:8 are not decoded
+    ahb_ops.delete();
+    ahb_add(1, 12'h30C, 32'h0000_0A00);
+    ahb_add(0, REG_THRESHOLD);
+    ahb_add(0, 12'h90C);
+    ahb_run();
+    if (ahb_ops[1].rdata[23:0] !== 24'h000A00 || ahb_ops[2].rdata[23:0] !== 24'h000A00)
+      fail("THRESHOLD not reached through address bits 11:8");
+
+    // unmapped addresses, and core-side reads between fabric-side ones
+    ahb_ops.delete();
+    foreach (unmapped[i]) begin
+      ahb_add(1, unmapped[i], 32'hFFFF_FFFF);
+      ahb_add(0, unmapped[i]);
+    end
+    ahb_add(0, REG_STATUS);
+    ahb_add(0, REG_SEED);
+    ahb_add(0, REG_BIST_CTRL);
+    ahb_add(1, REG_LOG_INDEX, 32'h0);
+    ahb_add(0, REG_CONFIG);
+    ahb_run();
+
+    // back to a working configuration
+    configure(1, 24'h000400, 16'd5, 32'h0000_1234);
+    ahb_write(REG_IRQ_ENABLE, 32'h3);
+    scene_h(beats, 300, 70, homography_general());
+    run_job(beats);
+    check_job_done_irq();
+
+    // BIST start refused during a load and during a job
+    test_bist_refused_during_job();
+
+    // BIST start against the first beat of a set
+    test_bist_against_first_beat();
+
+    // core-side registers answer ERROR during a core reset
+    core_tick();
+    #(core_period * 0.43);
+    set_core_reset(0);
+    fab_tick(12);
+    ahb_ops.delete();
+    ahb_add(0, REG_STATUS);
+    ahb_add(1, REG_BIST_CTRL, 32'h1);
+    ahb_add(0, REG_SEED);
+    ahb_add(0, REG_PERF_SOLVE);
+    ahb_add(1, REG_LOG_INDEX, 32'h5);
+    ahb_add(0, REG_ID);
+    ahb_run();
+    foreach (ahb_ops[i])
+      if (is_core_register(ahb_ops[i].address) && !ahb_ops[i].error)
+        fail($sformatf("access to 0x%03h during a core reset completed without ERROR", ahb_ops[i].address));
+    #(core_period * 0.61);
+    set_core_reset(1);
+    fab_tick(40);
+    core_read(REG_STATUS, value);
+    if (value !== 32'h0)
+      fail($sformatf("STATUS %h after a core reset, expected 0", value));
+    scene_h(beats, 64, 80, homography_general());
+    run_job(beats);
+  endtask
+
+  task automatic test_bist_refused_during_job();
+    bit [63:0] beats[$];
+    bit [31:0] value;
+    int sets_before;
+    configure(1, 24'h000400, 16'd8, 32'h0000_5678);
+    scene_h(beats, 400, 70, homography_general());
+    sets_before = sets_taken;
+    driver_idle_percent = 60;
+    fork
+      send_set(beats);
+      begin
+        while (match_beats_taken == 0 || set_beats.size() < 20)
+          core_tick();
+        ahb_write(REG_BIST_CTRL, 32'h1);
+        core_read(REG_BIST_CTRL, value);
+        if (value[2:0] !== 3'b100)
+          fail($sformatf("BIST_CTRL %h after a start during a load, expected refused and idle", value));
+        core_read(REG_STATUS, value);
+        if (value[0] !== 1'b1 || value[5] !== 1'b1 || value[3] !== 1'b0)
+          fail($sformatf("STATUS %h after a start during a load, expected loading and refused", value));
+      end
+    join
+    driver_idle_percent = 0;
+    while (sets_taken == sets_before)
+      core_tick();
+    core_tick(200);
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    core_read(REG_BIST_CTRL, value);
+    if (value[2:0] !== 3'b100)
+      fail($sformatf("BIST_CTRL %h after a start during a job, expected refused and idle", value));
+    core_read(REG_STATUS, value);
+    if (value[5] !== 1'b1 || value[3] !== 1'b0 || value[2:1] == 2'b00)
+      fail($sformatf("STATUS %h after a start during a job, expected a running job and refused", value));
+    wait_results();
+    check_job_registers();
+  endtask
+
+  // The start request crosses to the core with a latency that the bench
+  // cannot see, so the first beat is swept across it one core cycle at a time.
+  task automatic test_bist_against_first_beat();
+    bit [63:0] beats[$];
+    bit [31:0] value;
+    int        refused_count = 0;
+    int        granted_count = 0;
+    int        granted_in_row = 0;
+    configure(1, 24'h000400, 16'd2, 32'h0000_9ABC);
+    while ($realtime < config_settled_at)
+      core_tick();
+    for (int offset = -4; offset <= 40 && granted_in_row < 3; offset++) begin
+      realtime offered_at;
+      realtime taken_at;
+      longint  taken_before;
+      int      sets_before;
+      scene_h(beats, 12, 100, homography_general());
+      wait_match_ready();
+      fab_tick();
+      sets_before = sets_taken;
+      taken_before = match_beats_taken;
+      fork
+        begin
+          if (offset < 0) begin
+            core_tick(-offset);
+            fab_tick();
+          end
+          ahb_write(REG_BIST_CTRL, 32'h1);
+        end
+        begin
+          if (offset > 0)
+            core_tick(offset);
+          else
+            core_tick();
+          offered_at = $realtime;
+          send_set(beats);
+        end
+        begin
+          while (match_beats_taken == taken_before)
+            core_tick();
+          taken_at = $realtime;
+        end
+      join
+      wait_results();
+      core_read(REG_BIST_CTRL, value);
+      while (value[0]) begin
+        fab_tick(50);
+        core_read(REG_BIST_CTRL, value);
+      end
+      granted_in_row = value[2] ? 0 : granted_in_row + 1;
+      if (value[2]) begin
+        refused_count++;
+        if (taken_at - offered_at > 20 * core_period)
+          fail($sformatf("offset %0d: BIST start refused, yet the first beat waited %0.1f ns", offset, taken_at - offered_at));
+      end else begin
+        granted_count++;
+        if (!value[1])
+          fail($sformatf("offset %0d: BIST granted but not done", offset));
+        if (taken_at - offered_at < 2000 * core_period)
+          fail($sformatf("offset %0d: BIST ran although the first beat was taken %0.1f ns after it was offered",
+                         offset, taken_at - offered_at));
+        core_read(REG_BIST_FAIL, value);
+        if (value[10:0] !== 0)
+          fail($sformatf("offset %0d: BIST_FAIL %h on good macros", offset, value));
+      end
+      check_job_registers();
+    end
+    note($sformatf("BIST start against a first beat: %0d refused, %0d granted", refused_count, granted_count));
+    if (refused_count == 0 || granted_count == 0)
+      fail("the sweep did not reach both outcomes of a BIST start against a first beat");
+  endtask
+
+  // BIST over AHB and over the TAP, and the TAP instructions
+  int bist_low_cycles = 0;
+
+  // counts the cycles that match_ready spends low after a start
+  task automatic measure_ready_low(int limit);
+    int cycles = 0;
+    bist_low_cycles = 0;
+    while (match_ready === 1'b1 && cycles < 2000) begin
+      core_tick();
+      cycles++;
+    end
+    if (match_ready === 1'b1) begin
+      fail("match_ready did not fall after a BIST start");
+      return;
+    end
+    while (match_ready !== 1'b1 && bist_low_cycles < limit) begin
+      core_tick();
+      bist_low_cycles++;
+    end
+  endtask
+
+  task automatic check_bist_passed(string how);
+    bit [31:0] value;
+    core_read(REG_STATUS, value);
+    if (value[4:3] !== 2'b10)
+      fail($sformatf("STATUS %h after BIST %s, expected done and not running", value, how));
+    core_read(REG_BIST_CTRL, value);
+    if (value[2:0] !== 3'b010)
+      fail($sformatf("BIST_CTRL %h after BIST %s, expected done", value, how));
+    core_read(REG_BIST_FAIL, value);
+    if (value[10:0] !== 0)
+      fail($sformatf("BIST_FAIL %h after BIST %s on good macros", value, how));
+    if (bist_low_cycles < 2560 || bist_low_cycles > 2800)
+      fail($sformatf("match_ready low for %0d cycles during BIST %s, expected about 2,600", bist_low_cycles, how));
+  endtask
+
+  task automatic test_bist_tap();
+    bit [63:0] beats[$];
+    bit [63:0] captured;
+    bit [31:0] value;
+    int        polls;
+
+    // TAP instructions
+    trst_n = 1;
+    tck_wait(2);
+    tap_reset_sequence();
+    tap_data(64'h0, 32, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE after reset %h, expected %h", captured[31:0], IDCODE_VALUE));
+    tap_instruction(IR_BYPASS);
+    tap_data(64'h0000_0000_0000_B5A3, 16, captured);
+    if (captured[15:0] !== 16'h6B46)
+      fail($sformatf("BYPASS shifted out %h, expected a one-bit delay (6b46)", captured[15:0]));
+    tap_instruction(4'b0101);
+    tap_data(64'h0000_0000_0000_00F1, 9, captured);
+    if (captured[8:0] !== 9'h1E2)
+      fail($sformatf("unused code 0101 shifted out %h, expected the bypass register", captured[8:0]));
+    tap_instruction(IR_IDCODE);
+    tap_data(64'hFFFF_FFFF_FFFF_FFFF, 40, captured);
+    if (captured[31:0] !== IDCODE_VALUE || captured[39:32] !== 8'hFF)
+      fail($sformatf("IDCODE instruction shifted out %h", captured[39:0]));
+
+    // SCAN_MODE stays selected across data scans and idle cycles
+    tap_instruction(IR_SCAN_MODE);
+    for (int i = 0; i < 3; i++) begin
+      tap_data(64'h0000_0000_0000_00A7 ^ i, 8, captured);
+      if (captured[7:0] !== 8'(((8'hA7 ^ i) << 1)))
+        fail($sformatf("SCAN_MODE data scan %0d shifted out %h, expected the bypass register", i, captured[7:0]));
+      repeat (3) begin
+        bit unused;
+        tap_step(0, 0, unused);
+      end
+    end
+    tap_reset_sequence();
+    tap_data(64'h0, 32, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      fail("IDCODE not restored by the TAP reset after SCAN_MODE");
+
+    // a job after test mode
+    configure(0, 24'h000400, 16'd4, 32'h0000_7777);
+    scene_f(beats, 120, 85, motion_general(0.01, 0.0, 0.3, 0.0, -1.0));
+    run_job(beats);
+
+    // BIST over AHB, with a set offered throughout
+    ahb_write(REG_IRQ_ENABLE, 32'h2);
+    wait_match_ready();
+    configure(1, 24'h000400, 16'd3, 32'h0000_8888);
+    scene_h(beats, 80, 80, homography_general());
+    while ($realtime < config_settled_at)
+      core_tick();
+    fab_tick();
+    fork
+      measure_ready_low(6000);
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      begin
+        while (match_ready === 1'b1)
+          core_tick();
+        core_tick(5);
+        send_set(beats);
+      end
+    join
+    if (sets_taken == 0)
+      fail("set offered during BIST was not taken afterwards");
+    wait_results();
+    check_bist_passed("over AHB");
+    $display("FIGURE bist_cycles %0d", bist_low_cycles);
+    polls = 0;
+    do begin
+      ahb_read(REG_IRQ_STATUS, value);
+      polls++;
+    end while (!value[1] && polls < 20);
+    if (!value[1])
+      fail("IRQ_STATUS BIST done not set");
+    if (irq !== 1'b1)
+      fail("irq low with BIST done enabled");
+    ahb_write(REG_IRQ_STATUS, 32'h3);
+    fab_tick(3);
+    if (irq !== 1'b0)
+      fail("irq high after IRQ_STATUS was cleared");
+    check_job_registers();
+
+    // BIST over the TAP
+    wait_match_ready();
+    tap_instruction(IR_BIST);
+    fork
+      measure_ready_low(6000);
+      tap_data(64'h8000, 16, captured);
+    join
+    polls = 0;
+    do begin
+      tap_data(64'h0, 16, captured);
+      polls++;
+    end while ((captured[11] || !captured[12]) && polls < 50);
+    if (captured[13:0] !== 14'b01_0000_0000_0000)
+      fail($sformatf("TAP BIST register %h after the run, expected done and no fails", captured[15:0]));
+    check_bist_passed("over the TAP");
+
+    // TAP start during a job is refused
+    configure(1, 24'h000400, 16'd6, 32'h0000_9999);
+    scene_h(beats, 300, 70, homography_general());
+    fork
+      send_set(beats);
+      begin
+        while (set_beats.size() < 100)
+          core_tick();
+        tap_data(64'h8000, 16, captured);
+        tap_data(64'h0, 16, captured);
+        if (captured[13] !== 1'b1 || captured[11] !== 1'b0)
+          fail($sformatf("TAP BIST register %h after a start during a load, expected refused", captured[15:0]));
+      end
+    join
+    wait_results();
+    check_job_registers();
+    core_read(REG_BIST_CTRL, value);
+    if (value[2] !== 1'b1)
+      fail($sformatf("BIST_CTRL %h does not report the refused TAP start", value));
+    trst_n = 0;
+  endtask
+
+  task automatic tck_wait(int count);
+    repeat (count)
+      @(negedge tck);
+  endtask
+
+  // each reset alone in mid-traffic
+  task automatic test_resets();
+    bit [63:0] beats[$];
+    bit [63:0] next_set[$];
+    bit [63:0] captured;
+    bit [31:0] value;
+    motion_t   motion;
+    int        sets_before;
+    longint    result_beats_before;
+    motion = motion_general(0.015, 0.01, 0.25, 0.05, -1.0);
+    ahb_write(REG_IRQ_ENABLE, 32'h1);
+
+    // core reset during a hypothesis loop, with the next set already offered;
+    // the configuration stays at its reset values so that a job started right
+    // after the release does not depend on when it is sent again
+    scene_f(beats, 256, 100, motion);
+    scene_f(next_set, 96, 100, motion);
+    sets_before = sets_taken;
+    send_set(beats);
+    core_tick(400);
+    #(core_period * 0.27);
+    set_core_reset(0);
+    fork
+      send_set(next_set);
+      begin
+        fab_tick(10);
+        ahb_ops.delete();
+        ahb_add(0, REG_STATUS);
+        ahb_add(1, REG_BIST_CTRL, 32'h1);
+        ahb_add(0, REG_JOB_HYP);
+        ahb_add(0, REG_CONFIG);
+        ahb_add(1, REG_SEED, SEED_RESET);
+        ahb_add(0, REG_LOG_DATA);
+        ahb_run();
+        core_tick(5);
+        #(core_period * 0.58);
+        set_core_reset(1);
+      end
+    join
+    wait_results();
+    check_job_registers();
+
+    // core reset while a packet streams out slowly
+    scene_f(beats, 200, 100, motion);
+    ready_percent = 8;
+    send_set(beats);
+    while (beat_in_packet < 3)
+      core_tick();
+    #(core_period * 0.71);
+    set_core_reset(0);
+    core_tick(12);
+    ready_percent = 100;
+    scene_f(next_set, 80, 100, motion);
+    fork
+      send_set(next_set);
+      begin
+        core_tick(2);
+        #(core_period * 0.19);
+        set_core_reset(1);
+      end
+    join
+    wait_results();
+    check_job_registers();
+
+    // a core reset that meets a core-side read in flight
+    fork
+      begin
+        ahb_ops.delete();
+        ahb_add(0, REG_STATUS);
+        ahb_add(0, REG_STATUS);
+        ahb_run();
+      end
+      begin
+        fab_tick(2);
+        #(fab_period * 0.4);
+        set_core_reset(0);
+      end
+    join
+    core_tick(10);
+    #(core_period * 0.33);
+    set_core_reset(1);
+    fab_tick(40);
+    core_read(REG_STATUS, value);
+    if (value !== 32'h0)
+      fail($sformatf("STATUS %h after a core reset with the engine idle, expected 0", value));
+
+    // fabric reset during AHB traffic and bus traffic while a job runs
+    configure(1, 24'h000900, 16'd5, 32'h0F0F_1234);
+    scene_h(beats, 512, 70, homography_general());
+    bus_percent = 60;
+    sets_before = sets_taken;
+    send_set(beats);
+    fork
+      begin
+        ahb_ops.delete();
+        for (int i = 0; i < 40; i++) begin
+          ahb_add(0, REG_SEED);
+          ahb_add(1, REG_THRESHOLD, 32'(i * 256));
+          ahb_add(0, REG_STATUS);
+        end
+        ahb_run();
+        if (!ahb_ops[ahb_ops.size() - 1].aborted)
+          fail("AHB sequence finished sets_before the fabric reset hit it");
+      end
+      begin
+        fab_tick(30);
+        set_fab_reset(0);
+        fab_tick(10);
+        set_fab_reset(1);
+        fab_tick();
+        // first address phase after the release
+        ahb_ops.delete();
+        ahb_add(0, REG_CONFIG);
+        ahb_add(0, REG_THRESHOLD);
+        ahb_add(1, REG_IRQ_ENABLE, 32'h1);
+        ahb_add(0, REG_IRQ_ENABLE);
+        ahb_add(0, REG_MAX_HYP);
+        ahb_run();
+        if (ahb_ops[0].waits != 1 || ahb_ops[0].aborted)
+          fail("AHB read in the first cycle after fab_rst_n rose was not answered normally");
+      end
+    join
+    wait_results();
+    check_job_registers();
+    bus_percent = 0;
+
+    // the core now holds the reset configuration
+    scene_f(beats, 128, 100, motion);
+    run_job(beats);
+    if (set_config.model_h)
+      fail("bench error: configuration shadow not at its reset values");
+
+    // trst_n during a TAP data shift, and a BIST run that survives it
+    trst_n = 1;
+    tck_wait(2);
+    tap_reset_sequence();
+    tap_instruction(IR_BIST);
+    tap_data(64'h8000, 16, captured);
+    tap_instruction(IR_IDCODE);
+    begin
+      bit unused;
+      tap_step(1, 0, unused);
+      tap_step(0, 0, unused);
+      tap_step(0, 0, unused);
+      for (int i = 0; i < 11; i++)
+        tap_step(0, 1, unused);
+    end
+    #(tck_period * 0.3);
+    trst_n = 0;
+    #(tck_period * 2.45);
+    if (tdo_en !== 1'b0)
+      fail("tdo_en high with trst_n low");
+    trst_n = 1;
+    tap_reset_sequence();
+    tap_data(64'h0, 32, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE %h right after trst_n", captured[31:0]));
+    do begin
+      fab_tick(100);
+      core_read(REG_STATUS, value);
+    end while (value[3]);
+    if (value[4] !== 1'b1)
+      fail($sformatf("STATUS %h: the BIST run did not finish after trst_n", value));
+    core_read(REG_BIST_FAIL, value);
+    if (value[10:0] !== 0)
+      fail($sformatf("BIST_FAIL %h after the run that crossed trst_n", value));
+    trst_n = 0;
+
+    // a normal job afterwards
+    configure(0, 24'h000400, 16'd4, 32'h0000_4321);
+    scene_f(beats, 150, 75, motion);
+    run_job(beats);
+  endtask
