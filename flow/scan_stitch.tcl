@@ -67,6 +67,9 @@ foreach inst [$block getInsts] {
   if {[$master findMTerm SI] eq "NULL" || [$master findMTerm QN] eq "NULL"} {
     continue
   }
+  if {![regexp {^SDFH} [$master getName]]} {
+    error "scan flop [$inst getName] ([$master getName]) is not rising-edge, which the lockup latches assume"
+  }
   set id [llength $elements]
   set box [$inst getBBox]
   set ::scan_x($id) [expr {([$box xMin] + [$box xMax]) / 2}]

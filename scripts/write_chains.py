@@ -221,6 +221,9 @@ def trace_chains(design):
             if not chain["elements"]:
                 chain["port_buffers"][0] = buffers
             domain, clock_inverted = design.clock_root(name)
+            # the lockup scheme assumes rising-edge flops
+            if kind == "flop" and not design.master(name).startswith("SDFH"):
+                clock_inverted = not clock_inverted
             x, y = design.centre(name)
             chain["elements"].append({
                 "name": name,
