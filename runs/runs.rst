@@ -36,7 +36,6 @@ Runs
      -
      -
      -
-
    * - place_04_supply_mesh
      - detailed placement
      - +15.5
@@ -45,6 +44,7 @@ Runs
      - 0.098
      - not run
      - 15,602
+
 WNS and TNS are setup on ``core_clk`` in ``func`` at the slow corner after
 detailed placement, with ideal clocks and estimated wires. Area counts cells,
 taps and macros.
