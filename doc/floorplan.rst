@@ -291,9 +291,10 @@ The flow gives them the extraction rules' values in ``flow/set_rc.tcl``.
 Scan flops
 ----------
 
-After the taps are placed, every ``DFFHQNx`` and ``DFFLQNx`` flop is replaced
-by the scan flop of the same drive (``SDFHx``, ``SDFLx``) under the same
-name. The TAP's registers and both stages of each reset synchronizer stay
+After the taps are placed, every ``DFFHQNx`` flop is replaced by the scan
+flop of the same drive (``SDFHx``) under the same name. Any other register
+outside the TAP and the reset synchronizers, a falling-edge one included,
+stops the flow. The TAP's registers and both stages of each reset synchronizer stay
 non-scan, because they need an asynchronous clear that no ASAP7 scan flop
 has. SE is on ``scan_en`` and SI is looped back from the flop's own QN until
 the chains are stitched in placement order. On the four-lane netlist the taps

@@ -14,14 +14,14 @@ set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master_name -> edge drive vt]} {
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
     continue
   }
   if {[regexp $keep_pattern [$inst getName]]} {
     incr kept
     continue
   }
-  set scan_name SDF${edge}x${drive}_ASAP7_75t_$vt
+  set scan_name SDFHx${drive}_ASAP7_75t_$vt
   set scan_master [$db findMaster $scan_name]
   if {$scan_master eq "NULL"} {
     error "no scan flop $scan_name for [$inst getName]"

@@ -19,6 +19,7 @@ UTILIZATION = 54.0
 ASPECT = 1.4
 HALO_UM = 1.08
 MAX_LAYER = "M7"
+SLVT_SHARE = 25.0
 
 
 def read_settings(path):
@@ -178,6 +179,12 @@ def main():
     if not UTILIZATION <= utilization <= 72:
         faults.append(f"utilization {utilization:.1f}% lies outside {UTILIZATION}% to 72%")
 
+    # threshold mix, taps left out
+    logic = [c["master"] for n, c in cells if masters[c["master"]]["class"] != "CORE WELLTAP"]
+    slvt = 100 * sum(1 for master in logic if master.endswith("_SL")) / max(len(logic), 1)
+    if slvt > SLVT_SHARE:
+        faults.append(f"SLVT cells are {slvt:.1f}% of the cells, over {SLVT_SHARE}%")
+
     # macros
     if len(macros) != 11:
         faults.append(f"{len(macros)} macros, not 11")
@@ -265,7 +272,7 @@ def main():
     if len(faults) > 50:
         print(f"FAIL and {len(faults) - 50} more")
     print(f"core {core_w:.1f} x {core_h:.1f} um, utilization {utilization:.1f}%, "
-          f"{len(macros)} macros, {len(design['pins'])} pins")
+          f"{len(macros)} macros, {len(design['pins'])} pins, SLVT {slvt:.1f}%")
     print("floorplan check: " + ("FAIL" if faults else "PASS"))
     return 1 if faults else 0
 
