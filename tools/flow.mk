@@ -9,6 +9,7 @@ TIMING_MODE   ?= func
 SYNTH_NETLIST ?= $(BUILD)/synth/arauca_gv.v
 FLOW_WORK     ?= $(BUILD)/flow/work
 FLOW_ARGS     ?=
+FLOW_PLACED   ?= $(BUILD)/flow/placed
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/arauca_gv/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/arauca_gv/base
@@ -30,11 +31,13 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(abspath $(FLOW_RESULTS)/1_2_yosys.sdc) \
 	$(FLOW_ARGS)
 
+FLOW_TAPS = TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL
+
 FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
 	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
 # The router's database can't be read by other tools, so every stage is
-# also written as DEF.
+# also written as DEF, and the placed netlist goes to equivalence.
 flow-place: $(SYNTH_NETLIST)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -46,6 +49,10 @@ flow-place: $(SYNTH_NETLIST)
 	  $(ROUTER) -exit $(FLOW_WORK)/write_def.tcl > /dev/null; \
 	done
 	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/3_5_place_dp.def
+	mkdir -p $(FLOW_PLACED)
+	echo "read_db $(FLOW_RESULTS)/3_5_place_dp.odb; write_verilog -remove_cells {$(FLOW_TAPS)} $(abspath $(FLOW_PLACED))/arauca_gv.v" \
+	  > $(FLOW_WORK)/write_netlist.tcl
+	$(ROUTER) -exit $(FLOW_WORK)/write_netlist.tcl > /dev/null
 
 flow-picture:
 	LAYOUT_DEF=$(FLOW_RESULTS)/3_5_place_dp.def LAYOUT_PNG=doc/layout.png \
