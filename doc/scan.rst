@@ -78,6 +78,15 @@ domain changes beyond two in a chain, then the fewest lockup latches, then
 the least wire. The 26 um aim leaves 4 um for the cells that repair and
 legalization still move.
 
+A synchronizer's first stage may feed only its second stage, so it must not
+launch a lockup latch or end a chain, where the latch input or the port
+buffer would be a second load. The stitch treats as a first stage any flop
+with a register of another domain within three cells before D and exactly
+one register within three cells after QN, scan inputs aside. Where such a
+flop falls before a crossing or at a chain end, it changes places with the
+flop before it. This also catches the core copies of the AHB configuration
+registers, which is harmless.
+
 The path is cut into 16 pieces that differ by at most one flop. Each piece
 is given the port pair, and the direction, that needs the least wire to the
 pins, chosen greedily from the cheapest match.
@@ -186,6 +195,8 @@ of these rules is broken.
        and at most 10 um from it
    * - domain changes
      - at most two in a chain
+   * - synchronizer first stage
+     - followed by a flop, never by a lockup latch or the port
 
 The scan shift simulation (``tests/scan_shift_tb.sv``) runs on the layout's
 netlist with the kit's cell models. ``scripts/scan_shift_sim.py`` gives every

@@ -486,6 +486,68 @@ foreach match [lsort -integer -index 0 $matches] {
   dict set chains $port [expr {$reversed ? [lreverse $piece] : $piece}]
 }
 
+# A synchronizer's first stage may feed only its second stage, so it must
+# neither launch a lockup latch nor end a chain. It is found by structure: a
+# foreign clock domain within three cells before D, and exactly one register
+# within three cells after QN, scan inputs aside.
+proc cone_registers {net depth forward} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  if {$forward && [llength [$net getBTerms]] > 0} {
+    lappend found PORT
+  }
+  foreach iterm [$net getITerms] {
+    if {$forward != [$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(SDF|DFF|DLL|DHL)} [[$inst getMaster] getName]]} {
+      lappend found $inst
+    } elseif {$depth > 0} {
+      foreach other [$inst getITerms] {
+        if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+          lappend found {*}[cone_registers [$other getNet] [expr {$depth - 1}] $forward]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc first_stage {inst domain} {
+  set foreign 0
+  foreach source [cone_registers [[$inst findITerm D] getNet] 3 0] {
+    if {[clock_root [[$source findITerm CLK] getNet]] ne $domain} {
+      set foreign 1
+    }
+  }
+  return [expr {$foreign && [llength [lsort -unique [cone_registers [[$inst findITerm QN] getNet] 3 1]]] == 1}]
+}
+
+dict for {port chain} $chains {
+  for {set i 0} {$i < [llength $chain]} {incr i} {
+    set id [lindex $chain $i]
+    set last [expr {$i == [llength $chain] - 1}]
+    if {!$last && $::scan_domain([lindex $chain $i+1]) eq $::scan_domain($id)} {
+      continue
+    }
+    if {![first_stage [lindex $elements $id] $::scan_domain($id)]} {
+      continue
+    }
+    set before [lindex $chain $i-1]
+    if {$i > 0 && $::scan_domain($before) eq $::scan_domain($id)
+        && ![first_stage [lindex $elements $before] $::scan_domain($before)]} {
+      lset chain $i-1 $id
+      lset chain $i $before
+      dict set chains $port $chain
+    } else {
+      puts "scan stitch: warning, synchronizer stage [[lindex $elements $id] getName] launches a crossing"
+    }
+  }
+}
+
 proc place_next_to {inst neighbour} {
   set location [$neighbour getLocation]
   $inst setLocation [lindex $location 0] [lindex $location 1]

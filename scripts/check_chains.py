@@ -111,6 +111,11 @@ def main():
                 if hop(launch, latch) > LOCKUP_REACH_UM:
                     faults.append(f"chain {index}: lockup {latch['name']} lies {hop(launch, latch):.1f} um "
                                   f"from its launching flop")
+        # a synchronizer's first stage may feed its second stage only
+        for position, element in enumerate(elements):
+            follower = elements[position + 1]["kind"] if position + 1 < len(elements) else "port"
+            if element["kind"] == "flop" and follower != "flop" and design.first_stage(element["name"]):
+                faults.append(f"chain {index}: synchronizer stage {element['name']} drives a {follower}")
         if elements[0]["kind"] != "flop" or elements[-1]["kind"] != "flop":
             faults.append(f"chain {index} begins or ends with a lockup latch")
         if changes > MAX_DOMAIN_CHANGES:

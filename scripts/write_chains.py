@@ -13,6 +13,7 @@ BUFFERS = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTERS = re.compile(r"^(INV|CKINV)")
 CLOCK_GATES = re.compile(r"^ICG")
 LOCKUPS = re.compile(r"^DLL")
+SEQUENTIAL = re.compile(r"^(SDF|DFF|DLL|DHL)")
 PLUS = re.compile(r"(^|\s)\+(\s|$)")
 
 
@@ -162,6 +163,32 @@ class Design:
             else:
                 return None, inverted
         return None, inverted
+
+    def cone_registers(self, net, depth, forward):
+        """Registers (and ports, going forward) within depth cells of a net, scan inputs aside."""
+        found = []
+        for inst, pin in self.nets.get(net, []):
+            if inst == "PIN":
+                if forward:
+                    found.append("PORT")
+                continue
+            if pin == "SI" or (self.direction(inst, pin) == "OUTPUT") == forward:
+                continue
+            if SEQUENTIAL.match(self.master(inst)):
+                found.append(inst)
+            elif depth > 0:
+                for other, direction in self.masters[self.master(inst)]["pins"].items():
+                    if (direction == "OUTPUT") == forward and (inst, other) in self.net_of:
+                        found.extend(self.cone_registers(self.net_of[(inst, other)], depth - 1, forward))
+        return found
+
+    def first_stage(self, inst):
+        """A synchronizer's first stage: a foreign domain before D and one register after QN."""
+        domain = self.clock_root(inst)[0]
+        sources = self.cone_registers(self.net_of.get((inst, "D")), 3, False)
+        if all(self.clock_root(source)[0] == domain for source in sources):
+            return False
+        return len(set(self.cone_registers(self.net_of.get((inst, "QN")), 3, True))) == 1
 
 
 def next_elements(design, net):
