@@ -7,6 +7,8 @@ if {[info exists ::SIGNOFF_MODE]} {
     set timing_mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::env(SDC_MODE)]} {
     set timing_mode $::env(SDC_MODE)
+} elseif {[info exists ::env(TIMING_MODE)]} {
+    set timing_mode $::env(TIMING_MODE)
 } else {
     set timing_mode func
 }
