@@ -10,8 +10,9 @@ tracker and the result streamer, whose two 256x32 macros stand on the south
 edge between the two lane slots of the south row. The two stages of the
 pass-through bus sit in strips along the west and east edges.
 
-The flow derives every place below from the netlist and from ``NUM_LANES``
-when it runs. The scripts are in ``flow/`` and find the macros by master
+The flow derives every place below from the netlist when it runs, the lane
+count included, which it takes from the lane instances and checks against
+``NUM_LANES`` where that is given. The scripts are in ``flow/`` and find the macros by master
 name and instance name, so no coordinate is written down anywhere.
 
 Core size

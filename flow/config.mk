@@ -33,7 +33,6 @@ export MAX_ROUTING_LAYER = M7
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/check_constraints.tcl
 
 # macros and pins
-export NUM_LANES ?= 4
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pin_place.tcl
 

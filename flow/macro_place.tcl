@@ -46,24 +46,21 @@ if {[dict size $banks] != 8 || [dict size $trackers] != 2 || $scratch eq ""} {
   error "expected 8 banks, 2 tracker macros and 1 scratch macro"
 }
 
-# lane count from the netlist
+# lane count from the netlist, checked against NUM_LANES where it is given
 set lanes {}
 foreach inst [$block getInsts] {
-  if {[regexp {(?:u_lane_|g_lane\[|lane\[)(\d+)} [$inst getName] -> lane]} {
+  if {[regexp {(?:u_lane_|lane\\?\[)(\d+)} [$inst getName] -> lane]} {
     dict set lanes $lane 1
   }
 }
-set num_lanes $::env(NUM_LANES)
-if {[dict size $lanes] > 0 && [dict size $lanes] != $num_lanes} {
-  error "netlist has [dict size $lanes] lanes, NUM_LANES is $num_lanes"
+set num_lanes [dict size $lanes]
+if {[info exists ::env(NUM_LANES)] && $::env(NUM_LANES) != $num_lanes} {
+  error "netlist has $num_lanes lanes, NUM_LANES is $::env(NUM_LANES)"
 }
 if {$num_lanes ni {2 4 8}} {
-  error "NUM_LANES must be 2, 4 or 8"
+  error "found $num_lanes lanes, not 2, 4 or 8"
 }
-
-proc snap {value grid} {
-  return [expr {round($value / $grid) * $grid}]
-}
+puts "macro placement for $num_lanes lanes"
 
 proc master_size {inst dbu} {
   set master [$inst getMaster]
