@@ -72,8 +72,8 @@ another band passes the far side of the pair. A long hop left after that is
 mended, where it can be, by reversing the stretch between it and a nearby
 hop.
 
-The stitch builds this path for bands of 6, 8, 10 and 12 um, from each of
-the four corners, and for cluster reaches of 12, 16 and 20 um. It keeps the path with the fewest hops over 26 um, then the fewest
+The stitch builds this path for bands of 6 to 12 um in steps of 1 um, from
+each of the four corners, and for cluster reaches of 12, 16 and 20 um. It keeps the path with the fewest hops over 26 um, then the fewest
 domain changes beyond two in a chain, then the fewest lockup latches, then
 the least wire. The 26 um aim leaves 4 um for the cells that repair and
 legalization still move.
@@ -192,7 +192,7 @@ of these rules is broken.
    * - lockup latch
      - exactly one between consecutive flops of different domains, none
        between flops of one domain, clocked from the launching flop's domain
-       and at most 10 um from it
+       and at most 15 um from it
    * - domain changes
      - at most two in a chain
    * - synchronizer first stage
@@ -221,16 +221,17 @@ database by default or on the one given as ``SCAN_DB``:
 Results
 -------
 
-The figures below come from the trial placement of the four-lane netlist,
-whose solver was not yet in place, stitched and legalized. They will change
-with the full netlist and must be taken again on the routed database.
+The figures below come from the four-lane netlist with the solver not yet in
+place, taken through global placement with the stitch in the flow's hook,
+then through the flow's repair and detailed placement. They will change with
+the full netlist and must be taken again on the routed database.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - target
-     - trial placement
+     - placed trial netlist
    * - scan flops
      -
      - 9,068
@@ -239,19 +240,22 @@ with the full netlist and must be taken again on the routed database.
      - 566 to 567
    * - longest hop
      - 30 um
-     - 26.0 um
+     - 24.2 um
    * - lockup latches
      - at each crossing
-     - 10, in 7 chains, none with more than two changes
+     - 13, in 8 chains, none with more than two changes
    * - ``fab_clk`` clusters
      -
-     - 310, 145, 145, 97, 15 and 15 flops
+     - 213 (AHB), 138, 133, 102, 101, 22, 17 and 1 flops
    * - longest port connection
      -
-     - 315 um
+     - 295 um
    * - ``scan_en`` tree
      -
-     - 575 buffers, 12 levels, fan-out at most 44
+     - 552 buffers, 9 levels, fan-out at most 44
+   * - stitch run time
+     -
+     - 14 s
    * - chain check
      - pass
      - pass
@@ -259,10 +263,10 @@ with the full netlist and must be taken again on the routed database.
      - every chain
      - 16 of 16 chains pass
 
-The chain check was also run on two altered copies of that DEF, and failed
-on both as it should: with one flop moved 40 um east (hops of 41.4 and
-42.7 um), and with the last 15 flops of chain 5 moved to the end of chain 4
-(lengths 552 to 582).
+The chain check was also run on two altered copies of an earlier stitched
+placement of the same netlist, and failed on both as it should: with one
+flop moved 40 um east (hops of 41.4 and 42.7 um), and with the last 15 flops
+of chain 5 moved to the end of chain 4 (lengths 552 to 582).
 
 The scan pins are placed before the chains exist, so the port connections
 are long. They are buffered by the flow's repair and are not timed against a

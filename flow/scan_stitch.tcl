@@ -420,12 +420,17 @@ proc cut {path chain_count} {
 # cluster can leave a long hop inside its loop.
 set best_path {}
 set best_cost {}
+set tried_clusters {}
 foreach link_um {12 16 20} {
   set cluster_list {}
   dict for {domain ids} $other_ids {
     lappend cluster_list {*}[clusters $ids [expr {$link_um * $dbu}]]
   }
-  foreach band_um {6 8 10 12} {
+  if {$cluster_list in $tried_clusters} {
+    continue
+  }
+  lappend tried_clusters $cluster_list
+  foreach band_um {6 7 8 9 10 11 12} {
     foreach from_top {1 0} {
       foreach west_first {1 0} {
         set path [serpentine $main_ids [expr {$band_um * $dbu}] $column_width $from_top [expr {!$west_first}] \
@@ -487,9 +492,10 @@ foreach match [lsort -integer -index 0 $matches] {
 }
 
 # A synchronizer's first stage may feed only its second stage, so it must
-# neither launch a lockup latch nor end a chain. It is found by structure: a
-# foreign clock domain within three cells before D, and exactly one register
-# within three cells after QN, scan inputs aside.
+# neither launch a lockup latch nor end a chain. The nearest flop before it
+# that may do so is moved in behind it. It is found by structure: a foreign
+# clock domain within three cells before D, and exactly one register within
+# three cells after QN, scan inputs aside.
 proc cone_registers {net depth forward} {
   set found {}
   if {$net eq "NULL"} {
@@ -503,12 +509,15 @@ proc cone_registers {net depth forward} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(SDF|DFF|DLL|DHL)} [[$inst getMaster] getName]]} {
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|DLL|DHL)} $cell]} {
       lappend found $inst
     } elseif {$depth > 0} {
+      # buffers and inverters from repair do not count as cells
+      set next_depth [expr {[regexp {^(BUF|HB|INV)} $cell] ? $depth : $depth - 1}]
       foreach other [$inst getITerms] {
         if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
-          lappend found {*}[cone_registers [$other getNet] [expr {$depth - 1}] $forward]
+          lappend found {*}[cone_registers [$other getNet] $next_depth $forward]
         }
       }
     }
@@ -536,15 +545,27 @@ dict for {port chain} $chains {
     if {![first_stage [lindex $elements $id] $::scan_domain($id)]} {
       continue
     }
-    set before [lindex $chain $i-1]
-    if {$i > 0 && $::scan_domain($before) eq $::scan_domain($id)
-        && ![first_stage [lindex $elements $before] $::scan_domain($before)]} {
-      lset chain $i-1 $id
-      lset chain $i $before
-      dict set chains $port $chain
-    } else {
-      puts "scan stitch: warning, synchronizer stage [[lindex $elements $id] getName] launches a crossing"
+    set partner -1
+    set partner_distance 0
+    for {set j [expr {$i - 1}]} {$j >= max(0, $i - 50)} {incr j -1} {
+      set other [lindex $chain $j]
+      if {$::scan_domain($other) ne $::scan_domain($id)} {
+        break
+      }
+      set reach [distance $id $other]
+      if {($partner < 0 || $reach < $partner_distance)
+          && ![first_stage [lindex $elements $other] $::scan_domain($other)]} {
+        set partner $j
+        set partner_distance $reach
+      }
     }
+    if {$partner < 0 || $partner_distance > $max_hop / 2} {
+      puts "scan stitch: warning, synchronizer stage [[lindex $elements $id] getName] launches a crossing"
+      continue
+    }
+    set other [lindex $chain $partner]
+    set chain [linsert [lreplace $chain $partner $partner] $i $other]
+    dict set chains $port $chain
   }
 }
 
@@ -675,6 +696,9 @@ for {set port 0} {$port < $chain_count} {incr port} {
   lappend summary [format "%5d %7d %8d  %-24s %7.1f" $port [llength $chain] $chain_lockups \
     [join $domains ">"] [expr {double($chain_longest) / $dbu}]]
 }
+
+# the new latches and buffers take the supply rules of the grid
+global_connect
 
 puts "scan stitch: [llength $elements] scan flops in $chain_count chains of $base to\
   [expr {$base + ($extra > 0)}], $lockups lockup latches, longest hop\

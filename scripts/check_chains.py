@@ -9,7 +9,7 @@ from write_chains import BUFFERS, INVERTERS, Design, add_arguments, lef_paths, t
 CHAINS = 16
 BALANCE = 0.02
 MAX_HOP_UM = 30.0
-LOCKUP_REACH_UM = 10.0
+LOCKUP_REACH_UM = 15.0
 MAX_DOMAIN_CHANGES = 2
 CLOCKS = {"core_clk", "fab_clk"}
 

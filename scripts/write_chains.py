@@ -174,12 +174,15 @@ class Design:
                 continue
             if pin == "SI" or (self.direction(inst, pin) == "OUTPUT") == forward:
                 continue
-            if SEQUENTIAL.match(self.master(inst)):
+            master = self.master(inst)
+            if SEQUENTIAL.match(master):
                 found.append(inst)
             elif depth > 0:
-                for other, direction in self.masters[self.master(inst)]["pins"].items():
+                # buffers and inverters from repair do not count as cells
+                next_depth = depth if BUFFERS.match(master) or INVERTERS.match(master) else depth - 1
+                for other, direction in self.masters[master]["pins"].items():
                     if (direction == "OUTPUT") == forward and (inst, other) in self.net_of:
-                        found.extend(self.cone_registers(self.net_of[(inst, other)], depth - 1, forward))
+                        found.extend(self.cone_registers(self.net_of[(inst, other)], next_depth, forward))
         return found
 
     def first_stage(self, inst):
