@@ -73,9 +73,10 @@ mended, where it can be, by reversing the stretch between it and a nearby
 hop.
 
 The stitch builds this path for bands of 6 to 12 um in steps of 1 um, from
-each of the four corners, and for cluster reaches of 12, 16 and 20 um. It keeps the path with the fewest hops over 26 um, then the fewest
-domain changes beyond two in a chain, then the fewest lockup latches, then
-the least wire. The 26 um aim leaves 4 um for the cells that repair and
+each of the four corners, and for cluster reaches of 12, 16 and 20 um. It
+keeps the path with the fewest hops over 26 um, then the fewest domain
+changes beyond two in a chain, then the fewest lockup latches, then the
+least wire. The 26 um aim leaves 4 um for the cells that repair and
 legalization still move.
 
 A synchronizer's first stage may feed only its second stage, so it must not
@@ -83,9 +84,11 @@ launch a lockup latch or end a chain, where the latch input or the port
 buffer would be a second load. The stitch treats as a first stage any flop
 with a register of another domain within three cells before D and exactly
 one register within three cells after QN, scan inputs aside. Where such a
-flop falls before a crossing or at a chain end, it changes places with the
-flop before it. This also catches the core copies of the AHB configuration
-registers, which is harmless.
+flop falls before a crossing or at a chain end, the nearest flop of its
+domain among the 50 before it that is not a first stage, and lies within
+13 um, is moved in behind it. Otherwise the stitch prints a warning and the
+chain check fails. The test also catches the core copies of the AHB
+configuration registers, which is harmless.
 
 The path is cut into 16 pieces that differ by at most one flop. Each piece
 is given the port pair, and the direction, that needs the least wire to the
