@@ -44,6 +44,14 @@ Runs
      - 0.098
      - not run
      - 15,602
+   * - place_05_two_lanes
+     - detailed placement
+     - +12.0
+     - 0
+     - not run
+     - 0.099
+     - not run
+     - 12,873
 
 WNS and TNS are setup on ``core_clk`` in ``func`` at the slow corner after
 detailed placement, with ideal clocks and estimated wires. Area counts cells,
