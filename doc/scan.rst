@@ -266,10 +266,11 @@ the full netlist and must be taken again on the routed database.
      - every chain
      - 16 of 16 chains pass
 
-The chain check was also run on two altered copies of an earlier stitched
-placement of the same netlist, and failed on both as it should: with one
-flop moved 40 um east (hops of 41.4 and 42.7 um), and with the last 15 flops
-of chain 5 moved to the end of chain 4 (lengths 552 to 582).
+The chain check was also run on altered copies of stitched placements of
+the same netlist, and failed on each as it should: with one flop moved 40 um
+east (hops of 41.4 and 42.7 um), with the last 15 flops of chain 5 moved to
+the end of chain 4 (lengths 552 to 582), and with the inputs of a lockup
+latch and a flop exchanged so that a synchronizer stage launches the latch.
 
 The scan pins are placed before the chains exist, so the port connections
 are long. They are buffered by the flow's repair and are not timed against a

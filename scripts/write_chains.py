@@ -165,16 +165,18 @@ class Design:
         return None, inverted
 
     def cone_registers(self, net, depth, forward):
-        """Registers (and ports, going forward) within depth cells of a net, scan inputs aside."""
+        """Registers (and ports, going forward) within depth cells of a net, scan paths aside."""
         found = []
         for inst, pin in self.nets.get(net, []):
             if inst == "PIN":
-                if forward:
+                if forward and not pin.startswith("scan_out"):
                     found.append("PORT")
                 continue
             if pin == "SI" or (self.direction(inst, pin) == "OUTPUT") == forward:
                 continue
             master = self.master(inst)
+            if LOCKUPS.match(master) and pin == "D":
+                continue
             if SEQUENTIAL.match(master):
                 found.append(inst)
             elif depth > 0:
