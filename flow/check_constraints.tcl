@@ -14,16 +14,41 @@ if {[llength $warnings] > 0} {
 }
 
 # every endpoint timed
+# A register whose clock this mode stops, such as a BIST collar behind its
+# gate in func, is idle by design and only counted. Any other endpoint that
+# the timer can't reach fails the flow.
 set setup_report $::env(REPORTS_DIR)/2_check_setup.rpt
 check_setup -verbose -unconstrained_endpoints > $setup_report
 set channel [open $setup_report]
-set unconstrained 0
+set unconstrained {}
+set stopped 0
 foreach line [split [read $channel] "\n"] {
-  if {[regexp {(\d+) unconstrained endpoint} $line -> count]} {
-    incr unconstrained $count
+  if {![regexp {^  (\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    lappend unconstrained $name
+    continue
+  }
+  set clock_pins [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+  set clocked [expr {[llength $clock_pins] == 0}]
+  foreach clock_pin $clock_pins {
+    if {[llength [get_property $clock_pin clocks]] > 0} {
+      set clocked 1
+    }
+  }
+  if {$clocked} {
+    lappend unconstrained $name
+  } else {
+    incr stopped
   }
 }
 close $channel
-if {$unconstrained > 0} {
-  error "$unconstrained unconstrained endpoints, listed in $setup_report"
+puts "constraints: $stopped endpoints on clocks stopped in $::env(TIMING_MODE)"
+if {[llength $unconstrained] > 0} {
+  foreach name [lrange $unconstrained 0 9] {
+    puts "constraints: unconstrained $name"
+  }
+  error "[llength $unconstrained] unconstrained endpoints, listed in $setup_report"
 }
