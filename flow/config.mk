@@ -30,7 +30,7 @@ export CORE_ASPECT_RATIO = 0.7143
 export CORE_MARGIN       = 2.16
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/check_constraints.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_setup.tcl
 
 # macros and pins
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macro_place.tcl
