@@ -38,7 +38,10 @@ FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorp
 
 # The router's database can't be read by other tools, so every stage is
 # also written as DEF, and the placed netlist goes to equivalence.
+# Every call starts afresh, because the flow's stages don't depend on the
+# settings and hooks in flow/.
 flow-place: $(SYNTH_NETLIST)
+	rm -rf $(FLOW_WORK)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp constraints/arauca_gv.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
