@@ -51,7 +51,7 @@ module agv_fma (
 
   logic [35:0] s1_product_high;
   logic [35:0] s1_product_low;
-  logic [75:0] s1_addend;
+  logic [77:0] s1_addend;
   logic        s1_subtract;
   logic        s1_sign;
   logic [8:0]  s1_exp_sum;
@@ -61,7 +61,7 @@ module agv_fma (
   always_ff @(posedge clk) begin
     s1_product_high <= a_man * b_man[23:12];
     s1_product_low <= a_man * b_man[11:0];
-    s1_addend <= {c_wide[99:25], c_wide[24] | c_sticky};
+    s1_addend <= {78{a[31] ^ b[31] ^ c[31]}} ^ {2'b00, c_wide[99:25], c_wide[24] | c_sticky};
     s1_subtract <= a[31] ^ b[31] ^ c[31];
     s1_sign <= a[31] ^ b[31];
     s1_exp_sum <= {1'b0, a_exp} + {1'b0, b_exp};
@@ -70,15 +70,10 @@ module agv_fma (
   end
 
   // stage 2: one signed sum of product and addend
+  // the addend arrives inverted for a subtraction, and the carry in completes the two's complement
   logic [77:0] sum;
 
-  always_comb begin
-    if (s1_subtract) begin
-      sum = {s1_product_high, 15'd0} + {s1_product_low, 3'd0} - {2'b00, s1_addend};
-    end else begin
-      sum = {s1_product_high, 15'd0} + {s1_product_low, 3'd0} + {2'b00, s1_addend};
-    end
-  end
+  assign sum = {27'd0, s1_product_high, 15'd0} + {39'd0, s1_product_low, 3'd0} + s1_addend + {77'd0, s1_subtract};
 
   logic [77:0] s2_sum;
   logic        s2_sign;

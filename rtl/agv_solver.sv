@@ -81,9 +81,9 @@ module agv_solver (
     logic [5:0]  rb;
     c_source_t   c_source;
     logic [5:0]  rc;
-    logic [5:0]  rs;
     logic        seed_rsqrt;
     logic        seed_pivot;
+    logic        seed_from_c;
     logic        read_en;
     logic [5:0]  read_addr;
     logic        read_high;
@@ -92,6 +92,18 @@ module agv_solver (
     action_t     action;
     logic [2:0]  action_row;
   } step_t;
+
+  typedef struct packed {
+    logic        dest_reg_en;
+    logic [4:0]  dest_reg;
+    logic        dest_out_en;
+    logic [4:0]  dest_out;
+    logic        dest_scr_en;
+    logic [5:0]  dest_scr_addr;
+    logic        dest_scr_high;
+    logic        set_sign_flag;
+    logic        set_zero_flag;
+  } tag_t;
 
   typedef enum logic [4:0] {
     S_LOAD,
@@ -195,19 +207,20 @@ module agv_solver (
   endfunction
 
   // reciprocal square root of register x into register 9, temporaries 5 to 8
+  // the seed is taken from read port a, or from port c where a and b carry other registers
   function automatic step_t rsqrt_step(input int index, input logic [5:0] x);
     step_t step;
     case (index)
       0: step = fma_step(6'd5, A_REG, x, B_SEED, 6'd0, C_CONST, K_ZERO);
-      1: step = fma_step(6'd6, A_SEED, 6'd0, B_REG, 6'd5, C_CONST, K_ONE);
+      1: step = fma_step(6'd6, A_SEED, x, B_REG, 6'd5, C_CONST, K_ONE);
       2: step = fma_step(6'd7, A_REG, 6'd6, B_CONST, K_THREE_EIGHTHS, C_CONST, K_HALF);
-      3: step = fma_step(6'd8, A_SEED, 6'd0, B_REG, 6'd6, C_CONST, K_ZERO);
-      default: step = fma_step(6'd9, A_REG, 6'd8, B_REG, 6'd7, C_SEED, 6'd0);
+      3: step = fma_step(6'd8, A_SEED, x, B_REG, 6'd6, C_CONST, K_ZERO);
+      default: step = fma_step(6'd9, A_REG, 6'd8, B_REG, 6'd7, C_SEED, x);
     endcase
     if (index == 1) begin
       step.a_negate = 1'b1;
     end
-    step.rs = x;
+    step.seed_from_c = (index == 4);
     step.seed_rsqrt = 1'b1;
     return step;
   endfunction
@@ -432,6 +445,8 @@ module agv_solver (
   logic        free_valid;
   logic [3:0]  free_column;
   logic [7:0]  rom_address;
+  step_t       rom_word;
+  step_t       rom_next;
   logic [1:0]  pair;
   logic [3:0]  rotation;
   logic [1:0]  projection_column;
@@ -440,7 +455,7 @@ module agv_solver (
   logic        denormalize;
 
   // sample beats
-  logic [63:0] beat;
+  logic [16:0] difference [4];
   logic        beat_full;
   logic [2:0]  beat_row;
   logic [3:0]  beats_taken;
@@ -467,7 +482,7 @@ module agv_solver (
   logic        fire;
 
   logic        tag_valid [4];
-  step_t       tag [4];
+  tag_t        tag [4];
   logic        pipe_busy;
 
   logic [31:0] registers [32];
@@ -495,15 +510,15 @@ module agv_solver (
 
   assign clock_enable = reset || state != S_LOAD || beat_full || pipe_busy || smp_valid || dn_start || sol_ready || dn_done_q;
 
-  // normalized coordinates of the held beat, or minus the centroids while denormalizing
+  // coordinates of the beat, or minus the centroids while denormalizing
   function automatic logic [31:0] to_float(input logic signed [16:0] value, input logic [4:0] shift);
     logic [16:0] magnitude;
     logic [4:0]  top;
     logic [23:0] mantissa;
     magnitude = value[16] ? 17'(-value) : 17'(value);
     top = 5'd0;
-    for (int i = 0; i < 17; i++) begin
-      if (magnitude[i]) begin
+    for (int i = 16; i >= 0; i--) begin
+      if (magnitude[i] && top == 5'd0) begin
         top = 5'(i);
       end
     end
@@ -517,14 +532,23 @@ module agv_solver (
   logic [31:0] coord [4];
   logic [4:0]  coord_shift;
   logic [63:0] coord_source;
+  logic [63:0] centroids;
 
   assign coord_shift = denormalize ? 5'd0 : norm_shift;
-  assign coord_source = denormalize ? 64'd0 : beat;
+  assign coord_source = accept_dn ? 64'd0 : smp_data;
+  assign centroids = {norm_cy2, norm_cx2, norm_cy1, norm_cx1};
 
-  assign coord[0] = to_float(17'($signed(coord_source[15:0])) - 17'($signed(norm_cx1)), coord_shift);
-  assign coord[1] = to_float(17'($signed(coord_source[31:16])) - 17'($signed(norm_cy1)), coord_shift);
-  assign coord[2] = to_float(17'($signed(coord_source[47:32])) - 17'($signed(norm_cx2)), coord_shift);
-  assign coord[3] = to_float(17'($signed(coord_source[63:48])) - 17'($signed(norm_cy2)), coord_shift);
+  // differences are taken with the beat, converted in the next cycle, before the first step issues
+  always_ff @(posedge gclk) begin
+    if (accept_beat || accept_dn) begin
+      for (int i = 0; i < 4; i++) begin
+        difference[i] <= 17'($signed(coord_source[16*i +: 16])) - 17'($signed(centroids[16*i +: 16]));
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      coord[i] <= to_float(difference[i], coord_shift);
+    end
+  end
 
   // register names relative to the rotation pair and the projection column
   function automatic logic [4:0] map_register(input logic [5:0] name, input logic [1:0] pair_index, input logic [1:0] column_index);
@@ -692,7 +716,7 @@ module agv_solver (
         generate_valid = 1'b1;
       end
       S_RECIP, S_GRAM, S_ROTATE, S_PROJECT, S_DN_FIRST, S_DN_SECOND: begin
-        generated = microcode(rom_address);
+        generated = rom_word;
         generate_valid = 1'b1;
       end
       S_NORMALIZE: begin
@@ -766,14 +790,24 @@ module agv_solver (
     endcase
   end
 
+  // the microcode is evaluated once per address at elaboration, so the ROM is a table of constants
+  localparam int ROM_WORDS = 127;
+
+  step_t rom_table [ROM_WORDS];
+
+  for (genvar address = 0; address < ROM_WORDS; address++) begin : g_rom
+    assign rom_table[address] = microcode(8'(address));
+  end
+
+  assign rom_next = (rom_address < 8'(ROM_WORDS)) ? rom_table[rom_address[6:0]] : '0;
+
   // register names are resolved before the step is registered
   always_comb begin
     mapped = generated;
     mapped.dest_reg = {1'b0, map_register(generated.dest_reg, pair, projection_column)};
     mapped.ra = (generated.a_source == A_REG || generated.a_source == A_SEED) ? {1'b0, map_register(generated.ra, pair, projection_column)} : generated.ra;
     mapped.rb = (generated.b_source == B_REG) ? {1'b0, map_register(generated.rb, pair, projection_column)} : generated.rb;
-    mapped.rc = (generated.c_source == C_REG) ? {1'b0, map_register(generated.rc, pair, projection_column)} : generated.rc;
-    mapped.rs = {1'b0, map_register(generated.rs, pair, projection_column)};
+    mapped.rc = (generated.c_source == C_REG || generated.c_source == C_SEED) ? {1'b0, map_register(generated.rc, pair, projection_column)} : generated.rc;
   end
 
   // a read is held back for one cycle when the scratch write of this cycle has the same address
@@ -788,16 +822,13 @@ module agv_solver (
   function automatic logic reads_register(input step_t step, input logic [4:0] name);
     logic uses;
     uses = 1'b0;
-    if ((step.a_source == A_REG) && step.ra[4:0] == name) begin
+    if ((step.a_source == A_REG || (step.a_source == A_SEED && !step.seed_pivot)) && step.ra[4:0] == name) begin
       uses = 1'b1;
     end
     if ((step.b_source == B_REG) && step.rb[4:0] == name) begin
       uses = 1'b1;
     end
-    if ((step.c_source == C_REG) && step.rc[4:0] == name) begin
-      uses = 1'b1;
-    end
-    if ((step.a_source == A_SEED || step.b_source == B_SEED || step.c_source == C_SEED) && !step.seed_pivot && step.rs[4:0] == name) begin
+    if ((step.c_source == C_REG || (step.c_source == C_SEED && !step.seed_pivot)) && step.rc[4:0] == name) begin
       uses = 1'b1;
     end
     return uses;
@@ -807,7 +838,7 @@ module agv_solver (
     hazard = 1'b0;
     for (int i = 0; i < 4; i++) begin
       if (tag_valid[i]) begin
-        if (tag[i].dest_reg_en && reads_register(issue_step, tag[i].dest_reg[4:0])) begin
+        if (tag[i].dest_reg_en && reads_register(issue_step, tag[i].dest_reg)) begin
           hazard = 1'b1;
         end
         if (tag[i].set_sign_flag && issue_step.a_flag_negate) begin
@@ -829,7 +860,6 @@ module agv_solver (
   logic [31:0] read_a;
   logic [31:0] read_b;
   logic [31:0] read_c;
-  logic [31:0] read_s;
   logic [31:0] seed_input;
   logic [31:0] seed;
   logic [31:0] scratch_value;
@@ -842,8 +872,7 @@ module agv_solver (
   assign read_a = registers[issue_step.ra[4:0]];
   assign read_b = registers[issue_step.rb[4:0]];
   assign read_c = registers[issue_step.rc[4:0]];
-  assign read_s = registers[issue_step.rs[4:0]];
-  assign seed_input = issue_step.seed_pivot ? pivot_value : read_s;
+  assign seed_input = issue_step.seed_pivot ? pivot_value : (issue_step.seed_from_c ? read_c : read_a);
   assign scratch_value = issue_step.read_high ? scr_rdata[63:32] : scr_rdata[31:0];
   assign scale_down = {1'b0, 8'(8'd127 - {3'd0, norm_shift}), 23'd0};
   assign scale_up = {1'b0, 8'(8'd127 + {3'd0, norm_shift}), 23'd0};
@@ -933,7 +962,15 @@ module agv_solver (
         issue_step <= mapped;
       end
       tag_valid[0] <= fire;
-      tag[0] <= issue_step;
+      tag[0].dest_reg_en <= issue_step.dest_reg_en;
+      tag[0].dest_reg <= issue_step.dest_reg[4:0];
+      tag[0].dest_out_en <= issue_step.dest_out_en;
+      tag[0].dest_out <= issue_step.dest_out;
+      tag[0].dest_scr_en <= issue_step.dest_scr_en;
+      tag[0].dest_scr_addr <= issue_step.dest_scr_addr;
+      tag[0].dest_scr_high <= issue_step.dest_scr_high;
+      tag[0].set_sign_flag <= issue_step.set_sign_flag;
+      tag[0].set_zero_flag <= issue_step.set_zero_flag;
       for (int i = 1; i < 4; i++) begin
         tag_valid[i] <= tag_valid[i-1];
         tag[i] <= tag[i-1];
@@ -948,7 +985,7 @@ module agv_solver (
 
   always_ff @(posedge gclk) begin
     if (tag_valid[3] && tag[3].dest_reg_en) begin
-      registers[tag[3].dest_reg[4:0]] <= fma_result;
+      registers[tag[3].dest_reg] <= fma_result;
     end
   end
 
@@ -1084,7 +1121,6 @@ module agv_solver (
 
       // sample beats
       if (accept_beat) begin
-        beat <= smp_data;
         beat_full <= 1'b1;
         beat_row <= beats_taken[2:0];
         beats_taken <= beats_taken + 4'd1;
@@ -1116,7 +1152,8 @@ module agv_solver (
           end
           if (accept_dn) begin
             state <= S_DN_FIRST;
-            rom_address <= U_DN_FIRST;
+            rom_word <= microcode(U_DN_FIRST);
+            rom_address <= U_DN_FIRST + 8'd1;
             denormalize <= 1'b1;
             smp_ready_q <= 1'b0;
           end
@@ -1147,7 +1184,8 @@ module agv_solver (
               inner <= 4'd0;
             end else begin
               state <= S_RECIP;
-              rom_address <= U_RECIP;
+              rom_word <= microcode(U_RECIP);
+              rom_address <= U_RECIP + 8'd1;
             end
           end else if (!free_valid) begin
             free_valid <= 1'b1;
@@ -1161,6 +1199,7 @@ module agv_solver (
         end
         S_RECIP: begin
           if (produce) begin
+            rom_word <= rom_next;
             rom_address <= rom_address + 8'd1;
             if (generated.last) begin
               state <= S_NORMALIZE;
@@ -1209,7 +1248,8 @@ module agv_solver (
         S_OUT_WAIT: begin
           if (!sol_valid_q) begin
             state <= sample_h ? S_EXTRACT : S_PROJECT;
-            rom_address <= U_PROJECT;
+            rom_word <= microcode(U_PROJECT);
+            rom_address <= U_PROJECT + 8'd1;
           end
         end
         S_EXTRACT: begin
@@ -1218,17 +1258,20 @@ module agv_solver (
             if (inner == 4'd8) begin
               state <= S_DRAIN;
               drain_target <= sample_h ? S_BFP : S_GRAM;
-              rom_address <= U_GRAM;
+              rom_word <= microcode(U_GRAM);
+              rom_address <= U_GRAM + 8'd1;
               bfp_index <= 4'd0;
             end
           end
         end
         S_GRAM: begin
           if (produce) begin
+            rom_word <= rom_next;
             rom_address <= rom_address + 8'd1;
             if (generated.last) begin
               state <= S_ROTATE;
-              rom_address <= U_ROTATE;
+              rom_word <= microcode(U_ROTATE);
+              rom_address <= U_ROTATE + 8'd1;
               pair <= 2'd0;
               rotation <= 4'd0;
             end
@@ -1236,9 +1279,11 @@ module agv_solver (
         end
         S_ROTATE: begin
           if (produce) begin
+            rom_word <= rom_next;
             rom_address <= rom_address + 8'd1;
             if (generated.last) begin
-              rom_address <= U_ROTATE;
+              rom_word <= microcode(U_ROTATE);
+              rom_address <= U_ROTATE + 8'd1;
               rotation <= rotation + 4'd1;
               pair <= (pair == 2'd2) ? 2'd0 : pair + 2'd1;
               if (rotation == 4'd11) begin
@@ -1254,6 +1299,7 @@ module agv_solver (
         end
         S_PROJECT: begin
           if (produce) begin
+            rom_word <= rom_next;
             rom_address <= rom_address + 8'd1;
             if (generated.last) begin
               state <= S_DRAIN;
@@ -1286,15 +1332,18 @@ module agv_solver (
         end
         S_DN_FIRST: begin
           if (produce) begin
+            rom_word <= rom_next;
             rom_address <= rom_address + 8'd1;
             if (generated.last) begin
               state <= S_DN_SECOND;
-              rom_address <= job_model_h ? U_DN_H : U_DN_F;
+              rom_word <= job_model_h ? microcode(U_DN_H) : microcode(U_DN_F);
+              rom_address <= job_model_h ? U_DN_H + 8'd1 : U_DN_F + 8'd1;
             end
           end
         end
         S_DN_SECOND: begin
           if (produce) begin
+            rom_word <= rom_next;
             rom_address <= rom_address + 8'd1;
             if (generated.last) begin
               state <= S_DRAIN;
