@@ -21,7 +21,9 @@ pipeline) never changes a result.
 Ports
 -----
 
-All ports are on ``core_clk``. Every output is driven from a register.
+All ports are on ``core_clk``. Every output except ``scr_ren`` and
+``scr_raddr`` is driven from a register. The scratch read port is decoded
+from the sequencer's registers in the cycle of the read.
 
 ================== ===== ======= ===========================================
 Port               Dir   Width   Description
@@ -73,13 +75,15 @@ Operation
 
 After reset the solver waits for a sample with ``smp_ready`` high. It takes
 one beat, lowers ``smp_ready`` while it writes that match into the linear
-system, and raises it again for the next beat. A sample is exactly s beats
-(s = 8 for F and 4 for H), counted by the solver. ``smp_last`` is not used
-to end the sample. After the s-th beat ``smp_ready`` stays low until the model
-has been placed on the ``sol_*`` outputs.
+system, and raises it again for the next beat. With ``smp_valid`` held high,
+a beat is taken every 11 cycles for F and every 20 cycles for H. A sample is
+exactly s beats (s = 8 for F and 4 for H), counted by the solver.
+``smp_last`` is not used to end the sample. After the s-th beat
+``smp_ready`` stays low until the model has been placed on the ``sol_*``
+outputs.
 
 The model is presented with ``sol_valid`` and held until ``sol_ready``.
-``smp_ready`` rises again in the cycle after ``sol_valid`` rises, so the next
+``smp_ready`` rises again in the same cycle as ``sol_valid``, so the next
 sample can be taken and solved while the previous model still waits. The
 solver then stops before it writes the output registers and waits until
 ``sol_valid`` has fallen. A degenerate sample is reported with
@@ -271,7 +275,9 @@ y2 - cy2 = y1 - cy1, which makes columns 5 and 7 equal) cost exactly one
 column, so eight general matches still give one model. A repeated match, or
 three collinear points of four in both images for H, leaves A with rank 7,
 and the second failure marks the sample degenerate before any reciprocal of
-a zero pivot is formed. For H the model is x.
+a zero pivot is formed. Three collinear points in one image only leave A
+with rank 8, so such a sample gives a singular H and is not marked
+degenerate. For H the model is x.
 
 Rank-two step
 -------------
@@ -383,19 +389,20 @@ Cycle counts
 The schedule of the sequencer is fixed, so the cycle count of a sample
 depends only on the model type, on which column becomes free, and on whether
 elimination stops early. The longest case is a sample with no failed column.
-Counted from the cycle in which the first beat is taken to the cycle in which
-``sol_valid`` rises, with ``smp_valid`` high whenever ``smp_ready`` is high
-and ``sol_valid`` low at the start, the design limits are:
+The counts below run from the cycle in which the first beat is taken to the
+cycle in which ``sol_valid`` rises, with ``smp_valid`` high whenever
+``smp_ready`` is high and ``sol_valid`` low at the start.
 
 ============== ============ ===========
-Model          Limit        Budget
+Model          Cycles       Budget
 ============== ============ ===========
-F (8 matches)  2,000        2,500
-H (4 matches)  800          1,500
+F (8 matches)  1,995        2,500
+H (4 matches)  734          1,500
 ============== ============ ===========
 
-A degenerate sample finishes sooner. A denormalization takes fewer than 100
-cycles from ``dn_start`` to ``dn_done``.
+A sample with a free column before column 8, and a degenerate sample, finish
+sooner. Of the F count, 1,188 cycles are the twelve rotations. A
+denormalization takes 37 cycles or fewer from ``dn_start`` to ``dn_done``.
 
 Datapath and microcode
 ----------------------
