@@ -1112,6 +1112,7 @@ module agv_solver (
       dn_done_q <= 1'b0;
       beat_full <= 1'b0;
       beats_taken <= 4'd0;
+      sample_h <= 1'b0;
       denormalize <= 1'b0;
     end else begin
       dn_done_q <= 1'b0;
