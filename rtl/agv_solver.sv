@@ -441,7 +441,7 @@ module agv_solver (
   logic [7:0]  used;
   logic [3:0]  pivot_count;
   logic [2:0]  pivot_row;
-  logic [2:0]  pivot_of_column [9];
+  logic [2:0]  pivot_of_column [8];
   logic        free_valid;
   logic [3:0]  free_column;
   logic [7:0]  rom_address;
@@ -766,7 +766,7 @@ module agv_solver (
         generated.rc = (inner == free_column) ? K_ONE : K_ZERO;
         if (inner < free_column) begin
           generated.read_en = 1'b1;
-          generated.read_addr = {pivot_of_column[inner], free_column[3:1]};
+          generated.read_addr = {pivot_of_column[inner[2:0]], free_column[3:1]};
           generated.read_high = free_column[0];
           generated.a_source = A_SCRATCH;
           generated.a_negate = 1'b1;
@@ -883,6 +883,22 @@ module agv_solver (
     .seed  (seed)
   );
 
+  logic [31:0] coefficient_a;
+  logic [31:0] coefficient_c;
+
+  always_comb begin
+    coefficient_a = 32'd0;
+    coefficient_c = 32'd0;
+    for (int i = 0; i < 9; i++) begin
+      if (issue_step.ra[3:0] == 4'(i)) begin
+        coefficient_a = dn_coef[32 * i +: 32];
+      end
+      if (issue_step.rc[3:0] == 4'(i)) begin
+        coefficient_c = dn_coef[32 * i +: 32];
+      end
+    end
+  end
+
   always_comb begin
     case (issue_step.a_source)
       A_REG: operand_a = read_a;
@@ -891,7 +907,7 @@ module agv_solver (
       A_SCRATCH: operand_a = scratch_value;
       A_PIVOT: operand_a = pivot_value;
       A_MULTIPLIER: operand_a = multiplier;
-      default: operand_a = dn_coef[32 * issue_step.ra[3:0] +: 32];
+      default: operand_a = coefficient_a;
     endcase
     if (issue_step.a_absolute) begin
       operand_a[31] = 1'b0;
@@ -922,7 +938,7 @@ module agv_solver (
       C_REG: operand_c = read_c;
       C_SEED: operand_c = seed;
       C_SCRATCH: operand_c = scratch_value;
-      C_COEF: operand_c = dn_coef[32 * issue_step.rc[3:0] +: 32];
+      C_COEF: operand_c = coefficient_c;
       C_ZERO_FLAG: operand_c = zero_flag ? 32'h3f800000 : 32'h00000000;
       default: begin
         case (issue_step.rc[1:0])
@@ -1043,7 +1059,14 @@ module agv_solver (
   logic [23:0] bfp_magnitude;
   logic [15:0] bfp_mantissa;
 
-  assign bfp_word = sol_fp[32 * bfp_index +: 32];
+  always_comb begin
+    bfp_word = 32'd0;
+    for (int i = 0; i < 9; i++) begin
+      if (bfp_index == 4'(i)) begin
+        bfp_word = sol_fp[32 * i +: 32];
+      end
+    end
+  end
   assign bfp_shift = {1'b0, out_max_exponent} - {1'b0, bfp_word[30:23]} + 9'd9;
   assign bfp_magnitude = (bfp_word[30:23] == 8'd0 || bfp_shift >= 9'd24) ? 24'd0 : ({1'b1, bfp_word[22:0]} >> bfp_shift);
   assign bfp_mantissa = bfp_word[31] ? 16'(-bfp_magnitude) : bfp_magnitude[15:0];
@@ -1073,10 +1096,13 @@ module agv_solver (
   // output words
   always_ff @(posedge gclk) begin
     if (tag_valid[3] && tag[3].dest_out_en) begin
-      if (tag[3].dest_out[4]) begin
-        dn_result[32 * tag[3].dest_out[3:0] +: 32] <= fma_result;
-      end else begin
-        sol_fp[32 * tag[3].dest_out[3:0] +: 32] <= fma_result;
+      for (int i = 0; i < 9; i++) begin
+        if (tag[3].dest_out == {1'b1, 4'(i)}) begin
+          dn_result[32 * i +: 32] <= fma_result;
+        end
+        if (tag[3].dest_out == {1'b0, 4'(i)}) begin
+          sol_fp[32 * i +: 32] <= fma_result;
+        end
       end
     end
     if (state == S_DEGENERATE && !sol_valid_q && !pipe_busy) begin
@@ -1084,7 +1110,11 @@ module agv_solver (
       sol_bfp <= '0;
     end
     if (state == S_BFP) begin
-      sol_bfp[16 * bfp_index +: 16] <= bfp_mantissa;
+      for (int i = 0; i < 9; i++) begin
+        if (bfp_index == 4'(i)) begin
+          sol_bfp[16 * i +: 16] <= bfp_mantissa;
+        end
+      end
     end
   end
 
@@ -1177,7 +1207,9 @@ module agv_solver (
           if (acceptable) begin
             used[best_row] <= 1'b1;
             pivot_row <= best_row;
-            pivot_of_column[column] <= best_row;
+            if (!column[3]) begin
+              pivot_of_column[column[2:0]] <= best_row;
+            end
             pivot_count <= pivot_count + 4'd1;
             if (column == 4'd8) begin
               state <= S_DRAIN;
