@@ -508,7 +508,11 @@ module agv_solver (
 
   assign pipe_busy = issue_valid || tag_valid[0] || tag_valid[1] || tag_valid[2] || tag_valid[3] || scr_wen_q;
 
-  assign clock_enable = reset || state != S_LOAD || beat_full || pipe_busy || smp_valid || dn_start || sol_ready || dn_done_q;
+  logic raise_ready;
+
+  // the clock also runs for the one edge that raises smp_ready after reset
+  assign raise_ready = !smp_ready_q && !beat_full && beats_taken < sample_size;
+  assign clock_enable = reset || state != S_LOAD || beat_full || raise_ready || pipe_busy || smp_valid || dn_start || sol_ready || dn_done_q;
 
   // coordinates of the beat, or minus the centroids while denormalizing
   function automatic logic [31:0] to_float(input logic signed [16:0] value, input logic [4:0] shift);
