@@ -3,9 +3,10 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # The two bus stages would otherwise drift together, which leaves one of the
-# block's edges with a wire across the die. Hold each stage in its strip, and
-# let other cells share the strip.
-set strip_dbu [expr {round(($::bus_strip - $::bus_halo) * $dbu)}]
+# block's edges with a wire across the die. Hold each stage in the outer
+# 5.4 um of its strip. The placer keeps other cells out of a region, so the
+# region is kept narrow and the rest of the strip stays open to them.
+set strip_dbu [expr {round(5.4 * $dbu)}]
 foreach {side x0 x1} [list \
     west [$core xMin] [expr {[$core xMin] + $strip_dbu}] \
     east [expr {[$core xMax] - $strip_dbu}] [$core xMax]] {

@@ -164,6 +164,4 @@ place_one $scratch [expr {($core_w - $scratch_w) / 2}] [expr {$core_h - $scratch
 
 source $::env(FLOW_DIR)/check_macros.tcl
 
-set ::bus_strip $strip
-set ::bus_halo $halo
 source $::env(FLOW_DIR)/bus_strips.tcl
