@@ -29,19 +29,19 @@ synthesized netlist, before the scan flops are swapped in.
      - four-lane netlist
    * - cells
      - 49,000
-     - 58,591
+     - 74,468
    * - cell area (um2)
      - 6,125 (0.125 um2 a cell)
-     - 7,831
+     - 10,078
    * - macro area (um2)
      - 6,554
      - 6,554
    * - core area at 54% (um2)
      - 23,480
-     - 26,640
+     - 30,800
    * - core (um)
      - 181.3 x 129.5
-     - 193.4 x 138.0
+     - 208.4 x 148.8
 
 The macro area is eight ``fakeram_256x64`` (16.72 x 42.0 um), two
 ``fakeram7_256x32`` (8.36 x 42.0 um) and one ``fakeregfile_64x64``
@@ -50,8 +50,9 @@ W = (1.4 A)^1/2 and H = W / 1.4. The die adds a 2.16 um margin on every
 side, which puts the core origin on a multiple of both the row height
 (0.27 um) and the M4 track pitch (0.048 um).
 
-The four-lane netlist is the first full synthesis with the solver still a
-black box, so its row of the table will change once the solver is in.
+The four-lane netlist is the whole RTL at four lanes as placed in the last
+row of the runs table. It is 52% over the plan's cell count, so the lane
+count is still open.
 
 Macro places
 ------------
@@ -73,10 +74,10 @@ bank row, a channel, the north bank row and the north band.
      - 84.0
    * - south band
      - 60% of what is left
-     - 14.0
+     - 20.5
    * - channel between the rows
      - 40% of what is left
-     - 9.8
+     - 14.2
 
 Horizontally each bank row holds, from west to east, the west strip, two
 banks with a lane slot between them, the middle gap, two more banks with a
@@ -84,7 +85,7 @@ lane slot, and the east strip. The middle gap is as wide as the two tracker
 macros, the channel between them and four halos, 2 x 8.36 + 17.28 +
 4 x 1.08 = 38.32 um. A lane slot takes what is left,
 (W - 2 x 16.2 - 4 x 16.72 - 38.32) / 2, which is 21.9 um on the planned core
-and 27.8 um on the four-lane core.
+and 35.4 um on the four-lane core.
 
 Lane l serves banks l + k x ``NUM_LANES``. Each bank row takes half of the
 lanes, and each lane takes 8 / ``NUM_LANES`` of the row's four bank columns,
@@ -102,27 +103,27 @@ of a slot face it.
      - orientation
    * - ``u_bank_0``, ``u_bank_4``
      - 0
-     - (16.20, 14.04), (60.75, 14.04)
+     - (16.20, 20.52), (68.31, 20.52)
      - R180, MX
    * - ``u_bank_1``, ``u_bank_5``
      - 1
-     - (115.78, 14.04), (160.38, 14.04)
+     - (123.34, 20.52), (175.50, 20.52)
      - R180, MX
    * - ``u_bank_2``, ``u_bank_6``
      - 2
-     - (16.20, 65.88), (60.75, 65.88)
+     - (16.20, 76.68), (68.31, 76.68)
      - R180, MX
    * - ``u_bank_3``, ``u_bank_7``
      - 3
-     - (115.78, 65.88), (160.38, 65.88)
+     - (123.34, 76.68), (175.50, 76.68)
      - R180, MX
    * - ``u_count_log``, ``u_mask_store``
      -
-     - (79.65, 0.00), (105.30, 0.00)
+     - (87.21, 0.00), (112.86, 0.00)
      - MY, R0
    * - ``u_scratch``
      -
-     - (92.45, 108.00)
+     - (100.01, 118.80)
      - R0
 
 Every macro keeps an upright orientation (R0, MX, MY or R180), because its
@@ -164,8 +165,10 @@ a bank and the tracker macro beside it in 29.4 um, so no hop has to exceed
 30 um. The banks are 42 um tall, and chains pass them through the bands and
 the channel between the rows rather than along their long side.
 
-The two bus stages are held in the strips by inclusive regions, which other
-cells may share. Without them both stages settled near the west edge.
+The two bus stages are held in the outer 5.4 um of their strips by
+regions. Without them both stages settled near the west edge. The placer
+keeps other cells out of a region, so the rest of each strip is left open
+to the lanes' cells.
 
 Pins
 ----
@@ -299,8 +302,8 @@ stops the flow. The TAP's registers and both stages of each reset synchronizer s
 non-scan, because they need an asynchronous clear that no ASAP7 scan flop
 has. SE is on ``scan_en`` and SI is looped back from the flop's own QN until
 the chains are stitched in placement order. On the four-lane netlist the taps
-and the swap add 808 um2, 10% of the cell area, which raises utilization from
-54% to 57%. Repair during placement brings it to 59%.
+and the swap add 1,045 um2, 10% of the cell area, which raises utilization
+from 54% to 57%. Repair during placement brings it to 59%.
 
 Checks
 ------

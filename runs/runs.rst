@@ -52,6 +52,14 @@ Runs
      - 0.099
      - not run
      - 12,873
+   * - place_06_full_netlist
+     - detailed placement
+     - -27.4
+     - -155.3
+     - not run
+     - 0.096
+     - not run
+     - 18,299
 
 WNS and TNS are setup on ``core_clk`` in ``func`` at the slow corner after
 detailed placement, with ideal clocks and estimated wires. Area counts cells,
