@@ -83,10 +83,10 @@ exactly s beats (s = 8 for F and 4 for H), counted by the solver.
 outputs.
 
 The model is presented with ``sol_valid`` and held until ``sol_ready``.
-``smp_ready`` rises again in the same cycle as ``sol_valid``, so the next
-sample can be taken and solved while the previous model still waits. The
-solver then stops before it writes the output registers and waits until
-``sol_valid`` has fallen. A degenerate sample is reported with
+``smp_ready`` rises again in the cycle after the model is taken, so the
+solve time of a sample never includes the wait for the lanes. The lanes hold
+a second model in their back buffer, so the next pass still follows the
+current one without a gap as long as a solve is shorter than a pass. A degenerate sample is reported with
 ``sol_degenerate`` high and all mantissas of ``sol_bfp`` and all words of
 ``sol_fp`` zero.
 

@@ -509,9 +509,11 @@ module agv_solver (
   assign pipe_busy = issue_valid || tag_valid[0] || tag_valid[1] || tag_valid[2] || tag_valid[3] || scr_wen_q;
 
   logic raise_ready;
+  logic output_held;
 
   // the clock also runs for the one edge that raises smp_ready after reset
-  assign raise_ready = !smp_ready_q && !beat_full && beats_taken < sample_size;
+  assign output_held = sol_valid_q && !sol_ready;
+  assign raise_ready = !smp_ready_q && !beat_full && beats_taken < sample_size && !(beats_taken == 4'd0 && output_held);
   assign clock_enable = reset || state != S_LOAD || beat_full || raise_ready || pipe_busy || smp_valid || dn_start || sol_ready || dn_done_q;
 
   // coordinates of the beat, or minus the centroids while denormalizing
@@ -1164,7 +1166,8 @@ module agv_solver (
           sample_h <= job_model_h;
         end
       end
-      smp_ready_q <= state == S_LOAD && !beat_full && !accept_beat && beats_taken < sample_size && !accept_dn;
+      // a new sample waits until the previous model has been taken, so a solve never counts the lanes' time
+      smp_ready_q <= state == S_LOAD && !beat_full && !accept_beat && beats_taken < sample_size && !accept_dn && !(beats_taken == 4'd0 && output_held);
 
       case (state)
         S_LOAD: begin
@@ -1356,7 +1359,7 @@ module agv_solver (
           sol_degenerate <= out_max_exponent == 8'd0;
           state <= S_LOAD;
           beats_taken <= 4'd0;
-          smp_ready_q <= 1'b1;
+          smp_ready_q <= 1'b0;
         end
         S_DEGENERATE: begin
           if (!sol_valid_q && !pipe_busy) begin
@@ -1364,7 +1367,7 @@ module agv_solver (
             sol_degenerate <= 1'b1;
             state <= S_LOAD;
             beats_taken <= 4'd0;
-            smp_ready_q <= 1'b1;
+            smp_ready_q <= 1'b0;
           end
         end
         S_DN_FIRST: begin
