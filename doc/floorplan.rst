@@ -281,13 +281,14 @@ I R / (2 pi) (ln(R / r) - (1 - r^2 / R^2) / 2) = 0.18 I R for R = 40 um and
 r = 8 um.
 
 The grid below M8 doesn't lend itself to such an estimate, so the drop of
-the whole grid was computed on the placed four-lane netlist at default
-activity, with the bumps anchored over ``u_bank_0``. The first grid, with
-M5 and M6 at 5.4 um and M8 and M9 at 12.5 um, dropped 4.4% at 50 mW. Halving
-the pitch of M5 and M6 and of M8 and M9 brought the worst rail to 29.9 mV at
-111 mW, which is 13.5 mV or 2.1% at 50 mW. The grid therefore holds the
-limit up to a peak of about 56 mW. Sign-off repeats the analysis with the
-workload's power.
+the whole grid was computed on the placed block at default activity, with
+the bumps anchored over ``u_bank_0``. The first grid, with M5 and M6 at
+5.4 um and M8 and M9 at 12.5 um, dropped 4.4% at 50 mW. Halving the pitch of
+M5 and M6 and of M8 and M9 brought the worst rail of the whole four-lane RTL
+to 29.8 mV at 115 mW, which is 13.0 mV or 2.1% at 50 mW. The grid therefore
+holds the limit up to a peak of about 58 mW. The four-lane netlist is half as
+large again as planned, so its peak power must be estimated anew before the
+grid is final. Sign-off repeats the analysis with the workload's power.
 
 M8 and M9 have no resistance in the platform, which stops the drop analysis.
 The flow gives them the extraction rules' values in ``flow/set_rc.tcl``.

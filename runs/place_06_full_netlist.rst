@@ -67,5 +67,10 @@ A registered copy of ``job_model_h`` in each lane would take that off the
 path, and the products would close with margin if they were split over two
 stages.
 
+Sign-off's early run on the placed DEF of the last placement passed lock,
+placement (the taps of all 81,433 cells), exceptions, constrained and sdc::
+
+    SIGNOFF PARTIAL arauca_gv (not signed off): 5 passed
+
 Not checked: hold, the clock tree and routing. The figures rest on the
 macros' typical view with the 10% derate and are estimates.
