@@ -24,6 +24,15 @@ set copy [open $input_dir/netlist.v w]
 puts -nonewline $copy $text
 close $copy
 
+set dont_care 0
+set findings [open $reference.findings]
+foreach line [split [read $findings] \n] {
+    if {[lindex [split $line] 0] in {x undriven full_case parallel_case}} {
+        set dont_care 1
+    }
+}
+close $findings
+
 set hints {}
 if {$stages ne "-"} {
     file copy $stages $input_dir/stages
@@ -43,7 +52,14 @@ puts $job "verilog_design1_top: 'arauca_gv'"
 puts $job "verilog_design2_top: 'arauca_gv'"
 puts $job "liberty_files: \[[join [lmap library $libraries {string cat ' $library '}] {, }]\]"
 puts $job "mode: replace"
-puts $job "golden_x: free"
+puts $job "reset: {core_rst_n: 0, fab_rst_n: 0, trst_n: 0}"
+puts $job "reset_cycles: 8"
+# reads past the end of an array are x in the reference, and synthesis may give them any value
+if {$dont_care} {
+    puts $job "golden_x: dont_care"
+} else {
+    puts $job "golden_x: free"
+}
 puts $job "coarse_cells: true"
 puts $job "clock: \['core_clk', 'fab_clk', 'tck'\]"
 puts $job "control_rule: off"

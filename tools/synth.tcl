@@ -50,7 +50,7 @@ synthesize -stages $out_dir/stages
 
 write_netlist -flat $out_dir/arauca_gv.v
 write_register_record -flat $out_dir/registers.tsv
-write_reference -findings $out_dir/reference.findings $out_dir/reference.v
+write_reference -findings $out_dir/reference.v.findings $out_dir/reference.v
 
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
