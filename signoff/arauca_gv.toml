@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/arauca_gv.v"
-def = "build/flow/final/arauca_gv.def"
-gds = "build/flow/final/arauca_gv.gds"
+def = "build/flow/work/results/asap7/arauca_gv/base/6_final.def"
+gds = "build/flow/work/results/asap7/arauca_gv/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -110,8 +110,8 @@ reason = "four-phase handshakes of the configuration copy, the core-side registe
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.bist_request", "u_ctrl.bist_done_flag", "u_ctrl.bist_hold", "u_ctrl.bist_refused"]
-reason = "the TAP's BIST request toggle into the core, and the BIST state flags into the TAP"
+from = ["u_tap.bist_request", "u_ctrl.u_bist_request_sync.q", "u_ctrl.bist_done_flag", "u_ctrl.bist_hold", "u_ctrl.bist_refused"]
+reason = "the TAP's BIST request into the core and its acknowledge back, and the BIST state flags into the TAP"
 
 [[crossing]]
 scheme = "qualified"
