@@ -67,6 +67,11 @@ names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[8]", "ahb_haddr[9]", "ahb_ha
          "ahb_htrans[0]", "ahb_hsize", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
 reason = "the slave decodes a word index from haddr[7:2], takes a transfer on htrans[1] and serves only single 32-bit accesses"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between core_clk and fab_clk, clocked by the launching flop's clock"
+
 # crossings
 
 [[crossing]]
