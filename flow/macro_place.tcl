@@ -6,7 +6,7 @@ set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_w [expr {double([$core dx]) / $dbu}]
 set core_h [expr {double([$core dy]) / $dbu}]
 
-set site [lindex [$block getRows] 0]
+set first_row [lindex [$block getRows] 0]
 
 # find the macros
 set banks {}
@@ -68,7 +68,7 @@ proc master_size {inst dbu} {
 }
 
 lassign [master_size [dict get $banks 0] $dbu] bank_w bank_h
-lassign [master_size [dict get $trackers u_count_log] $dbu] tracker_w tracker_h
+lassign [master_size [dict get $trackers u_count_log] $dbu] tracker_w
 lassign [master_size $scratch $dbu] scratch_w scratch_h
 
 # floorplan dimensions
@@ -134,8 +134,8 @@ proc place_one {inst x y orient direction} {
   error "no row near the place of [$inst getName] puts its pins on M4 tracks"
 }
 
-set site_dbu [[$site getSite] getWidth]
-set row_dbu [[$site getSite] getHeight]
+set site_dbu [[$first_row getSite] getWidth]
+set row_dbu [[$first_row getSite] getHeight]
 set ::macro_grid [list [$core xMin] [$core yMin] $site_dbu $row_dbu $dbu]
 set m4_y [[$block findTrackGrid [[$block getTech] findLayer M4]] getGridY]
 set ::macro_tracks [list [lindex $m4_y 0] [expr {[lindex $m4_y 1] - [lindex $m4_y 0]}]]
