@@ -72,5 +72,12 @@ placement (the taps of all 81,433 cells), exceptions, constrained and sdc::
 
     SIGNOFF PARTIAL arauca_gv (not signed off): 5 passed
 
-Not checked: hold, the clock tree and routing. The figures rest on the
+A trial global route of the last placement on M2 to M7, before any clock
+tree, converged to 12 overflowing gcell edges, 11 of them on M6, whose
+resources the supply grid cuts by a third::
+
+    M6              424099        152891           36.05%             1 /  0 / 11
+    Total          3797477       1053609           27.74%             2 /  0 / 12
+
+Not checked: hold, the clock tree and detailed routing. The figures rest on the
 macros' typical view with the 10% derate and are estimates.
