@@ -10,10 +10,10 @@ tracker and the result streamer, whose two 256x32 macros stand on the south
 edge between the two lane slots of the south row. The two stages of the
 pass-through bus sit in strips along the west and east edges.
 
-The flow derives every place below from the netlist when it runs, the lane
-count included, which it takes from the lane instances and checks against
-``NUM_LANES`` where that is given. The scripts are in ``flow/`` and find the macros by master
-name and instance name, so no coordinate is written down anywhere.
+The flow derives every place below from the netlist when it runs. The
+scripts in ``flow/`` find the macros by master name and instance name and
+take the lane count from the lane instances, checked against ``NUM_LANES``
+where that is given, so no macro coordinate is written into them.
 
 Core size
 ---------
@@ -199,9 +199,10 @@ Pins
 
 Bit i of the bus enters on the west edge and leaves on the east edge at the
 same height and on the same layer, with valid in the middle of the word, so
-every bit crosses the block in a straight line on M6 over the lanes. The
-257 pins share the core height less 2 um at each end, a pin every 0.52 um,
-which leaves each layer a pin every 1.04 um (21 M4 or 16 M6 tracks). On the
+that every bit can cross the block in a straight line on M6 over the lanes.
+The 257 pins share the core height less 2 um at each end, a pin every
+0.56 um on the four-lane core, which leaves each layer a pin every 1.13 um
+(23 M4 or 17 M6 tracks). On the
 south edge the match stream takes the part west of the centre and the result
 stream the part east of it, and no pin is placed along the tracker macros.
 All pins are fixed once placed.
