@@ -1,5 +1,5 @@
 module arauca_gv #(
-  parameter int NUM_LANES = 4
+  parameter int NUM_LANES = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
