@@ -2,7 +2,7 @@ SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/arauca_gv.v
 # empty keeps the RTL's own NUM_LANES
 SYNTH_LANES ?=
-# the flow's placed netlist after the scan swap, for eqcheck-placed
+# the flow's placed netlist after the scan swap, from SYNTH_NETLIST
 PLACED_NETLIST ?= build/flow/placed/arauca_gv.v
 
 SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -25,11 +25,12 @@ eqcheck: $(SYNTH_NETLIST)
 	cd $(realpath $(SYNTH_DIR))/eq && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	grep -h 'Verdict' $(SYNTH_DIR)/eq/run.log
 
-$(SYNTH_DIR)/reference_scan.v: $(SYNTH_DIR)/files.txt $(SYNTH_SOURCES) tools/reference.tcl tools/synth_setup.tcl
-	gatesyn tools/reference.tcl $@ $(SYNTH_DIR)/files.txt $(SYNTH_LANES) > $(SYNTH_DIR)/reference_scan.log 2>&1
-
-eqcheck-placed: $(SYNTH_DIR)/reference_scan.v
-	tclsh tools/eqcheck_job.tcl $(SYNTH_DIR)/eq_placed $< $(PLACED_NETLIST) - scan
+# The placed netlist is proved against the synthesized one, which the step
+# above proves against the RTL. Each step takes under a minute at two lanes,
+# while a direct proof of a four-lane placed netlist from the RTL was still
+# open after ten minutes.
+eqcheck-placed: eqcheck
+	tclsh tools/eqcheck_job.tcl $(SYNTH_DIR)/eq_placed $(SYNTH_NETLIST) $(PLACED_NETLIST) - scan
 	cd $(realpath $(SYNTH_DIR))/eq_placed && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	grep -h 'Verdict' $(SYNTH_DIR)/eq_placed/run.log
 
