@@ -60,6 +60,14 @@ Runs
      - 0.096
      - not run
      - 18,299
+   * - place_07_full_two_lanes
+     - detailed placement
+     - -15.2
+     - -15.2
+     - not run
+     - 0.099
+     - not run
+     - 15,580
 
 WNS and TNS are setup on ``core_clk`` in ``func`` at the slow corner after
 detailed placement, with ideal clocks and estimated wires. Area counts cells,
