@@ -3,3 +3,10 @@ synth_num_lanes_2,d375451,synthesis,-0.053,,,,,14159,56167,NUM_LANES 2 chosen; W
 synth_num_lanes_4,d375451,synthesis,-0.067,,,,,16595,74772,NUM_LANES 4; 25772 cells over the plan
 synth_num_lanes_8,d375451,synthesis,-0.054,,,,,21445,110346,NUM_LANES 8; over the 98000-cell limit
 synth_two_lanes,6c2a8db,synthesis,-0.054,,,,,14207,56909,make synth at NUM_LANES 2; proved equal to the RTL; early sign-off passes in all modes
+place_01_four_lanes,9c56608,placement,-0.0066,-0.0066,,0.095,,15614,58591,four lanes with the solver as a black box and the constraints check skipped
+place_02_strip_width,9c56608,placement,0.0009,0.0,,0.099,,15536,58591,10.8 um bus strips leave no rows beside the banks
+place_03_flow_stops,9c56608,floorplan,,,,,,,58591,each flow stop failed once on purpose
+place_04_supply_mesh,93d8360,placement,0.0155,0.0,,0.098,,15602,58591,M5 and M6 straps at 2.7 um and M8 and M9 at 6.25 um after a drop analysis
+place_05_two_lanes,cbcfb5a,placement,0.0120,0.0,,0.099,,12873,40289,two lanes with the solver as a black box
+place_06_full_netlist,e9a7022,placement,-0.0274,-0.1553,,0.096,,18299,74468,whole RTL at four lanes; lane and load products miss
+place_07_full_two_lanes,0e97f04,placement,-0.0152,-0.0152,,0.099,,15580,56909,whole RTL at two lanes; one load-unit square misses
