@@ -81,12 +81,6 @@ from = ["core_rst_n", "fab_rst_n"]
 reason = "in test mode each reset synchronizer passes its port straight through, so the tester drives every unit reset"
 
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["scan_en"]
-reason = "in shift the tester drives core_clk and fab_clk from one source, and the SDC times scan_en into both domains"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_rst.meta", "u_core_rst.sync", "u_core_rst_fab.meta", "u_core_rst_fab.sync"]
