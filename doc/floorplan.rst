@@ -50,9 +50,10 @@ W = (1.4 A)^1/2 and H = W / 1.4. The die adds a 2.16 um margin on every
 side, which puts the core origin on a multiple of both the row height
 (0.27 um) and the M4 track pitch (0.048 um).
 
-The four-lane netlist is the whole RTL at four lanes as placed in the last
-row of the runs table. It is 52% over the plan's cell count, so the lane
-count is still open.
+The four-lane netlist is the whole RTL at four lanes as placed in the run
+place_06_full_netlist. It is 52% over the plan's cell count. The two-lane
+netlist (56,909 cells) comes nearest the plan, and its core is
+192.8 x 137.7 um.
 
 Macro places
 ------------
