@@ -26,8 +26,8 @@ sdc = ["constraints/arauca_gv.sdc"]
 name = "jtag"
 sdc = ["constraints/arauca_gv.sdc"]
 
-# drivers and loads of the block's neighbours, and the shift-mode budgets of the functional ports,
-# which the specification leaves open; shift keeps the functional budgets
+# neighbours' drivers and loads, and the shift budgets of the functional ports, which the
+# specification leaves open and which keep their functional values
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -59,7 +59,7 @@ output_ns = [0.0, 1.375]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched on the placed database; the RTL leaves scan_in unread and scan_out low"
+reason = "scan flops are swapped in and the chains stitched on the placed database, while the RTL leaves scan_in unread and scan_out low"
 
 [[allow]]
 what = "unread_input"
