@@ -10,9 +10,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 12.5 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 6.25 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 6.25 -offset 3.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 6.25 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.4 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.4 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
