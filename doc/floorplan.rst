@@ -3,7 +3,7 @@ Floorplan
 
 ``arauca_gv`` is one rectangle, 1.4 times as wide as it is tall, with its
 long side east-west. The eight match banks stand in two rows of four in the
-middle of the core, with a lane slot between the two banks of each lane. The
+middle of the core, each pair of banks facing a lane slot between them. The
 north band holds the AHB slave, the TAP, the BIST controller, the sampler and
 the solver with its scratch macro. The south band holds the load unit, the
 tracker and the result streamer, whose two 256x32 macros stand on the south
@@ -26,22 +26,22 @@ synthesized netlist, before the scan flops are swapped in.
 
    * - quantity
      - plan
-     - four-lane netlist
+     - two-lane netlist
    * - cells
      - 49,000
-     - 74,468
+     - 56,909
    * - cell area (um2)
      - 6,125 (0.125 um2 a cell)
-     - 10,078
+     - 7,653
    * - macro area (um2)
      - 6,554
      - 6,554
    * - core area at 54% (um2)
      - 23,480
-     - 30,800
+     - 26,310
    * - core (um)
      - 181.3 x 129.5
-     - 208.4 x 148.8
+     - 192.8 x 137.7
 
 The macro area is eight ``fakeram_256x64`` (16.72 x 42.0 um), two
 ``fakeram7_256x32`` (8.36 x 42.0 um) and one ``fakeregfile_64x64``
@@ -50,10 +50,8 @@ W = (1.4 A)^1/2 and H = W / 1.4. The die adds a 2.16 um margin on every
 side, which puts the core origin on a multiple of both the row height
 (0.27 um) and the M4 track pitch (0.048 um).
 
-The four-lane netlist is the whole RTL at four lanes as placed in the run
-place_06_full_netlist. It is 52% over the plan's cell count. The two-lane
-netlist (56,909 cells) comes nearest the plan, and its core is
-192.8 x 137.7 um.
+``NUM_LANES`` is 2, whose netlist comes nearest the plan's cell count. At
+four lanes the netlist has 74,468 cells and the core is 208.4 x 148.8 um.
 
 Macro places
 ------------
@@ -66,7 +64,7 @@ bank row, a channel, the north bank row and the north band.
 
    * - band
      - height
-     - four-lane netlist (um)
+     - two-lane netlist (um)
    * - north band
      - scratch height plus two halos, 28 + 2 x 1.08
      - 30.16
@@ -75,10 +73,10 @@ bank row, a channel, the north bank row and the north band.
      - 84.0
    * - south band
      - 60% of what is left
-     - 20.5
+     - 14.0
    * - channel between the rows
      - 40% of what is left
-     - 14.2
+     - 9.8
 
 Horizontally each bank row holds, from west to east, the west strip, two
 banks with a lane slot between them, the middle gap, two more banks with a
@@ -86,45 +84,38 @@ lane slot, and the east strip. The middle gap is as wide as the two tracker
 macros, the channel between them and four halos, 2 x 8.36 + 17.28 +
 4 x 1.08 = 38.32 um. A lane slot takes what is left,
 (W - 2 x 16.2 - 4 x 16.72 - 38.32) / 2, which is 21.9 um on the planned core
-and 35.4 um on the four-lane core.
+and 27.6 um on the two-lane core.
 
 Lane l serves banks l + k x ``NUM_LANES``. Each bank row takes half of the
 lanes, and each lane takes 8 / ``NUM_LANES`` of the row's four bank columns,
 so the lanes form a 2 x 2 arrangement with four lanes, share a slot in pairs
 with eight, and span both slots of a row with two. All pins of a bank are on
 one edge on M4, and the bank west of its slot is mirrored so that both banks
-of a slot face it.
+of a slot face it. With two lanes, lane 0 takes the south row and lane 1 the
+north row.
 
 .. list-table::
    :header-rows: 1
 
    * - macro
      - lane
-     - place in the four-lane core (um from the core origin)
+     - place in the two-lane core (um from the core origin)
      - orientation
-   * - ``u_bank_0``, ``u_bank_4``
+   * - ``u_bank_0``, ``u_bank_2``, ``u_bank_4``, ``u_bank_6``
      - 0
-     - (16.20, 20.52), (68.31, 20.52)
-     - R180, MX
-   * - ``u_bank_1``, ``u_bank_5``
+     - x = 16.20, 60.48, 115.51, 159.84 at y = 14.04
+     - R180, MX, R180, MX
+   * - ``u_bank_1``, ``u_bank_3``, ``u_bank_5``, ``u_bank_7``
      - 1
-     - (123.34, 20.52), (175.50, 20.52)
-     - R180, MX
-   * - ``u_bank_2``, ``u_bank_6``
-     - 2
-     - (16.20, 76.68), (68.31, 76.68)
-     - R180, MX
-   * - ``u_bank_3``, ``u_bank_7``
-     - 3
-     - (123.34, 76.68), (175.50, 76.68)
-     - R180, MX
+     - x = 16.20, 60.48, 115.51, 159.84 at y = 65.88
+     - R180, MX, R180, MX
    * - ``u_count_log``, ``u_mask_store``
      -
-     - (87.21, 0.00), (112.86, 0.00)
+     - (79.38, 0.00), (105.03, 0.00)
      - MY, R0
    * - ``u_scratch``
      -
-     - (100.01, 118.80)
+     - (92.18, 108.00)
      - R0
 
 Every macro keeps an upright orientation (R0, MX, MY or R180), because its
@@ -202,8 +193,8 @@ Bit i of the bus enters on the west edge and leaves on the east edge at the
 same height and on the same layer, with valid in the middle of the word, so
 that every bit can cross the block in a straight line on M6 over the lanes.
 The 257 pins share the core height less 2 um at each end, a pin every
-0.56 um on the four-lane core, which leaves each layer a pin every 1.13 um
-(23 M4 or 17 M6 tracks). On the
+0.52 um on the two-lane core, which leaves each layer a pin every 1.04 um
+(21 M4 or 16 M6 tracks). On the
 south edge the match stream takes the part west of the centre and the result
 stream the part east of it, and no pin is placed along the tracker macros.
 All pins are fixed once placed.
@@ -233,15 +224,15 @@ Power grid
    * - M7
      - vertical
      - 0.544
-     - 12.5
+     - 6.25
    * - M8
      - horizontal
      - 1.6
-     - 6.25
+     - 5.4
    * - M9
      - vertical
      - 1.6
-     - 6.25
+     - 5.4
 
 Each macro gets its own grid of M5 straps at 2.7 um, joined to its M4 supply
 bars below and to the M6 straps above. The vias between M6 and M7 and between
@@ -259,38 +250,39 @@ checkerboard with VDD and VSS alternating, so each rail has one bump per
    * - quantity
      - value
    * - peak power, lanes, solver and bus active
-     - 50 mW (2.1 W/mm2)
+     - 50 mW
    * - peak current at 0.63 V
      - 79 mA
    * - limit at peak load
      - 2.4%, 15.1 mV
-   * - bumps of one rail
-     - 4.7 over a core of 23,500 um2
+   * - bumps of one rail, two-lane core of 26,550 um2
+     - 5.3
    * - current per bump
-     - 16.9 mA
-   * - M8 and M9 mesh, 0.4 ohm a square at 1.6 um every 6.25 um
-     - 1.56 ohm a square
+     - 15.0 mA
+   * - M8 and M9 mesh, 0.4 ohm a square at 1.6 um every 5.4 um
+     - 1.35 ohm a square
    * - mesh drop, fed under a 16 um pad to 40 um around it
-     - 4.7 mV
+     - 3.6 mV
    * - mesh drop with 25% for uneven load
-     - 5.9 mV
+     - 4.5 mV
    * - left for M7 down to the rails
-     - 9.2 mV
+     - 10.6 mV
 
 The mesh drop treats each bump as the centre of a disc of 5,000 um2 that
 draws its current evenly, fed over a radius of 8 um. That gives
 I R / (2 pi) (ln(R / r) - (1 - r^2 / R^2) / 2) = 0.18 I R for R = 40 um and
-r = 8 um.
+r = 8 um. The straps are 1.6 um wide, which the kit's rules have taken, and
+no closer than 5.4 um, because straps of that length need 1 um of space.
 
 The grid below M8 doesn't lend itself to such an estimate, so the drop of
-the whole grid was computed on the placed block at default activity, with
-the bumps anchored over ``u_bank_0``. The first grid, with M5 and M6 at
-5.4 um and M8 and M9 at 12.5 um, dropped 4.4% at 50 mW. Halving the pitch of
-M5 and M6 and of M8 and M9 brought the worst rail of the whole four-lane RTL
-to 29.8 mV at 115 mW, which is 13.0 mV or 2.1% at 50 mW. The grid therefore
-holds the limit up to a peak of about 58 mW. The four-lane netlist is half as
-large again as planned, so its peak power must be estimated anew before the
-grid is final. Sign-off repeats the analysis with the workload's power.
+the whole grid is computed on the placed block at default activity, with
+the bumps anchored over ``u_bank_0`` (``DROP_CHECK=1``). On the two-lane
+netlist the worst rail drops 21.5 mV at 74.9 mW, which is 14.4 mV or 2.3% at
+50 mW, so the grid holds the limit up to a peak of about 52 mW. The worst
+spots are a few dozen rail pins in dense parts of the lane slots, where the
+drop is mostly in the M1 and M2 rails, and half the pins see less than a
+quarter of the worst drop. Sign-off repeats the analysis with the workload's
+power.
 
 M8 and M9 have no resistance in the platform, which stops the drop analysis.
 The flow gives them the extraction rules' values in ``flow/set_rc.tcl``.
@@ -304,8 +296,8 @@ outside the TAP and the reset synchronizers, a falling-edge one included,
 stops the flow. The TAP's registers and both stages of each reset synchronizer stay
 non-scan, because they need an asynchronous clear that no ASAP7 scan flop
 has. SE is on ``scan_en`` and SI is looped back from the flop's own QN until
-the chains are stitched in placement order. On the four-lane netlist the taps
-and the swap add 1,045 um2, 10% of the cell area, which raises utilization
+the chains are stitched in placement order. On the two-lane netlist the taps
+and the swap add 880 um2, 11% of the cell area, which raises utilization
 from 54% to 57%. Repair during placement brings it to 59%.
 
 Checks

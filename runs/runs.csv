@@ -10,3 +10,4 @@ place_04_supply_mesh,93d8360,placement,0.0155,0.0,,0.098,,15602,58591,M5 and M6 
 place_05_two_lanes,cbcfb5a,placement,0.0120,0.0,,0.099,,12873,40289,two lanes with the solver as a black box
 place_06_full_netlist,e9a7022,placement,-0.0274,-0.1553,,0.096,,18299,74468,whole RTL at four lanes; lane and load products miss
 place_07_full_two_lanes,0e97f04,placement,-0.0152,-0.0152,,0.099,,15580,56909,whole RTL at two lanes; one load-unit square misses
+place_08_two_lane_grid,2a249e9,placement,-0.0156,-0.0156,,0.099,,15580,56909,two lanes; M7 at 6.25 um and M8 and M9 at 5.4 um for 2.3% drop at 50 mW
