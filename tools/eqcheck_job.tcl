@@ -1,7 +1,6 @@
-# tclsh tools/eqcheck_job.tcl WORK_DIR GOLDEN CANDIDATE STAGES_DIR|- [scan]
-# GOLDEN is a reference written by synthesis (with its .boxes and .findings
-# beside it) or a gate netlist
 lassign $argv work_dir golden candidate stages scan
+
+# the golden is either the reference of synthesis, with its .boxes and .findings beside it, or a gate netlist
 set reference [file exists $golden.boxes]
 
 # eqcheck refuses inputs in its working folder and paths through links, so the

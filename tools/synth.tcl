@@ -1,4 +1,3 @@
-# gatesyn tools/synth.tcl OUT_DIR FILE_LIST [NUM_LANES]
 lassign $argv out_dir file_list num_lanes
 file mkdir $out_dir
 

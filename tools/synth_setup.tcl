@@ -1,7 +1,7 @@
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 
-# slow corner, every threshold; the macros last, since the first file sets the units
+# slow corner of every threshold, with the macros last because the first file sets the units
 set cell_libraries {}
 foreach vt {RVT LVT SLVT} {
     lappend cell_libraries $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
