@@ -43,7 +43,9 @@ of that length need. The grid now has M7 at 6.25 um and M8 and M9, still
 
 which is 14.4 mV or 2.3% at 50 mW, against 2.4%. The worst spots are a few
 dozen pins at (42, 88) and (57, 93) um in the lane slots of the north row.
-Placed setup stayed at -15.6 ps.
+Placed setup stayed at -15.6 ps. Sign-off's early run on this placement
+passed lock, placement (the taps of all 62,029 cells), exceptions,
+constrained and sdc.
 
 Not checked: the drop with the workload's activity, the deck's rules on the
 new via arrays, and routing on the reduced M7.
