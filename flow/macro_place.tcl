@@ -74,8 +74,8 @@ lassign [master_size $scratch $dbu] scratch_w scratch_h
 # floorplan dimensions
 set halo 1.08
 set strip 16.2
-set middle_channel 17.28
-set gap [expr {2 * $tracker_w + $middle_channel + 4 * $halo}]
+set tracker_channel 17.28
+set gap [expr {2 * $tracker_w + 2 * $tracker_channel}]
 set lane_w [expr {($core_w - 2 * $strip - 4 * $bank_w - $gap) / 2}]
 set north_band [expr {$scratch_h + 2 * $halo}]
 set spare_h [expr {$core_h - 2 * $bank_h - $north_band}]
@@ -154,10 +154,12 @@ foreach index [dict keys $banks] {
   place_one [dict get $banks $index] [lindex $column_x $column] [lindex $row_y $row] $orient 1
 }
 
-# tracker macros flush with the south edge, pins facing each other
-set tracker_x [expr {($core_w - $middle_channel) / 2 - $tracker_w}]
-place_one [dict get $trackers u_count_log] $tracker_x 0 MY 1
-place_one [dict get $trackers u_mask_store] [expr {($core_w + $middle_channel) / 2}] 0 R0 1
+# The tracker macros stand back to back on the south edge, pins facing out,
+# with a channel of cells between each and its neighbouring bank. A scan hop
+# then never has to cross a bank and a tracker macro at once.
+set tracker_x [expr {$core_w / 2 - $tracker_w}]
+place_one [dict get $trackers u_count_log] $tracker_x 0 R0 1
+place_one [dict get $trackers u_mask_store] [expr {$tracker_x + $tracker_w + 0.054}] 0 MY 1
 
 # scratch flush with the north edge, central
 place_one $scratch [expr {($core_w - $scratch_w) / 2}] [expr {$core_h - $scratch_h}] R0 -1
