@@ -6,8 +6,8 @@ long side east-west. The eight match banks stand in two rows of four in the
 middle of the core, each pair of banks facing a lane slot between them. The
 north band holds the AHB slave, the TAP, the BIST controller, the sampler and
 the solver with its scratch macro. The south band holds the load unit, the
-tracker and the result streamer, whose two 256x32 macros stand on the south
-edge between the two lane slots of the south row. The two stages of the
+tracker and the result streamer, whose two 256x32 macros stand back to back
+on the south edge between the two lane slots of the south row. The two stages of the
 pass-through bus sit in strips along the west and east edges.
 
 The flow derives every place below from the netlist when it runs. The
@@ -81,10 +81,10 @@ bank row, a channel, the north bank row and the north band.
 Horizontally each bank row holds, from west to east, the west strip, two
 banks with a lane slot between them, the middle gap, two more banks with a
 lane slot, and the east strip. The middle gap is as wide as the two tracker
-macros, the channel between them and four halos, 2 x 8.36 + 17.28 +
-4 x 1.08 = 38.32 um. A lane slot takes what is left,
-(W - 2 x 16.2 - 4 x 16.72 - 38.32) / 2, which is 21.9 um on the planned core
-and 27.6 um on the two-lane core.
+macros and a 17.28 um channel on each side of them, 2 x 8.36 + 2 x 17.28 =
+51.28 um. A lane slot takes what is left,
+(W - 2 x 16.2 - 4 x 16.72 - 51.28) / 2, which is 15.4 um on the planned core
+and 21.1 um on the two-lane core.
 
 Lane l serves banks l + k x ``NUM_LANES``. Each bank row takes half of the
 lanes, and each lane takes 8 / ``NUM_LANES`` of the row's four bank columns,
@@ -103,16 +103,16 @@ north row.
      - orientation
    * - ``u_bank_0``, ``u_bank_2``, ``u_bank_4``, ``u_bank_6``
      - 0
-     - x = 16.20, 60.48, 115.51, 159.84 at y = 14.04
+     - x = 16.20, 54.00, 121.99, 159.84 at y = 14.04
      - R180, MX, R180, MX
    * - ``u_bank_1``, ``u_bank_3``, ``u_bank_5``, ``u_bank_7``
      - 1
-     - x = 16.20, 60.48, 115.51, 159.84 at y = 65.88
+     - x = 16.20, 54.00, 121.99, 159.84 at y = 65.88
      - R180, MX, R180, MX
    * - ``u_count_log``, ``u_mask_store``
      -
-     - (79.38, 0.00), (105.03, 0.00)
-     - MY, R0
+     - (88.02, 0.00), (96.44, 0.00)
+     - R0, MY
    * - ``u_scratch``
      -
      - (92.18, 108.00)
@@ -145,17 +145,19 @@ that must hold cells is wider than 14 um plus its halos.
    * - west and east strips
      - 16.2
      - 257 bus flops each, and a row piece of 15.12 um beside the banks
-   * - between the tracker macros
+   * - beside each tracker macro
      - 17.28
-     - the tracker's logic, with both macros' pins facing it
+     - the tracker's logic at the macro's pins, and scan hops past the bank
    * - lane slots
-     - 21.9 or more
+     - 15.4 or more
      - the lane's input registers at its banks' pin edges
 
 A scan chain steps across one bank in 16.72 + 2 x 1.08 = 18.9 um, and across
-a bank and the tracker macro beside it in 29.4 um, so no hop has to exceed
+both tracker macros in 2 x 8.36 + 2 x 1.08 = 18.9 um, so no hop has to exceed
 30 um. The banks are 42 um tall, and chains pass them through the bands and
-the channel between the rows rather than along their long side.
+the channel between the rows rather than along their long side. The chains
+are stitched in placement order after global placement, before repair and
+detailed placement.
 
 The two bus stages are held in the outer 5.4 um of their strips by
 regions. Without them both stages settled near the west edge. The placer
