@@ -44,10 +44,9 @@ export POST_TAPCELL_TCL = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
 
-# placement and scan chains
+# placement
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.62
 export TNS_END_PERCENT        = 100
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/report_place.tcl
