@@ -155,9 +155,7 @@ that must hold cells is wider than 14 um plus its halos.
 A scan chain steps across one bank in 16.72 + 2 x 1.08 = 18.9 um, and across
 both tracker macros in 2 x 8.36 + 2 x 1.08 = 18.9 um, so no hop has to exceed
 30 um. The banks are 42 um tall, and chains pass them through the bands and
-the channel between the rows rather than along their long side. The chains
-are stitched in placement order after global placement, before repair and
-detailed placement.
+the channel between the rows rather than along their long side.
 
 The two bus stages are held in the outer 5.4 um of their strips by
 regions. Without them both stages settled near the west edge. The placer
