@@ -37,4 +37,14 @@ The chain check still fails on a chain end, which belongs to the stitch::
 
     FAIL chain 13: synchronizer stage u_ahb.cfg_seed\[8\]$_DFF_P_ drives a port
 
+Sign-off's early run on the stitched placement failed constrained in
+``func``, ``capture``, ``bist`` and ``jtag``, on two chain hops from the
+core domain into bus flops::
+
+    fail crossings/func: core_clk to fab_clk: no bound on the paths to u_fwb_west.out_data[34]$_DFF_P_/SI, u_fwb_west.out_data[86]$_DFF_P_/SI
+
+The stitch was therefore taken out of the flow's hook again, so that the
+flow's placement passes the early run, and the tracker macros keep their new
+places. It can be run through ``FLOW_ARGS`` with ``POST_GLOBAL_PLACE_TCL``.
+
 Not checked: hops on the routed database.
