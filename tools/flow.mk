@@ -65,3 +65,14 @@ flow-clean:
 	rm -rf $(FLOW_WORK)
 
 .PHONY: flow-place flow-picture flow-clean
+
+# placed slack of every mode, before the clock tree
+FLOW_MODES = func shift capture bist jtag
+
+flow-modes:
+	for mode in $(FLOW_MODES); do \
+	  $(FLOW_MAKE) TIMING_MODE=$$mode run RUN_SCRIPT=$(abspath flow/report_modes.tcl) RUN_LOG_NAME_STEM=modes_$$mode > /dev/null; \
+	done
+	cat $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/3_modes_$(mode).rpt)
+
+.PHONY: flow-modes
