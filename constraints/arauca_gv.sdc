@@ -37,8 +37,9 @@ set_clock_uncertainty -hold 10 [get_clocks {core_clk fab_clk tck}]
 set_case_analysis [expr {$timing_mode in {shift capture}}] [get_pins u_tap.u_test_mode_buf/Y]
 # scan_en is held low except in shift, where its own fan-out and the clock gates' test enables are timed
 if {!$shift} { set_case_analysis 0 [get_ports scan_en] }
-# bist_mode is the BIST busy register, left free in bist so that the paths through the collar selects are timed
-if {$timing_mode ne "bist"} { set_case_analysis 0 [get_pins u_bist.u_bist_mode_buf/Y] }
+# bist_mode is the BIST busy register, left free in bist so that the paths through the collar selects are timed.
+# It is free in shift too, because the busy register is in a chain and a held collar gate would stop its flops there.
+if {$timing_mode ni {bist shift}} { set_case_analysis 0 [get_pins u_bist.u_bist_mode_buf/Y] }
 # the TAP is held in reset in func
 if {$timing_mode eq "func"} { set_case_analysis 0 [get_ports trst_n] }
 
@@ -99,19 +100,27 @@ set_output_delay {*}$tck_ref -max 8000 [get_ports {tdo tdo_en}]
 set_output_delay {*}$tck_ref -min 0 [get_ports {tdo tdo_en}]
 
 # scan
+# the tester drives the chains at 10 ns in every mode
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$core_ref -max 4000 $scan_outputs
+set_output_delay {*}$core_ref -min 0 $scan_outputs
+if {$shift} {
+    set_input_delay {*}$core_ref -max 4000 [get_ports {scan_en scan_in[*]}]
+    set_input_delay {*}$core_ref -min 0 [get_ports {scan_en scan_in[*]}]
+}
+
 # before the chains are stitched the scan ports reach nothing, and exceptions on them would match no path
 set stitched [llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[0]}]]]
-if {$shift} {
-    set scan_inputs [get_ports {scan_en scan_in[*]}]
-    set_input_delay {*}$core_ref -max 4000 $scan_inputs
-    set_input_delay {*}$core_ref -min 0 $scan_inputs
-    set_output_delay {*}$core_ref -max 4000 [get_ports {scan_out[*]}]
-    set_output_delay {*}$core_ref -min 0 [get_ports {scan_out[*]}]
-} elseif {$stitched} {
-    # outside shift the chains carry no data, and their 4 ns tester budget does not fit a 1.25 ns or 2.5 ns cycle
-    set_false_path -from [get_ports {scan_in[*]}]
-    # outside shift scan_out carries no data either, for the same reason
-    set_false_path -to [get_ports {scan_out[*]}]
+if {!$shift && $stitched} {
+    # Outside shift the tester holds scan_in still, and a chain may start in either clock domain.
+    # The input is bounded like the asynchronous resets.
+    set_max_delay 1250 -ignore_clock_latency -from $scan_inputs
+    # no hold relation exists with an input that stands still
+    set_false_path -hold -from $scan_inputs
+    # Outside shift scan_out carries no data, and the 4 ns tester budget does not fit a 1.25 ns or 2.5 ns cycle.
+    # Only setup is excepted, so the ports keep their hold checks.
+    set_false_path -setup -to $scan_outputs
 }
 
 # asynchronous resets

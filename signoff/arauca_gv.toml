@@ -55,6 +55,12 @@ modes = ["shift"]
 input_ns = [0.0, 1.375]
 output_ns = [0.0, 1.375]
 
+# the tester's chain budget at scan_out in the modes where the chains carry no data
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "capture", "bist", "jtag"]
+output_ns = [0.0, 4.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -121,6 +127,12 @@ reason = "fabric registers held while the core takes them under the synchronized
 scheme = "qualified"
 from = ["u_ahb.event_bits", "u_ahb.access_rdata"]
 reason = "core registers held while the fabric takes them under the synchronized event request or access acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+reason = "a chain that ends in the fabric domain reaches scan_out, which is timed against core_clk, from a fab_clk flop, while the tester samples the port at its own 10 ns and the port carries no data outside shift"
 
 [[crossing]]
 scheme = "other"
