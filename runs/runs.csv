@@ -13,3 +13,4 @@ place_07_full_two_lanes,0e97f04,placement,-0.0152,-0.0152,,0.099,,15580,56909,wh
 place_08_two_lane_grid,2a249e9,placement,-0.0156,-0.0156,,0.099,,15580,56909,two lanes; M7 at 6.25 um and M8 and M9 at 5.4 um for 2.3% drop at 50 mW
 place_09_scan_hops,d2a67a8,placement,0.0271,0.0,,0.095,,15591,56909,two lanes with chains stitched; tracker macros back to back; longest hop 26.0 um
 place_10_two_lanes,ef5ee13,placement,0.0263,0.0,,0.095,,15588,56909,two lanes without the stitch as the flow stands; early sign-off passes
+sdc_stitched_scan,9800b1d,placement with chains,,,,,,,,trial stitch of full2; early sign-off crossings and structure pass after the scan-port constraints
