@@ -34,10 +34,15 @@ against the synthesized one. Both start from a reset of all three domains.
        lines, 10,054 scan flops)
      - equivalent
      - 4 s
+   * - step 2
+     - two-lane synthesized against the stitched placed netlist ``stitch``
+       (16 chains, 12 lockup latches)
+     - equivalent
+     - 13 s
 
 The verdicts are kept in ``tools/logs/eq_placed.log``.
 
 Not checked here: the shift path (``scan_en`` = 1) and the chains, which the
 scan shift simulation covers, and glitches on clocks and resets, because with
-three clocks the job turns that guard off. The placed netlist was the
-flow's trial run, before chain stitching and lockup latches.
+three clocks the job turns that guard off. Both placed netlists come from
+trial runs of the flow through detailed placement.
