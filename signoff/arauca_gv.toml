@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/arauca_gv.v"
-def = "build/flow/work/results/asap7/arauca_gv/base/6_final.def"
-gds = "build/flow/work/results/asap7/arauca_gv/base/6_final.gds"
+def = "build/flow/final/arauca_gv.def"
+gds = "build/flow/final/arauca_gv.gds"
 
 [[mode]]
 name = "func"
