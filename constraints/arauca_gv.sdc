@@ -100,7 +100,7 @@ set_output_delay {*}$tck_ref -max 8000 [get_ports {tdo tdo_en}]
 set_output_delay {*}$tck_ref -min 0 [get_ports {tdo tdo_en}]
 
 # scan
-# the tester drives the chains at 10 ns in every mode
+# scan_out keeps the tester's 4 ns budget in every mode, and the inputs get theirs in shift
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}$core_ref -max 4000 $scan_outputs
@@ -135,15 +135,15 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # crossings
-# fab_clk and core_clk meet only at synchronizers and at data that a synchronized handshake qualifies;
-# one core cycle bounds the skew between the data and its qualifier
+# fab_clk and core_clk meet only at synchronizers and at data that a synchronized handshake qualifies,
+# so one core cycle bounds the skew between the data and its qualifier
 if {!$shift} {
     set_max_delay 1250 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
     # no hold relation exists between asynchronous clocks
     set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
     # fab_rst_n spends 1375 ps of the fabric cycle outside, so its path into the core's synchronizer gets the rest of that cycle
     set_max_delay 2500 -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_clocks core_clk]
-    # the core-to-fabric event toggles and answers, bounded like the other direction
+    # the core-to-fabric event requests and register answers, bounded like the other direction
     set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
     # no hold relation exists between asynchronous clocks
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
