@@ -1,0 +1,49 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+CONFIG := signoff/arauca_gv.toml
+BUILD := build
+SIGNOFF_CORES ?= 8
+
+include tools/synth.mk
+include tools/flow.mk
+include tools/scan.mk
+
+PLACED_DEF = $(FLOW_RESULTS)/3_5_place_dp.def
+
+help:
+	@echo "make bench        lock, design and testbench checks"
+	@echo "make mutants      mutation run of the testbench"
+	@echo "make synth        synthesis (build/synth)"
+	@echo "make flow-place   floorplan, grid, scan and placement (build/flow)"
+	@echo "make early        constraints and taps on the placed layout"
+	@echo "make check-place  floorplan and chain targets on the placed layout"
+	@echo "make ci           every check that runs on a landing"
+
+# function checks
+bench:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only mutants --out $(BUILD)/signoff/mutants
+
+bench-ci:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench_ci
+
+# layout checks before routing
+early:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+check-place:
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
+	python3 scripts/check_chains.py $(PLACED_DEF)
+
+ci: bench-ci
+	$(MAKE) synth
+	$(MAKE) flow-place
+	$(MAKE) eqcheck-placed
+	$(MAKE) early
+	$(MAKE) check-place
+
+.PHONY: help bench mutants bench-ci early check-place ci
