@@ -50,3 +50,19 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.62
 export TNS_END_PERCENT        = 100
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/report_place.tcl
+
+# clock tree
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
+export CTS_BALANCED_CLOCKS    = core_clk fab_clk
+export BLOCK_SDC              = $(SDC_FILE)
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 15
+
+# routing and finishing
+# The final report reads the layer values again, so that its drop analysis
+# finds a resistance on M8 and M9 whatever the stage kept.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/set_rc.tcl
+export GDS_ALLOW_EMPTY      = fake.*

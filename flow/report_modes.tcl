@@ -1,9 +1,28 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 1_2_yosys.sdc
-estimate_parasitics -placement
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# The stage's own SDC was written in func, so the mode's constraints are
+# read afresh from the source file, with the tree's latencies once it is built.
+set stage $::env(MODES_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(LAYER_PARASITICS_FILE)
+if {$stage eq "6_final"} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+} elseif {[string match 5_* $stage]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+set ::clock_tree_built [expr {![string match 3_* $stage]}]
+read_sdc $::env(BLOCK_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 set mode $::env(TIMING_MODE)
-set report [open $::env(REPORTS_DIR)/3_modes_$mode.rpt w]
+set report [open $::env(REPORTS_DIR)/${stage}_modes_$mode.rpt w]
 
 # worst setup at the slow corner and hold at both corners, per clock, in ps
 foreach clock [all_clocks] {
