@@ -66,13 +66,74 @@ flow-clean:
 
 .PHONY: flow-place flow-picture flow-clean
 
-# placed slack of every mode, before the clock tree
+# slack of every mode at a stage: 3_place, 4_cts, 5_1_grt or 6_final
 FLOW_MODES = func shift capture bist jtag
+FLOW_MODES_STAGE ?= 3_place
 
 flow-modes:
 	for mode in $(FLOW_MODES); do \
-	  $(FLOW_MAKE) TIMING_MODE=$$mode run RUN_SCRIPT=$(abspath flow/report_modes.tcl) RUN_LOG_NAME_STEM=modes_$$mode > /dev/null; \
+	  $(FLOW_MAKE) TIMING_MODE=$$mode MODES_STAGE=$(FLOW_MODES_STAGE) run RUN_SCRIPT=$(abspath flow/report_modes.tcl) \
+	    RUN_LOG_NAME_STEM=modes_$(FLOW_MODES_STAGE)_$$mode > /dev/null; \
 	done
-	cat $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/3_modes_$(mode).rpt)
+	cat $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/$(FLOW_MODES_STAGE)_modes_$(mode).rpt)
 
 .PHONY: flow-modes
+
+# Clock tree, routing, fill and GDS, from the placed database on. Each stage
+# runs again only when its input database or its own scripts are newer, and
+# leaves its database and a DEF.
+FLOW_FINAL ?= $(BUILD)/flow/final
+
+# laypnr's tree builder spends skew on timing unless its own bound holds it.
+FLOW_CTS_ARGS ?= -max_skew 30
+
+FLOW_ROUTE_MAKE = $(FLOW_MAKE) CTS_ARGS='$(FLOW_CTS_ARGS)'
+
+# modes whose hold is repaired after the tree, besides func
+FLOW_REPAIR_MODES ?= shift bist
+
+define flow_write_def
+	echo "read_db $(abspath $(FLOW_RESULTS))/$(1).odb; write_def $(abspath $(FLOW_RESULTS))/$(1).def" \
+	  > $(FLOW_WORK)/write_def_$(1).tcl
+	$(ROUTER) -exit $(FLOW_WORK)/write_def_$(1).tcl > /dev/null
+endef
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/config.mk flow/cts_prepare.tcl \
+    flow/cts_finish.tcl flow/repair_modes.tcl constraints/arauca_gv.sdc
+	$(FLOW_ROUTE_MAKE) do-4_1_cts do-4_cts
+	for mode in $(FLOW_REPAIR_MODES); do \
+	  $(FLOW_ROUTE_MAKE) TIMING_MODE=$$mode MODES_STAGE=4_cts run RUN_SCRIPT=$(abspath flow/repair_modes.tcl) \
+	    RUN_LOG_NAME_STEM=4_2_hold_$$mode > /dev/null; \
+	done
+	$(call flow_write_def,4_cts)
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_ROUTE_MAKE) do-5_1_grt
+	$(call flow_write_def,5_1_grt)
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_ROUTE_MAKE) do-5_2_route
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
+	$(FLOW_ROUTE_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_write_def,5_route)
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb flow/set_rc.tcl
+	$(FLOW_ROUTE_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(FLOW_ROUTE_MAKE) do-gds
+
+FLOW_FINAL_FILES = odb def v sdc spef gds
+
+flow-cts: $(FLOW_RESULTS)/4_cts.odb
+
+flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+flow-route: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(FLOW_FINAL)
+	for kind in $(FLOW_FINAL_FILES); do \
+	  cp $(FLOW_RESULTS)/6_final.$$kind $(FLOW_FINAL)/arauca_gv.$$kind; \
+	done
+
+.PHONY: flow-cts flow-grt flow-route
