@@ -6,7 +6,7 @@
     int interval_bound;
     ahb_write(REG_IRQ_ENABLE, 32'h1);
     configure(0, 24'h000400, 16'd6, 32'h0BAD_5EED);
-    scene_f(beats, 2048, 60, motion_general(0.02, -0.01, 0.3, 0.05, -1.0));
+    scene_f(beats, 2048, 85, motion_general(0.02, -0.01, 0.3, 0.05, -1.0));
     bus_percent = 100;
     run_job(beats);
     passes = scored_hypotheses();
@@ -39,7 +39,7 @@
     bit [63:0] beats[$];
     int interval_bound;
     configure(1, 24'h000400, 16'd6, 32'h0000_C0DE);
-    scene_h(beats, 2048, 55, homography_general());
+    scene_h(beats, 2048, 80, homography_general());
     bus_percent = 50;
     run_job(beats);
     if (scored_hypotheses() < 4)

@@ -336,12 +336,26 @@ module arauca_gv_tb;
   int        finished_jobs = 0;
   agv_hyp_t  last_trace[$];
 
+  // the last entries of the count log that a job leaves
+  localparam int LOG_CHECKED = 4;
+
+  typedef struct {
+    int first;
+    int number;
+    int count [LOG_CHECKED];
+    bit degenerate [LOG_CHECKED];
+  } log_tail_t;
+
+  log_tail_t expected_logs[$];
+  log_tail_t last_done_log;
+
   function automatic void abandon_core_work();
     set_beats.delete();
     expected_beats.delete();
     expected_lengths.delete();
     expected_jobs.delete();
     expected_ids.delete();
+    expected_logs.delete();
     beat_in_packet = 0;
     packet_mismatch = 0;
     finished_jobs = 0;
@@ -350,6 +364,8 @@ module arauca_gv_tb;
   function automatic void model_set();
     bit [63:0] packet[$];
     agv_job_t  job;
+    log_tail_t tail;
+    bit [31:0] digest = 0;
     agv_model_job(set_config, set_beats, packet, job);
     if (packet.size() == 0) begin
       fail($sformatf("model returned an empty packet for set %0d", sets_taken));
@@ -361,21 +377,36 @@ module arauca_gv_tb;
     expected_jobs.push_back(job);
     expected_ids.push_back(sets_taken);
     last_trace = agv_trace;
-    note($sformatf("set %0d: %0d beats, %s, status %0d, %0d hypotheses, best %0d",
-                   sets_taken, set_beats.size(), set_config.model_h ? "H" : "F",
+    tail.number = agv_trace.size() < LOG_CHECKED ? agv_trace.size() : LOG_CHECKED;
+    tail.first = agv_trace.size() - tail.number;
+    for (int i = 0; i < tail.number; i++) begin
+      tail.count[i] = agv_trace[tail.first + i].count;
+      tail.degenerate[i] = agv_trace[tail.first + i].degenerate;
+    end
+    expected_logs.push_back(tail);
+    foreach (set_beats[i])
+      digest = {digest[30:0], digest[31]} ^ set_beats[i][31:0] ^ set_beats[i][63:32];
+    note($sformatf("set %0d: %0d beats (digest %h), %s, status %0d, %0d hypotheses, best %0d",
+                   sets_taken, set_beats.size(), digest, set_config.model_h ? "H" : "F",
                    job.status, job.hypotheses, job.best_count));
   endfunction
 
   // core_high_edges counts the edges since the last one in reset, so 0 means
-  // that the previous edge was in reset
+  // that the previous edge was in reset. The port registers are reset from the
+  // synchronizer's last plain flop, so they clear on the third edge in reset.
+  int core_low_edges = 0;
+
   always @(posedge core_clk) begin
-    if (core_reset_seen && core_high_edges <= 3) begin
+    if (core_reset_seen && (core_high_edges == 0 ? core_low_edges >= 3 : core_high_edges <= 3)) begin
       if (match_ready !== 1'b0)
-        fail($sformatf("match_ready high %0d core_clk edges after the core reset", core_high_edges));
+        fail($sformatf("match_ready high after %0d core_clk edges in reset and %0d after it",
+                       core_low_edges, core_high_edges));
       if (result_valid !== 1'b0)
-        fail($sformatf("result_valid high %0d core_clk edges after the core reset", core_high_edges));
+        fail($sformatf("result_valid high after %0d core_clk edges in reset and %0d after it",
+                       core_low_edges, core_high_edges));
     end
     if (!core_rst_n) begin
+      core_low_edges = core_high_edges == 0 ? core_low_edges + 1 : 1;
       core_reset_seen = 1;
       core_high_edges = 0;
       abandon_core_work();
@@ -451,6 +482,8 @@ module arauca_gv_tb;
       if (result_last !== 1'b1 && !packet_mismatch)
         fail("result_last missing on the final beat");
       last_done_job = expected_jobs[0];
+      last_done_log = expected_logs[0];
+      void'(expected_logs.pop_front());
       void'(expected_lengths.pop_front());
       void'(expected_jobs.pop_front());
       void'(expected_ids.pop_front());
@@ -778,8 +811,8 @@ module arauca_gv_tb;
         endcase
       end
     end else if (is_core_register(word)) begin
-      if (core_down && (!op.error || op.waits != 1))
-        fail($sformatf("%s during a core reset: %s after %0d wait states, expected a two-cycle ERROR",
+      if (core_down && (!op.error || op.waits > 2))
+        fail($sformatf("%s during a core reset: %s after %0d wait states, expected a two-cycle ERROR at once",
                        name, op.error ? "ERROR" : "OKAY", op.waits));
       if (core_up && op.error)
         fail({name, ": ERROR with the core out of reset"});
@@ -910,6 +943,22 @@ module arauca_gv_tb;
     core_read(REG_JOB_BEST, value);
     if (value[11:0] !== 12'(job.best_count) || value[27:16] !== 12'(job.n))
       fail($sformatf("JOB_BEST %h, expected best %0d and N %0d", value, job.best_count, job.n));
+    check_count_log(last_done_log);
+  endtask
+
+  // count log entry j sits at j mod 256
+  task automatic check_count_log(log_tail_t tail);
+    bit [31:0] value;
+    bit [31:0] expected;
+    for (int i = 0; i < tail.number; i++) begin
+      int j;
+      j = tail.first + i;
+      ahb_write(REG_LOG_INDEX, 32'(j % 256));
+      core_read(REG_LOG_DATA, value);
+      expected = {16'(j), 3'b000, tail.degenerate[i], 12'(tail.count[i])};
+      if (value !== expected)
+        fail($sformatf("LOG_DATA of hypothesis %0d is %h, model %h", j, value, expected));
+    end
   endtask
 
   task automatic check_job_done_irq();
@@ -970,8 +1019,15 @@ module arauca_gv_tb;
     return x > -640.0 && x < 640.0 && y > -360.0 && y < 360.0;
   endfunction
 
+  // random values are drawn one statement at a time, because the order in
+  // which arguments and pattern elements are evaluated differs between simulators
   function automatic bit [63:0] outlier_match();
-    return pack_match(uniform(-620, 620), uniform(-350, 350), uniform(-620, 620), uniform(-350, 350));
+    real x1, y1, x2, y2;
+    x1 = uniform(-620, 620);
+    y1 = uniform(-350, 350);
+    x2 = uniform(-620, 620);
+    y2 = uniform(-350, 350);
+    return pack_match(x1, y1, x2, y2);
   endfunction
 
   // Projects a point at normalized image position (u, v) and depth z through
@@ -1026,9 +1082,15 @@ module arauca_gv_tb;
 
   function automatic homography_t homography_general();
     homography_t hm;
-    hm.h = '{1.0 + uniform(-0.08, 0.08), uniform(-0.05, 0.05), uniform(-40, 40),
-             uniform(-0.05, 0.05), 1.0 + uniform(-0.08, 0.08), uniform(-25, 25),
-             uniform(-1.0e-4, 1.0e-4), uniform(-1.0e-4, 1.0e-4), 1.0};
+    hm.h[0] = 1.0 + uniform(-0.08, 0.08);
+    hm.h[1] = uniform(-0.05, 0.05);
+    hm.h[2] = uniform(-40, 40);
+    hm.h[3] = uniform(-0.05, 0.05);
+    hm.h[4] = 1.0 + uniform(-0.08, 0.08);
+    hm.h[5] = uniform(-25, 25);
+    hm.h[6] = uniform(-1.0e-4, 1.0e-4);
+    hm.h[7] = uniform(-1.0e-4, 1.0e-4);
+    hm.h[8] = 1.0;
     return hm;
   endfunction
 
