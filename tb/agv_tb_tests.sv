@@ -8,7 +8,20 @@
     configure(0, 24'h000400, 16'd6, 32'h0BAD_5EED);
     scene_f(beats, 2048, 85, motion_general(0.02, -0.01, 0.3, 0.05, -1.0));
     bus_percent = 100;
-    run_job(beats);
+    fork
+      send_set(beats);
+      begin
+        bit [31:0] value;
+        // a count-log read during the loop waits for the tracker
+        while (sets_taken == 0)
+          core_tick();
+        core_tick(3000);
+        ahb_write(REG_LOG_INDEX, 32'h0);
+        core_read(REG_LOG_DATA, value);
+      end
+    join
+    wait_results();
+    check_job_registers();
     passes = scored_hypotheses();
     if (passes < 4)
       fail($sformatf("workload scored only %0d models, at least 4 are needed", passes));

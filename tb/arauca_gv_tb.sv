@@ -299,9 +299,13 @@ module arauca_gv_tb;
   always @(trst_n)
     trst_fall_at = $realtime;
 
+  int tap_reset_edges = 0;
+
   always @(negedge tck)
-    if (!trst_n)
-      tap_reset_seen = 1;
+    if (!trst_n && tap_reset_edges < 2) begin
+      tap_reset_edges++;
+      tap_reset_seen = tap_reset_edges == 2;
+    end
 
   always @(match_ready or result_valid or result_data or result_last)
     if (core_reset_seen && $realtime != core_edge_at && !ending)
@@ -340,6 +344,8 @@ module arauca_gv_tb;
   localparam int LOG_CHECKED = 4;
 
   typedef struct {
+    int scored;
+    bit model_h;
     int first;
     int number;
     int count [LOG_CHECKED];
@@ -377,6 +383,11 @@ module arauca_gv_tb;
     expected_jobs.push_back(job);
     expected_ids.push_back(sets_taken);
     last_trace = agv_trace;
+    tail.scored = 0;
+    foreach (agv_trace[i])
+      if (!agv_trace[i].degenerate)
+        tail.scored++;
+    tail.model_h = set_config.model_h;
     tail.number = agv_trace.size() < LOG_CHECKED ? agv_trace.size() : LOG_CHECKED;
     tail.first = agv_trace.size() - tail.number;
     for (int i = 0; i < tail.number; i++) begin
@@ -394,6 +405,7 @@ module arauca_gv_tb;
   // core_high_edges counts the edges since the last one in reset, so 0 means
   // that the previous edge was in reset. The port registers are reset from the
   // synchronizer's last plain flop, so they clear on the third edge in reset.
+  // At power-up the reset has no falling edge, and checks wait for eight edges.
   int core_low_edges = 0;
 
   always @(posedge core_clk) begin
@@ -407,7 +419,8 @@ module arauca_gv_tb;
     end
     if (!core_rst_n) begin
       core_low_edges = core_high_edges == 0 ? core_low_edges + 1 : 1;
-      core_reset_seen = 1;
+      if (core_low_edges >= 8)
+        core_reset_seen = 1;
       core_high_edges = 0;
       abandon_core_work();
       last_taken_at_previous_edge = 0;
@@ -944,6 +957,30 @@ module arauca_gv_tb;
     if (value[11:0] !== 12'(job.best_count) || value[27:16] !== 12'(job.n))
       fail($sformatf("JOB_BEST %h, expected best %0d and N %0d", value, job.best_count, job.n));
     check_count_log(last_done_log);
+    check_perf(job, last_done_log);
+  endtask
+
+  // a completed pass of N matches takes 4 * ceil(N / lanes) - 3 cycles
+  task automatic check_perf(agv_job_t job, log_tail_t tail);
+    int passes;
+    int budget;
+    read_perf();
+    passes = (job.n + num_lanes - 1) / num_lanes;
+    budget = tail.model_h ? 1500 : 2500;
+    if (tail.scored == 0) begin
+      if (perf_pass != 0 || perf_matches != 0)
+        fail($sformatf("PERF_PASS %0d and PERF_MATCHES %0d after a job with no scoring pass", perf_pass, perf_matches));
+    end else begin
+      if (perf_pass != 4 * passes - 3)
+        fail($sformatf("PERF_PASS %0d, expected %0d for %0d matches on %0d lanes",
+                       perf_pass, 4 * passes - 3, job.n, num_lanes));
+      if (perf_matches != job.n)
+        fail($sformatf("PERF_MATCHES %0d, expected %0d", perf_matches, job.n));
+    end
+    if (job.hypotheses > 0 && (perf_solve == 0 || perf_solve > budget))
+      fail($sformatf("PERF_SOLVE %0d, expected 1 to %0d", perf_solve, budget));
+    if (job.hypotheses == 0 && perf_solve != 0)
+      fail($sformatf("PERF_SOLVE %0d after a job with no sample", perf_solve));
   endtask
 
   // count log entry j sits at j mod 256
