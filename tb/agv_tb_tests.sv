@@ -44,7 +44,7 @@
     if (perf_interval > interval_bound || perf_interval == 0)
       fail($sformatf("F pass interval %0d cycles, bound %0d", perf_interval, interval_bound));
     check_job_done_irq();
-    bus_percent = 0;
+    bus_percent = 30;
   endtask
 
   // H job of 2,048 matches
@@ -67,7 +67,7 @@
       fail($sformatf("H pass interval %0d cycles, bound %0d", perf_interval, interval_bound));
     if (perf_pass > 4 * perf_matches / num_lanes)
       fail($sformatf("H scoring pass took %0d cycles for %0d matches", perf_pass, perf_matches));
-    bus_percent = 0;
+    bus_percent = 30;
   endtask
 
   // set sizes around the sample size, overflow, and sets back to back
@@ -660,7 +660,7 @@
     join
     wait_results();
     check_job_registers();
-    bus_percent = 0;
+    bus_percent = 30;
 
     // the core now holds the reset configuration
     scene_f(beats, 128, 100, motion);

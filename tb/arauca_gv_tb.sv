@@ -527,7 +527,7 @@ module arauca_gv_tb;
   bit         bus_s2_valid, bus_s2_valid_known;
   bit [255:0] bus_s1_data,  bus_s2_data;
   bit         bus_s1_data_known, bus_s2_data_known;
-  bit [2:0]   bus_reset_history = 3'b000;
+  bit [2:0]   bus_reset_history = 3'b111;
   longint     bus_beats_checked = 0;
 
   initial begin
@@ -578,7 +578,7 @@ module arauca_gv_tb;
   end
 
   // bus traffic: 0 idle, 100 a beat every cycle
-  int bus_percent = 0;
+  int bus_percent = 30;
 
   initial begin
     forever begin
