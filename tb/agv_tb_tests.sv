@@ -122,6 +122,13 @@
     wait_results();
     check_job_registers();
 
+    // mask word boundaries, MAX_HYP and SEED of 0
+    configure(1, 24'h000400, 16'd0, 32'h0);
+    scene_h(beats, 64, 90, homography_general());
+    run_job(beats);
+    scene_h(beats, 65, 90, homography_general());
+    run_job(beats);
+
     // sets with idle cycles between beats
     driver_idle_percent = 30;
     configure(0, 24'h000400, 16'd3, 32'h0000_0055);
@@ -167,6 +174,23 @@
     run_job(beats);
     scene_f(beats, 64, 100, motion_general(0.0, 0.0, 0.0, 0.0, -1.0), 0);
     run_job(beats);
+
+    // a zero threshold takes no inlier, a wide one takes nearly all
+    configure(1, 24'h000000, 16'd3, 32'h0000_0404);
+    scene_h(beats, 48, 90, homography_general());
+    run_job(beats);
+    configure(1, 24'hFFFFFF, 16'd3, 32'h0000_0505);
+    scene_h(beats, 48, 60, homography_general());
+    run_job(beats);
+
+    // coordinates near the 16-bit limit, and far outliers that saturate
+    coordinate_scale = 50.0;
+    configure(0, 24'h0A0000, 16'd4, 32'h0000_0606);
+    scene_f(beats, 96, 80, motion_general(0.01, 0.02, 0.3, 0.0, -1.0));
+    for (int i = 0; i < 6; i++)
+      beats[10 * i] = {16'h8000, 16'h7FFF, 16'(i * 4000 - 12000), 16'h8001};
+    run_job(beats);
+    coordinate_scale = 1.0;
   endtask
 
   // AHB rules, unmapped addresses and BIST starts against jobs

@@ -253,9 +253,7 @@ module arauca_gv_tb;
 
   // reset history
   int      core_reset_count = 0;
-  int      fab_reset_count  = 0;
   realtime core_reset_changed_at = 0;
-  realtime fab_reset_changed_at  = 0;
   bit      core_reset_seen = 0;
   bit      fab_reset_seen  = 0;
 
@@ -272,18 +270,15 @@ module arauca_gv_tb;
 
   task automatic set_fab_reset(bit level);
     fab_rst_n = level;
-    fab_reset_changed_at = $realtime;
-    if (!level) begin
-      fab_reset_count++;
+    if (!level)
       shadow_reset_fabric();
-    end
   endtask
 
   // outputs change only on their clock edges
   realtime core_edge_at = -1;
   realtime fab_edge_at  = -1;
   realtime tck_fall_at  = -1;
-  realtime trst_fall_at = -1;
+  realtime trst_changed_at = -1;
 
   always @(posedge core_clk)
     core_edge_at = $realtime;
@@ -297,7 +292,7 @@ module arauca_gv_tb;
   bit tap_reset_seen = 0;
 
   always @(trst_n)
-    trst_fall_at = $realtime;
+    trst_changed_at = $realtime;
 
   int tap_reset_edges = 0;
 
@@ -316,7 +311,7 @@ module arauca_gv_tb;
       fail("a fabric port output changed between fab_clk edges");
 
   always @(tdo or tdo_en)
-    if (tap_reset_seen && $realtime != tck_fall_at && $realtime != trst_fall_at && tdo_en !== 1'b0 && !ending)
+    if (tap_reset_seen && $realtime != tck_fall_at && $realtime != trst_changed_at && tdo_en !== 1'b0 && !ending)
       fail("tdo or tdo_en changed away from a falling tck edge");
 
   // match port
@@ -326,7 +321,6 @@ module arauca_gv_tb;
   int        sets_taken = 0;
   bit        last_taken_at_previous_edge = 0;
   int        core_high_edges = 0;
-  realtime   set_first_beat_at = 0;
 
   // expected result packets, flattened
   bit [63:0] expected_beats[$];
@@ -434,7 +428,6 @@ module arauca_gv_tb;
       if (core_reset_seen && core_high_edges > 1 && match_valid && match_ready === 1'b1) begin
         if (set_beats.size() == 0) begin
           set_config = shadow_config();
-          set_first_beat_at = $realtime;
           if ($realtime < config_settled_at)
             fail("bench error: first beat taken before the configuration reached the core");
         end
@@ -528,7 +521,6 @@ module arauca_gv_tb;
   bit [255:0] bus_s1_data,  bus_s2_data;
   bit         bus_s1_data_known, bus_s2_data_known;
   bit [2:0]   bus_reset_history = 3'b111;
-  longint     bus_beats_checked = 0;
 
   initial begin
     bus_s1_valid_known = 0;
@@ -553,8 +545,6 @@ module arauca_gv_tb;
         fail($sformatf("fwb_out_valid %b, expected %b", fwb_out_valid, bus_s2_valid));
       if (bus_s2_data_known && fwb_out_data !== bus_s2_data)
         fail($sformatf("fwb_out_data %h, expected %h", fwb_out_data, bus_s2_data));
-      if (bus_s2_valid_known && bus_s2_data_known)
-        bus_beats_checked++;
     end
 
     if (bus_s1_valid_known && bus_s1_valid) begin
@@ -1045,7 +1035,13 @@ module arauca_gv_tb;
   endfunction
 
   function automatic bit [15:0] to_coordinate(real value);
-    return 16'(int'($floor(value * coordinate_scale + 0.5)));
+    int scaled;
+    scaled = int'($floor(value * coordinate_scale + 0.5));
+    if (scaled > 32767)
+      scaled = 32767;
+    if (scaled < -32768)
+      scaled = -32768;
+    return 16'(scaled);
   endfunction
 
   function automatic bit [63:0] pack_match(real x1, real y1, real x2, real y2);
