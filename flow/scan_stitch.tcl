@@ -493,48 +493,14 @@ foreach match [lsort -integer -index 0 $matches] {
 
 # A synchronizer's first stage may feed only its second stage, so it must
 # neither launch a lockup latch nor end a chain. The nearest flop before it
-# that may do so is moved in behind it. It is found by structure: a foreign
-# clock domain within three cells before D, and exactly one register within
-# three cells after QN, scan inputs aside.
-proc cone_registers {net depth forward} {
-  set found {}
-  if {$net eq "NULL"} {
-    return $found
-  }
-  if {$forward && [llength [$net getBTerms]] > 0} {
-    lappend found PORT
-  }
-  foreach iterm [$net getITerms] {
-    if {$forward != [$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set cell [[$inst getMaster] getName]
-    if {[regexp {^(SDF|DFF|DLL|DHL)} $cell]} {
-      lappend found $inst
-    } elseif {$depth > 0} {
-      # buffers and inverters from repair do not count as cells
-      set next_depth [expr {[regexp {^(BUF|HB|INV)} $cell] ? $depth : $depth - 1}]
-      foreach other [$inst getITerms] {
-        if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
-          lappend found {*}[cone_registers [$other getNet] $next_depth $forward]
-        }
-      }
-    }
-  }
-  return $found
+# that may do so is moved in behind it. Every synchronizer sits behind a
+# wrapper whose first stage is the register meta, and the chain check uses
+# the same name rule.
+proc first_stage {inst} {
+  regexp {\.meta(\\?\[[0-9]+\\?\])?(\$|$)} [$inst getName]
 }
 
-proc first_stage {inst domain} {
-  set foreign 0
-  foreach source [cone_registers [[$inst findITerm D] getNet] 3 0] {
-    if {[clock_root [[$source findITerm CLK] getNet]] ne $domain} {
-      set foreign 1
-    }
-  }
-  return [expr {$foreign && [llength [lsort -unique [cone_registers [[$inst findITerm QN] getNet] 3 1]]] == 1}]
-}
-
+set moved 0
 dict for {port chain} $chains {
   for {set i 0} {$i < [llength $chain]} {incr i} {
     set id [lindex $chain $i]
@@ -542,7 +508,7 @@ dict for {port chain} $chains {
     if {!$last && $::scan_domain([lindex $chain $i+1]) eq $::scan_domain($id)} {
       continue
     }
-    if {![first_stage [lindex $elements $id] $::scan_domain($id)]} {
+    if {![first_stage [lindex $elements $id]]} {
       continue
     }
     set partner -1
@@ -554,20 +520,23 @@ dict for {port chain} $chains {
       }
       set reach [distance $id $other]
       if {($partner < 0 || $reach < $partner_distance)
-          && ![first_stage [lindex $elements $other] $::scan_domain($other)]} {
+          && ![first_stage [lindex $elements $other]]} {
         set partner $j
         set partner_distance $reach
       }
     }
     if {$partner < 0 || $partner_distance > $max_hop / 2} {
-      puts "scan stitch: warning, synchronizer stage [[lindex $elements $id] getName] launches a crossing"
+      puts "scan stitch: warning, synchronizer stage [[lindex $elements $id] getName] ends chain $port or\
+        launches its crossing"
       continue
     }
     set other [lindex $chain $partner]
     set chain [linsert [lreplace $chain $partner $partner] $i $other]
     dict set chains $port $chain
+    incr moved
   }
 }
+puts "scan stitch: $moved flops moved behind synchronizer first stages"
 
 proc place_next_to {inst neighbour} {
   set location [$neighbour getLocation]

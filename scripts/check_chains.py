@@ -62,6 +62,12 @@ def main():
     if missing:
         faults.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
 
+    # A rule that matches no flop would pass every chain end, so a netlist that
+    # names its synchronizers differently fails here.
+    first_stages = [inst for inst in scan_flops if design.first_stage(inst)]
+    if not first_stages:
+        faults.append("no scan flop is a synchronizer first stage by name")
+
     print(f"{'chain':>5} {'length':>7} {'lockups':>8} {'changes':>8} {'longest hop':>12} "
           f"{'port in':>8} {'port out':>9}  domains")
     lengths = []
@@ -140,6 +146,7 @@ def main():
         print(f"lengths {shortest} to {max(lengths)} scan flops, {len(on_chains)} in all, "
               f"{lockups} lockup latches, longest hop {longest[0]:.1f} um (chain {longest[1]}, to {longest[2]})")
 
+    print(f"synchronizer first stages by name: {len(first_stages)}")
     buffers, depth, fanout = scan_enable_tree(design)
     print(f"scan_en: {buffers} buffers, {depth} levels, largest fan-out {fanout}")
 

@@ -13,7 +13,10 @@ BUFFERS = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTERS = re.compile(r"^(INV|CKINV)")
 CLOCK_GATES = re.compile(r"^ICG")
 LOCKUPS = re.compile(r"^DLL")
-SEQUENTIAL = re.compile(r"^(SDF|DFF|DLL|DHL)")
+# Every synchronizer sits behind a wrapper whose first stage is the register
+# meta. The stitch keeps such a flop off lockup inputs and chain ends by the
+# same name rule.
+FIRST_STAGE = re.compile(r"\.meta(\\?\[\d+\\?\])?(\$|$)")
 PLUS = re.compile(r"(^|\s)\+(\s|$)")
 
 
@@ -164,36 +167,8 @@ class Design:
                 return None, inverted
         return None, inverted
 
-    def cone_registers(self, net, depth, forward):
-        """Registers (and ports, going forward) within depth cells of a net, scan paths aside."""
-        found = []
-        for inst, pin in self.nets.get(net, []):
-            if inst == "PIN":
-                if forward and not pin.startswith("scan_out"):
-                    found.append("PORT")
-                continue
-            if pin == "SI" or (self.direction(inst, pin) == "OUTPUT") == forward:
-                continue
-            master = self.master(inst)
-            if LOCKUPS.match(master) and pin == "D":
-                continue
-            if SEQUENTIAL.match(master):
-                found.append(inst)
-            elif depth > 0:
-                # buffers and inverters from repair do not count as cells
-                next_depth = depth if BUFFERS.match(master) or INVERTERS.match(master) else depth - 1
-                for other, direction in self.masters[master]["pins"].items():
-                    if (direction == "OUTPUT") == forward and (inst, other) in self.net_of:
-                        found.extend(self.cone_registers(self.net_of[(inst, other)], next_depth, forward))
-        return found
-
     def first_stage(self, inst):
-        """A synchronizer's first stage: a foreign domain before D and one register after QN."""
-        domain = self.clock_root(inst)[0]
-        sources = self.cone_registers(self.net_of.get((inst, "D")), 3, False)
-        if all(self.clock_root(source)[0] == domain for source in sources):
-            return False
-        return len(set(self.cone_registers(self.net_of.get((inst, "QN")), 3, True))) == 1
+        return bool(FIRST_STAGE.search(inst))
 
 
 def next_elements(design, net):
