@@ -1,10 +1,10 @@
 # Chain description, chain check and scan shift simulation of a stitched
-# layout. The defaults take the placed database; the routed one is given
-# as SCAN_DB=build/flow/final/arauca_gv.odb and SCAN_DEF to match.
+# layout. The defaults take the placed database of FLOW_WORK; the routed one
+# is given as SCAN_DB=build/flow/final/arauca_gv.odb and SCAN_DEF to match.
 
 SCAN_DIR    ?= build/scan
 SCAN_ROUTER ?= /usr/local/bin/laypnr
-SCAN_DB     ?= build/flow/work/results/asap7/arauca_gv/base/3_5_place_dp.odb
+SCAN_DB     ?= $(FLOW_RESULTS)/3_5_place_dp.odb
 SCAN_DEF    ?= $(SCAN_DB:.odb=.def)
 SCAN_NETLIST = $(SCAN_DIR)/arauca_gv.v
 
