@@ -14,3 +14,4 @@ place_08_two_lane_grid,2a249e9,placement,-0.0156,-0.0156,,0.099,,15580,56909,two
 place_09_scan_hops,d2a67a8,placement,0.0271,0.0,,0.095,,15591,56909,two lanes with chains stitched; tracker macros back to back; longest hop 26.0 um
 place_10_two_lanes,ef5ee13,placement,0.0263,0.0,,0.095,,15588,56909,two lanes without the stitch as the flow stands; early sign-off passes
 sdc_stitched_scan,9800b1d,placement with chains,,,,,,,,trial stitch of full2; early sign-off crossings and structure pass after the scan-port constraints
+place_11_all_modes,ef5ee13,placement,0.0263,0.0,-0.0001,,,15588,56909,setup of every mode on the place_10 database; core_clk +26.3 ps in func capture bist jtag and +705 ps in shift
