@@ -374,22 +374,22 @@ proc reroute {path max_hop window} {
 # in a chain once it is cut, then by lockup latches, then by wire.
 proc path_cost {path max_hop chain_count} {
   set long 0
-  set total 0
-  for {set i 1} {$i < [llength $path]} {incr i} {
-    set hop [distance [lindex $path $i-1] [lindex $path $i]]
-    incr total $hop
-    if {$hop > $max_hop} {
-      incr long
-    }
-  }
   set excess 0
-  foreach piece [cut $path $chain_count] {
-    set changes [crossings $piece]
-    if {$changes > 2} {
-      incr excess [expr {$changes - 2}]
+  set changes 0
+  set total 0
+  foreach piece [cut $path $chain_count $max_hop] {
+    for {set i 1} {$i < [llength $piece]} {incr i} {
+      set hop [distance [lindex $piece $i-1] [lindex $piece $i]]
+      incr total $hop
+      if {$hop > $max_hop} {
+        incr long
+      }
     }
+    set piece_changes [crossings $piece]
+    incr changes $piece_changes
+    incr excess [expr {max(0, $piece_changes - 2)}]
   }
-  return [list $long $excess [crossings $path] $total]
+  return [list $long $excess $changes $total]
 }
 
 proc ranks_before {cost other} {
@@ -401,15 +401,56 @@ proc ranks_before {cost other} {
   return 0
 }
 
-proc cut {path chain_count} {
-  set base [expr {[llength $path] / $chain_count}]
-  set extra [expr {[llength $path] % $chain_count}]
+# A cut may stray a few flops from the even split, well inside the 2%
+# balance limit, to fall on a long hop or a domain change. That hop then
+# leads to a port instead, and the change needs no lockup latch. The cuts
+# are chosen together by dynamic programming over the path.
+proc cut {path chain_count max_hop} {
+  set count [llength $path]
+  set base [expr {$count / $chain_count}]
+  set spread [expr {max(0, int(0.01 * $base) - 1)}]
+  set shortest [expr {$base - $spread}]
+  set longest [expr {$base + $spread + 1}]
+
+  # running counts of domain changes and long hops
+  set changes_to(0) 0
+  set long_to(0) 0
+  for {set i 1} {$i < $count} {incr i} {
+    set a [lindex $path $i-1]
+    set b [lindex $path $i]
+    set changes_to($i) [expr {$changes_to([expr {$i - 1}]) + ($::scan_domain($a) ne $::scan_domain($b))}]
+    set long_to($i) [expr {$long_to([expr {$i - 1}]) + ([distance $a $b] > $max_hop)}]
+  }
+
+  set cost(0,0) 0
+  for {set k 1} {$k <= $chain_count} {incr k} {
+    set left [expr {$chain_count - $k}]
+    foreach key [array names cost [expr {$k - 1}],*] {
+      set start [lindex [split $key ,] 1]
+      for {set size $shortest} {$size <= $longest} {incr size} {
+        set end [expr {$start + $size}]
+        set rest [expr {$count - $end}]
+        if {$rest < $left * $shortest || $rest > $left * $longest} {
+          continue
+        }
+        set changes [expr {$changes_to([expr {$end - 1}]) - $changes_to($start)}]
+        set long [expr {$long_to([expr {$end - 1}]) - $long_to($start)}]
+        set value [expr {$cost($key) + $long * 1000000000 + max(0, $changes - 2) * 1000000 \
+          + $changes * 1000 + abs($size - $base)}]
+        if {![info exists cost($k,$end)] || $value < $cost($k,$end)} {
+          set cost($k,$end) $value
+          set from($k,$end) $start
+        }
+      }
+    }
+  }
+
   set pieces {}
-  set start 0
-  for {set k 0} {$k < $chain_count} {incr k} {
-    set size [expr {$base + ($k < $extra)}]
-    lappend pieces [lrange $path $start [expr {$start + $size - 1}]]
-    incr start $size
+  set end $count
+  for {set k $chain_count} {$k > 0} {incr k -1} {
+    set start $from($k,$end)
+    set pieces [linsert $pieces 0 [lrange $path $start [expr {$end - 1}]]]
+    set end $start
   }
   return $pieces
 }
@@ -452,9 +493,8 @@ foreach link_um {12 16 20} {
 }
 puts "scan stitch: $best_setting"
 
-set pieces [cut $best_path $chain_count]
-set base [expr {[llength $best_path] / $chain_count}]
-set extra [expr {[llength $best_path] % $chain_count}]
+set pieces [cut $best_path $chain_count $max_hop]
+set lengths [lsort -integer [lmap piece $pieces {llength $piece}]]
 
 # ports
 # Each piece goes to the port pair, and runs in the direction, that needs the
@@ -669,8 +709,8 @@ for {set port 0} {$port < $chain_count} {incr port} {
 # the new latches and buffers take the supply rules of the grid
 global_connect
 
-puts "scan stitch: [llength $elements] scan flops in $chain_count chains of $base to\
-  [expr {$base + ($extra > 0)}], $lockups lockup latches, longest hop\
+puts "scan stitch: [llength $elements] scan flops in $chain_count chains of [lindex $lengths 0] to\
+  [lindex $lengths end], $lockups lockup latches, longest hop\
   [format %.1f [expr {double($longest) / $dbu}]] um (chain $longest_chain)"
 puts "chain  length  lockups  domains                  longest hop (um)"
 foreach line $summary {
