@@ -62,6 +62,7 @@ export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 15
 
 # routing and finishing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
 # The final report reads the layer values again, so that its drop analysis
 # finds a resistance on M8 and M9 whatever the stage kept.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/set_rc.tcl

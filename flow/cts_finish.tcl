@@ -8,8 +8,9 @@ proc mean_latency {clock} {
   set count 0
   foreach clock_pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set arrival [get_property $clock_pin arrival_max_rise]
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $clock_pin]]]
     if {[string is double -strict $arrival] && abs($arrival) < 1e6
-        && ![get_property [get_cells -of_objects $clock_pin] is_macro]} {
+        && [[$inst getMaster] getType] ne "BLOCK"} {
       set sum [expr {$sum + $arrival}]
       incr count
     }
@@ -90,14 +91,15 @@ dict for {port target} $targets {
 # driver of a branch, so that the long wire to the macro slows no other
 # branch. The branch is picked so that the macro pin meets the registers'
 # mean latency. The buffer and its wire are first taken as 40 ps, then as
-# measured, over three rounds. Each 10 um between branch and macro counts as
-# 1 ps, which prefers the nearer of two branches that arrive alike.
+# measured on the last branch tried, and the best of five branches stays.
+# Each 2 um between branch and macro counts as 1 ps, because the estimate
+# of a long clock wire came out up to 80 ps later than its routed delay.
 set buffers {}
 foreach pin $::macro_clock_pins {
   lassign $pin inst_name pin_name port clock
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   if {[dict exists $buffers $inst_name]} {
-    $iterm connect [[[lindex [dict get $buffers $inst_name] 0] findITerm Y] getNet]
+    $iterm connect [[[dict get $buffers $inst_name buffer] findITerm Y] getNet]
     continue
   }
   set name "macro_clock_[regsub -all {[^A-Za-z0-9]+} $inst_name _]"
@@ -106,50 +108,62 @@ foreach pin $::macro_clock_pins {
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   $iterm connect $output
-  dict set buffers $inst_name [list $buffer $pin_name $port 40.0]
+  dict set buffers $inst_name [dict create buffer $buffer pin $pin_name port $port delay 40.0 \
+    tried {} best {} error 1e9]
 }
 
-for {set round 0} {$round < 3} {incr round} {
+proc hang_buffer {buffer branch} {
+  lassign $branch net x y
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+for {set round 0} {$round < 5} {incr round} {
   dict for {inst_name entry} $buffers {
-    lassign $entry buffer pin_name port delay
-    set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
+    set box [[[$block findInst $inst_name] findITerm [dict get $entry pin]] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set wanted [expr {[dict get $targets $port] - $delay}]
-    set best ""
+    set port [dict get $entry port]
+    set wanted [expr {[dict get $targets $port] - [dict get $entry delay]}]
+    set choice ""
     foreach branch [dict get $branches $port] {
       lassign $branch net branch_x branch_y arrival
-      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6 || $branch in [dict get $entry tried]} {
         continue
       }
       set distance [expr {(abs($branch_x - $x) + abs($branch_y - $y)) / [$block getDbUnitsPerMicron]}]
-      set cost [expr {abs($arrival - $wanted) + $distance / 10.0}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $branch
-        set best_cost $cost
+      set cost [expr {abs($arrival - $wanted) + $distance / 2.0}]
+      if {$choice eq "" || $cost < $choice_cost} {
+        set choice $branch
+        set choice_cost $cost
       }
     }
-    if {$best eq ""} {
+    if {$choice eq ""} {
       error "no ungated branch of the $port tree for $inst_name"
     }
-    lassign $best net branch_x branch_y arrival
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $net
-    $buffer setLocation $branch_x $branch_y
-    $buffer setPlacementStatus PLACED
-    dict set buffers $inst_name [list $buffer $pin_name $port $delay $net $arrival]
+    hang_buffer [dict get $entry buffer] $choice
+    dict set buffers $inst_name branch $choice
+    dict set buffers $inst_name tried [concat [dict get $entry tried] [list $choice]]
   }
   estimate_parasitics -placement
   dict for {inst_name entry} $buffers {
-    lassign $entry buffer pin_name port delay net arrival
-    set latency [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
-    dict set buffers $inst_name [list $buffer $pin_name $port [expr {$latency - $arrival}]]
-    puts [format "clock tree: round %d, %s from %s at %.0f ps reaches its macro at %.0f ps" \
-      $round [$buffer getName] [$net getName] $arrival $latency]
+    lassign [dict get $entry branch] net branch_x branch_y arrival
+    set latency [get_property [get_pins $inst_name/[dict get $entry pin]] arrival_max_rise]
+    set error [expr {abs($latency - [dict get $targets [dict get $entry port]])}]
+    dict set buffers $inst_name delay [expr {$latency - $arrival}]
+    if {$error < [dict get $entry error]} {
+      dict set buffers $inst_name best [dict get $entry branch]
+      dict set buffers $inst_name error $error
+    }
   }
+}
+dict for {inst_name entry} $buffers {
+  hang_buffer [dict get $entry buffer] [dict get $entry best]
 }
 global_connect
 detailed_placement

@@ -156,10 +156,12 @@ foreach index [dict keys $banks] {
 
 # The tracker macros stand back to back on the south edge, pins facing out,
 # with a channel of cells between each and its neighbouring bank. A scan hop
-# then never has to cross a bank and a tracker macro at once.
+# then never has to cross a bank and a tracker macro at once. Their M4
+# obstructions are wide metal, which needs 0.072 um of space, so they stand
+# two sites apart.
 set tracker_x [expr {$core_w / 2 - $tracker_w}]
 place_one [dict get $trackers u_count_log] $tracker_x 0 R0 1
-place_one [dict get $trackers u_mask_store] [expr {$tracker_x + $tracker_w + 0.054}] 0 MY 1
+place_one [dict get $trackers u_mask_store] [expr {$tracker_x + $tracker_w + 0.108}] 0 MY 1
 
 # scratch flush with the north edge, central
 place_one $scratch [expr {($core_w - $scratch_w) / 2}] [expr {$core_h - $scratch_h}] R0 -1
