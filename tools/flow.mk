@@ -107,7 +107,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/config.mk flow/cts_p
 	done
 	$(call flow_write_def,4_cts)
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt_setup.tcl
 	$(FLOW_ROUTE_MAKE) do-5_1_grt
 	$(call flow_write_def,5_1_grt)
 
@@ -137,3 +137,16 @@ flow-route: $(FLOW_RESULTS)/6_final.gds
 	done
 
 .PHONY: flow-cts flow-grt flow-route
+
+# insertion delay and skew of every clock on the routed database
+flow-clocks:
+	$(FLOW_MAKE) CLOCK_DB=$(abspath $(FLOW_FINAL))/arauca_gv.odb CLOCK_SPEF=$(abspath $(FLOW_FINAL))/arauca_gv.spef \
+	  CLOCK_REPORT=$(abspath $(FLOW_FINAL))/clocks.txt run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
+	  RUN_LOG_NAME_STEM=clocks > /dev/null
+	cat $(FLOW_FINAL)/clocks.txt
+
+# utilization, threshold mix and cell counts of the routed layout
+flow-figures:
+	python3 scripts/layout_figures.py $(FLOW_FINAL)/arauca_gv.def
+
+.PHONY: flow-clocks flow-figures
