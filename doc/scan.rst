@@ -72,27 +72,52 @@ another band passes the far side of the pair. A long hop left after that is
 mended, where it can be, by reversing the stretch between it and a nearby
 hop.
 
-The stitch builds this path for bands of 6 to 12 um in steps of 1 um, from
+The path is cut into 16 chains. A cut may lie up to five flops (1% of a
+chain, less one) off the even split, which keeps the lengths well inside the
+2% limit, so that it can fall on a domain change or a long hop. A change at a
+cut needs no lockup latch, and a long hop there becomes a port connection.
+The cuts are chosen together by dynamic programming, first for the fewest
+hops over 26 um inside a chain, then for the fewest domain changes beyond
+two in a chain, then for the fewest changes, and last for the most even
+lengths.
+
+The stitch builds the path for bands of 6 to 12 um in steps of 1 um, from
 each of the four corners, and for cluster reaches of 12, 16 and 20 um. It
-keeps the path with the fewest hops over 26 um, then the fewest domain
-changes beyond two in a chain, then the fewest lockup latches, then the
-least wire. The 26 um aim leaves 4 um for the cells that repair and
-legalization still move.
+cuts each path as above and keeps the one with the fewest hops over 26 um,
+then the fewest domain changes beyond two in a chain, then the fewest
+lockup latches, then the least wire. The 26 um aim leaves 4 um for the cells
+that repair and legalization still move.
+
+Each chain is given the port pair, and the direction, that needs the least
+wire to the pins, chosen greedily from the cheapest match.
 
 A synchronizer's first stage may feed only its second stage, so it must not
 launch a lockup latch or end a chain, where the latch input or the port
-buffer would be a second load. The stitch treats as a first stage any flop
-with a register of another domain within three cells before D and exactly
-one register within three cells after QN, scan inputs aside. Where such a
-flop falls before a crossing or at a chain end, the nearest flop of its
-domain among the 50 before it that is not a first stage, and lies within
-13 um, is moved in behind it. Otherwise the stitch prints a warning and the
-chain check fails. The test also catches the core copies of the AHB
-configuration registers, which is harmless.
+buffer would be a second load. Every synchronizer sits behind a wrapper
+(``agv_sync`` or ``agv_reset_sync``) whose first stage is the register
+``meta``, so a flop whose name ends in ``.meta``, with or without a bit
+index, is a first stage. The stitch and the chain check use this one rule,
+and the check fails when it matches no scan flop. Seven scan flops match (six
+in ``u_ahb`` and one in ``u_ctrl``), because the TAP's synchronizers and the
+reset synchronizers are not scan flops. Where a first stage falls before a
+crossing or at a chain end, the nearest flop of its domain among the 50
+before it that is not a first stage, and lies within 13 um, is moved in
+behind it. Otherwise the stitch prints a warning and the chain check fails.
 
-The path is cut into 16 pieces that differ by at most one flop. Each piece
-is given the port pair, and the direction, that needs the least wire to the
-pins, chosen greedily from the cheapest match.
+In the flow
+-----------
+
+The stitch runs in the hook after global placement
+(``POST_GLOBAL_PLACE_TCL``), on the database before repair and detailed
+placement. The flow's later stages load the constraints that it wrote before
+the chains existed, in which the scan ports reach nothing and the SDC has not
+added the exceptions of a stitched layout. Outside shift each chain end then
+meets the 4 ns output delay of ``scan_out`` at the 1.25 ns core clock, which
+shows as about -3.1 ns of slack on all 16 ports. Each stage after the stitch
+(resize, detailed placement and clock tree) must therefore read
+``constraints/arauca_gv.sdc`` again before it reports or repairs timing. The
+clock tree stage then writes the complete constraints for the stages after
+it.
 
 Stretches by edge
 -----------------
@@ -199,7 +224,8 @@ of these rules is broken.
    * - domain changes
      - at most two in a chain
    * - synchronizer first stage
-     - followed by a flop, never by a lockup latch or the port
+     - followed by a flop, never by a lockup latch or the port, and at
+       least one scan flop matched by the name rule
 
 The scan shift simulation (``tests/scan_shift_tb.sv``) runs on the layout's
 netlist with the kit's cell models. ``scripts/scan_shift_sim.py`` gives every
@@ -224,53 +250,168 @@ database by default or on the one given as ``SCAN_DB``:
 Results
 -------
 
-The figures below come from the four-lane netlist with the solver not yet in
-place, taken through global placement with the stitch in the flow's hook,
-then through the flow's repair and detailed placement. They will change with
-the full netlist and must be taken again on the routed database.
+The figures below come from the run ``stitch_b01444a``, made from a clean
+export of commit ``b01444a`` on the two-lane netlist: synthesis, then
+``make flow-place`` with the stitch in ``POST_GLOBAL_PLACE_TCL``, through the
+flow's repair and detailed placement. They are placed figures and must be
+taken again on the routed database.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - target
-     - placed trial netlist
+     - ``stitch_b01444a``
    * - scan flops
      -
-     - 9,068
+     - 10,054
    * - chain lengths
      - within 2%
-     - 566 to 567
+     - 625 to 634 (1.4%)
    * - longest hop
      - 30 um
-     - 24.2 um
+     - 26.9 um (chain 12)
    * - lockup latches
      - at each crossing
-     - 13, in 8 chains, none with more than two changes
+     - 4, in chains 6, 7 and 14
+   * - domain changes in a chain
+     - at most 2
+     - 2 in chain 6, 1 in chains 7 and 14, none elsewhere
    * - ``fab_clk`` clusters
      -
-     - 213 (AHB), 138, 133, 102, 101, 22, 17 and 1 flops
+     - 257 (``u_fwb_west``), 257 (``u_fwb_east``) and 213 (``u_ahb``) flops
+   * - synchronizer first stages
+     - none before a latch or a port
+     - 7, each followed by a flop, none moved
    * - longest port connection
      -
-     - 295 um
+     - 201 um
    * - ``scan_en`` tree
      -
-     - 552 buffers, 9 levels, fan-out at most 44
+     - 582 buffers, 13 levels, fan-out at most 45
    * - stitch run time
      -
-     - 14 s
+     - 10 s
    * - chain check
      - pass
      - pass
    * - scan shift simulation
      - every chain
      - 16 of 16 chains pass
+   * - placed netlist against the synthesized one, ``scan_en`` at 0
+     - equivalent
+     - equivalent
+   * - early sign-off on the stitched DEF
+     - pass
+     - lock, placement, exceptions, constrained and sdc pass in all five
+       modes
 
-The chain check was also run on altered copies of stitched placements of
-the same netlist, and failed on each as it should: with one flop moved 40 um
-east (hops of 41.4 and 42.7 um), with the last 15 flops of chain 5 moved to
-the end of chain 4 (lengths 552 to 582), and with the inputs of a lockup
-latch and a flop exchanged so that a synchronizer stage launches the latch.
+.. list-table:: Chains of ``stitch_b01444a``
+   :header-rows: 1
+
+   * - chain
+     - length
+     - lockups
+     - longest hop (um)
+     - domains in shift order
+   * - 0
+     - 628
+     - 0
+     - 22.6
+     - ``core_clk``
+   * - 1
+     - 626
+     - 0
+     - 13.9
+     - ``core_clk``
+   * - 2
+     - 628
+     - 0
+     - 13.8
+     - ``core_clk``
+   * - 3
+     - 628
+     - 0
+     - 25.3
+     - ``core_clk``
+   * - 4
+     - 628
+     - 0
+     - 21.8
+     - ``core_clk``
+   * - 5
+     - 633
+     - 0
+     - 25.2
+     - ``core_clk``
+   * - 6
+     - 628
+     - 2
+     - 24.0
+     - ``core_clk``, ``fab_clk`` (``u_fwb_west``), ``core_clk``
+   * - 7
+     - 634
+     - 1
+     - 21.8
+     - ``fab_clk`` (``u_ahb``), ``core_clk``
+   * - 8
+     - 628
+     - 0
+     - 25.2
+     - ``core_clk``
+   * - 9
+     - 628
+     - 0
+     - 17.8
+     - ``core_clk``
+   * - 10
+     - 628
+     - 0
+     - 22.7
+     - ``core_clk``
+   * - 11
+     - 628
+     - 0
+     - 19.4
+     - ``core_clk``
+   * - 12
+     - 628
+     - 0
+     - 26.9
+     - ``core_clk``
+   * - 13
+     - 628
+     - 0
+     - 22.8
+     - ``core_clk``
+   * - 14
+     - 628
+     - 1
+     - 23.8
+     - ``fab_clk`` (``u_fwb_east``), ``core_clk``
+   * - 15
+     - 625
+     - 0
+     - 21.8
+     - ``core_clk``
+
+With an even split the same path needed 5 lockup latches, in chains 625 to
+629 long. On a trial placement with other macro places, the even split left
+one chain with three domain changes, which the chain check failed, and the
+chosen cuts gave 12 latches and no chain with more than two changes.
+
+The chain check was also run on altered copies of stitched placements, and
+failed on each as it should: with one flop moved 40 um east (hops of 41.4
+and 42.7 um), with the last 15 flops of chain 5 moved to the end of chain 4
+(lengths 552 to 582), and with two flops renamed as synchronizer first
+stages, one ending a chain and one launching a lockup latch. The scan shift
+simulation failed on the chain whose length was raised by one in its
+package (131 of 261 bits wrong).
+
+Not run on the stitched layout are the structure and crossing checks of
+sign-off, which read the routed DEF, and static timing in ``shift``. Placed
+timing of the flow itself carries the stale constraints described under
+`In the flow`_, until the flow reads the SDC again.
 
 The scan pins are placed before the chains exist, so the port connections
 are long. They are buffered by the flow's repair and are not timed against a
