@@ -406,7 +406,9 @@ and 42.7 um), with the last 15 flops of chain 5 moved to the end of chain 4
 (lengths 552 to 582), and with two flops renamed as synchronizer first
 stages, one ending a chain and one launching a lockup latch. The scan shift
 simulation failed on the chain whose length was raised by one in its
-package (131 of 261 bits wrong).
+package (131 of 261 bits wrong). A copy of the stitch whose name rule took
+every flop of bit 0 as a first stage moved one flop behind such a flop, and
+left none of them before a lockup latch or a port.
 
 Not run on the stitched layout are the structure and crossing checks of
 sign-off, which read the routed DEF, and static timing in ``shift``. Placed
