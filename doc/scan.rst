@@ -115,9 +115,12 @@ added the exceptions of a stitched layout. Outside shift each chain end then
 meets the 4 ns output delay of ``scan_out`` at the 1.25 ns core clock, which
 shows as about -3.1 ns of slack on all 16 ports. Each stage after the stitch
 (resize, detailed placement and clock tree) must therefore read
-``constraints/arauca_gv.sdc`` again before it reports or repairs timing. The
-clock tree stage then writes the complete constraints for the stages after
-it.
+``constraints/arauca_gv.sdc`` again before it reports or repairs timing.
+These stages clear ``SDC_FILE`` from the environment, so the hook must find
+the file from its own path. The clock tree stage then writes the complete
+constraints for the stages after it. With the SDC read again before resize
+and detailed placement, the placed worst setup slack of ``stitch_b01444a``
+went from -3,085 ps to +10.5 ps, and the chains were unchanged.
 
 Stretches by edge
 -----------------
