@@ -399,9 +399,12 @@ taken again on the routed database.
      - ``core_clk``
 
 With an even split the same path needed 5 lockup latches, in chains 625 to
-629 long. On a trial placement with other macro places, the even split left
-one chain with three domain changes, which the chain check failed, and the
-chosen cuts gave 12 latches and no chain with more than two changes.
+629 long. With the tracker macros spaced for wide M4 (commit ``e4737b5``),
+the even split left one chain with three domain changes, which the chain
+check failed. The chosen cuts give 16 chains of 628 to 632 flops there, with
+a longest hop of 25.8 um, 12 lockup latches and no chain with more than two
+changes. The chain check, the shift simulation, the equivalence proof and
+the early sign-off run pass on that placement too.
 
 The chain check was also run on altered copies of stitched placements, and
 failed on each as it should: with one flop moved 40 um east (hops of 41.4
