@@ -49,6 +49,9 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.62
 export TNS_END_PERCENT        = 100
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/read_constraints.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/read_constraints.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/report_place.tcl
 
 # clock tree
