@@ -37,6 +37,7 @@ early:
 
 check-place:
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
+	python3 scripts/check_chains.py $(PLACED_DEF)
 
 ci: bench-ci
 	$(MAKE) synth
