@@ -33,8 +33,8 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $::macro_clock_pins] macro clock pins held back from the tree"
 
-# The platform's clock wire estimate is M1's resistance. The tree is routed
-# on M4 and above, so estimate it on M5.
+# The platform estimates clock wires at 2.7 times M5's resistance, while
+# the trees are routed on M4 to M7. Estimate them on M5.
 set_wire_rc -clock -layer M5
 
 # tree cells

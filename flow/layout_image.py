@@ -16,9 +16,15 @@ lefdef.produce_cell_outlines = True
 lefdef.cell_outline_layer = "OUTLINE (200/0)"
 lefdef.macro_resolution_mode = 1
 
-view = lay.LayoutView()
+view = lay.LayoutView(True)
 view.load_layout(os.environ["LAYOUT_DEF"], options, True)
 layout = view.active_cellview().layout()
+
+# fill and decap cells would cover every gap in the rows
+top = layout.top_cell()
+for instance in list(top.each_inst()):
+    if instance.cell.name.startswith(("FILLER", "DECAP")):
+        instance.delete()
 
 # cells coloured by threshold voltage, macros green, pins yellow and cyan
 styles = {

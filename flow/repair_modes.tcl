@@ -2,19 +2,31 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 # The flow repairs in func, where scan_en, bist_mode and the TAP are held.
-# Paths that only another mode times get their hold repaired here, on the
-# stage's database, which is written back in place.
+# Paths that only another mode times, such as the scan hops in shift, get
+# their hold repaired here, on the stage's database, which is written back
+# in place. After global routing the changed nets are routed again.
 set stage $::env(MODES_STAGE)
+set routed [string match 5_* $stage]
 read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
-estimate_parasitics -placement
+if {$routed} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 
+if {$routed} {
+  global_route -start_incremental
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
+if {$routed} {
+  global_route -end_incremental
+}
 check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/$stage.odb
