@@ -1,0 +1,73 @@
+#!/bin/bash
+# usage: scripts/four_state.sh OUT_DIR [RTL_DIR | NETLIST]
+set -euo pipefail
+
+project=$(cd "$(dirname "$0")/.." && pwd)
+out_dir=$1
+source=${2:-$project/rtl}
+netlist=
+rtl_dir=$project/rtl
+if [ -d "$source" ]; then
+    rtl_dir=$(cd "$source" && pwd)
+elif [ -f "$source" ]; then
+    netlist=$(readlink -f "$source")
+else
+    echo "four_state.sh: $source is neither an RTL folder nor a netlist" >&2
+    exit 1
+fi
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+stdcell=$platform/verilog/stdcell
+mkdir -p "$out_dir"
+out_dir=$(cd "$out_dir" && pwd)
+
+# The kit's RAM models OR each write into the old word. The copies write the
+# word, as the macros do, so that a word written from X becomes known.
+for macro in fakeram_256x64 fakeram7_256x32; do
+    sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
+        "$platform/verilog/$macro.v" > "$out_dir/$macro.v"
+    if ! grep -q 'mem\[addr_in\] <= wd_in;' "$out_dir/$macro.v"; then
+        echo "four_state.sh: write statement of $macro not found in the kit's model" >&2
+        exit 1
+    fi
+done
+
+{
+    if [ -z "$netlist" ]; then
+        # clock gates and buffers instantiated in the RTL
+        echo "$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+        echo "$stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+    else
+        echo "$out_dir/cells.v"
+    fi
+    echo "$out_dir/fakeram_256x64.v"
+    echo "$out_dir/fakeram7_256x32.v"
+    echo "$project/tb/models/fakeregfile_64x64.sv"
+    if [ -z "$netlist" ]; then
+        # design.json names the RTL files under rtl/
+        python3 -c 'import json, os, sys; print("\n".join(os.path.join(sys.argv[2], os.path.relpath(name, "rtl")) for name in json.load(open(sys.argv[1]))["files"]))' \
+            "$project/design.json" "$rtl_dir"
+    else
+        echo "$netlist"
+    fi
+} > "$out_dir/design.f"
+
+[ -z "$netlist" ] && exit 0
+
+# Netlist cells: the kit models the R flavour only, and L and SL are copies.
+# A flop or latch output is moved in the nonblocking region, because the clock
+# trees have no delay and a flop deeper in a tree would otherwise sample its
+# neighbour's new value. The outputs still change at the clock edge, which the
+# testbench checks.
+for flavour in R L SL; do
+    for file in "$stdcell"/asap7sc7p5t_*.v; do
+        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
+            -e 's/^\(\s*\)buf (\(QN\?\), \(int_fwire_IQN\?\));/\1reg \2_held;\n\1always @(\3) \2_held <= \3;\n\1buf (\2, \2_held);/' \
+            "$file"
+    done
+done > "$out_dir/cells.v"
+
+held=$(grep -c '_held <= ' "$out_dir/cells.v")
+if [ "$held" -eq 0 ]; then
+    echo "four_state.sh: no flop output found in the kit's cell models" >&2
+    exit 1
+fi
