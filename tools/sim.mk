@@ -1,0 +1,43 @@
+SIM_DIR   ?= build/sim
+SIM_RTL   ?= rtl
+SIM_SEED  ?= 1
+FLOW_HOME ?= /opt/orfs/flow
+NETLIST   ?=
+
+# Poppy runs in four states, and every register and memory starts at X.
+# -nospecify keeps the cells free of delays.
+SIM_POPPY = poppy sim --seed $(SIM_SEED) --threads 4 -nospecify --timescale 1ns/1ps
+
+SIM_BENCH := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(" ".join(b["files"] + ["+incdir+" + i for i in b["inc"]]))' 2>/dev/null)
+
+# reset check on the RTL, or on NETLIST when it is given
+FOUR_STATE_DIR = $(SIM_DIR)/four_state_$(if $(NETLIST),netlist,rtl)
+
+four-state:
+	FLOW_HOME=$(FLOW_HOME) scripts/four_state.sh $(FOUR_STATE_DIR) $(or $(NETLIST),$(SIM_RTL))
+	scan_out=zero; \
+	if [ -n "$(NETLIST)" ] && grep -q 'scan_in\[' $(NETLIST); then scan_out=free; fi; \
+	/usr/bin/time -f '%e s' -o $(FOUR_STATE_DIR)/time.txt \
+	  $(SIM_POPPY) -f $(FOUR_STATE_DIR)/design.f tests/four_state_tb.sv --top four_state_tb +scan_out=$$scan_out \
+	  > $(FOUR_STATE_DIR)/run.log 2>&1 \
+	  || { grep -v 'warning' $(FOUR_STATE_DIR)/run.log | tail -30; exit 1; }
+	grep -q '^FOUR-STATE PASS' $(FOUR_STATE_DIR)/run.log || { tail -30 $(FOUR_STATE_DIR)/run.log; exit 1; }
+	grep -v 'warning' $(FOUR_STATE_DIR)/run.log
+	cat $(FOUR_STATE_DIR)/time.txt
+
+# the bench's BIST and TAP run on a netlist, the routed one unless NETLIST is given
+BIST_NETLIST = $(or $(NETLIST),build/flow/final/arauca_gv.v)
+BIST_DIR = $(SIM_DIR)/netlist_bist
+
+netlist-bist:
+	FLOW_HOME=$(FLOW_HOME) scripts/four_state.sh $(BIST_DIR) $(BIST_NETLIST)
+	/usr/bin/time -f '%e s' -o $(BIST_DIR)/time.txt \
+	  $(SIM_POPPY) -f $(BIST_DIR)/design.f $(SIM_BENCH) --top arauca_gv_tb +test=bist_tap \
+	  > $(BIST_DIR)/run.log 2>&1 \
+	  || { grep -v 'warning' $(BIST_DIR)/run.log | tail -30; exit 1; }
+	grep -q '^BENCH PASS' $(BIST_DIR)/run.log && ! grep -q 'BENCH FAIL' $(BIST_DIR)/run.log \
+	  || { grep -v 'warning' $(BIST_DIR)/run.log | tail -30; exit 1; }
+	grep -E '^\[|^FIGURE|^BENCH' $(BIST_DIR)/run.log
+	cat $(BIST_DIR)/time.txt
+
+.PHONY: four-state netlist-bist
