@@ -111,7 +111,7 @@ north row.
      - R180, MX, R180, MX
    * - ``u_count_log``, ``u_mask_store``
      -
-     - (88.02, 0.00), (96.44, 0.00)
+     - (88.02, 0.00), (96.50, 0.00)
      - R0, MY
    * - ``u_scratch``
      -
@@ -125,7 +125,10 @@ M4 tracks. Rows and M4 tracks coincide only every 2.16 um, so the script
 searches rows from the wanted place and takes the first one where the macro,
 or its copy flipped upside down, has its pins on track. This is why the
 banks above stand as R180 and MX rather than MY and R0. The tracker macros
-sit flush with the south edge. The scratch macro can't always meet the north
+sit flush with the south edge, two sites (0.118 um) apart, because their M4
+obstructions count as wide metal, which needs 0.072 um of space. One site
+left a spacing violation between them after detailed routing. The scratch
+macro can't always meet the north
 edge for the same reason, and it stays within 2.16 um of it, where no row
 fits.
 
@@ -298,7 +301,8 @@ non-scan, because they need an asynchronous clear that no ASAP7 scan flop
 has. SE is on ``scan_en`` and SI is looped back from the flop's own QN until
 the chains are stitched in placement order. On the two-lane netlist the taps
 and the swap add 880 um2, 11% of the cell area, which raises utilization
-from 54% to 57%. Repair during placement brings it to 59%.
+from 54% to 57%. Repair during placement brings it to 59%, and the clock
+trees and the repairs after them to 59.7% on the routed layout.
 
 Checks
 ------

@@ -1,0 +1,199 @@
+Clocks
+======
+
+``arauca_gv`` has one clock tree for each clock port. ``core_clk`` enters on
+the south edge and clocks the load unit, sampler, solver, lanes, tracker,
+BIST controller and all 11 macros. ``fab_clk`` enters on the north edge and
+clocks the AHB slave, its register file and both stages of the pass-through
+bus. ``tck`` clocks the TAP. Every unit with an idle state gates its clock
+through ``agv_clock_gate``, which gives 36 clock gates (``ICGx1``), and each
+tree is built through the gates down to the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - registers
+     - macro clock pins
+     - period in func / shift (ns)
+   * - ``core_clk``
+     - south
+     - 8,999
+     - 12
+     - 1.25 / 10
+   * - ``fab_clk``
+     - north
+     - 738
+     -
+     - 2.5 / 10
+   * - ``tck``
+     - north
+     - 55
+     -
+     - 20 / 20
+
+The clocks are asynchronous in every mode but shift, where the tester drives
+``core_clk`` and ``fab_clk`` from one source and the two trees are timed
+against each other.
+
+Tree settings
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+   * - tree cells
+     - ``BUFx12f_ASAP7_75t_L``, for root and branches alike
+   * - skew bound of the tree builder
+     - 30 ps
+   * - load of a leaf
+     - at most 64 clock pins, 37.5 ps slew aimed at the registers
+   * - wire estimate for clock nets
+     - M5 (``set_wire_rc -clock -layer M5``)
+   * - routing layers of clock nets
+     - M4 to M7
+   * - non-default rule
+     - the tree builder's default, on the upper levels of each tree
+
+The tree cells are LVT, the flow's first threshold, because flops and clock
+buffers must not be SLVT. The platform estimates clock wires at 51 mohm/um,
+2.7 times the resistance of M5, on which the trees are mostly routed.
+
+Macros
+------
+
+The macros must be clocked with the registers around them, or every macro
+input needs hold buffers. Their clock pins are therefore taken off
+``core_clk`` before the tree is built (``flow/cts_prepare.tcl``), so that
+the tree builder balances registers alone, and hung on the register tree
+afterwards (``flow/cts_finish.tcl``).
+
+Each macro gets a ``BUFx12f`` of its own. Its input is on an ungated branch
+of the ``core_clk`` tree and it stands beside that branch's driver, so that
+the long wire to the macro loads no other branch. The branch is the one that
+brings the macro pin nearest the mean latency of the registers. The script
+tries five branches for each macro, taking the delay of the buffer and its
+wire as measured on the previous try, and keeps the best. Distance counts
+1 ps for every 2 um, because placement estimates of long clock wires came out
+up to 80 ps slower than the routed wires. The scratch macro's two clock pins
+share one buffer.
+
+Hanging the macros on the nearest leaf of the ungated tree instead put eight
+of them on one leaf, up to 110 um from its driver, and clocked ``u_bank_0``
+256 ps after the registers.
+
+Core and fabric balance
+-----------------------
+
+In shift a path between the two trees sees the difference of their
+latencies as skew. After the trees are built the earlier tree gets
+``BUFx12f`` cells at its root until the mean latencies of the two clocks
+lie within 10 ps, which took one buffer on ``fab_clk`` in the routed
+layout. The clocks are named by ``CTS_BALANCED_CLOCKS`` in
+``flow/config.mk``. Without this the fabric tree stood 60 ps ahead, and
+after the func repair shift still missed hold at 38 endpoints at SS (worst
+-46 ps) and 85 at FF, among them ``fab_rst_n`` into the core's reset
+synchronizer.
+
+Repair after the tree
+---------------------
+
+The flow does not repair timing inside the tree step. Its hook sources
+``constraints/arauca_gv.sdc`` again with ``::clock_tree_built`` set, so that
+the port budgets count from the registers' mean clock arrival, and then
+repairs setup and hold at both corners in func, with margins of 10 ps
+(setup) and 15 ps (hold), and places the cells again. Func holds
+``scan_en``, ``bist_mode`` and the TAP still, so ``flow/repair_modes.tcl``
+then repairs hold in shift and in bist on the same database, and once more
+after global routing, where the func repair of that stage has run. With the
+chains stitched, shift missed hold by 6.6 ps at FF on the routed layout
+before the second pass was added. ``make flow-modes FLOW_MODES_STAGE=6_final``
+reports every mode on the routed layout.
+
+Measured
+--------
+
+``make flow-clocks`` runs ``scripts/clock_report.tcl`` on the routed
+database with its extracted parasitics read for both corners. Insertion
+delay is the arrival of the rising clock edge at a register's clock pin,
+with the SDC's 5% derates: late at the slow corner and early at the fast
+corner. The spread is the largest latency less the smallest and bounds the
+skew between any two registers of the clock. Clock gates and macros are
+left out of the register figures.
+
+.. list-table:: Register clock pins on the routed layout (ps)
+   :header-rows: 1
+
+   * - clock
+     - slow min / mean / max
+     - slow spread
+     - fast min / mean / max
+     - fast spread
+   * - ``core_clk``
+     - 275.4 / 285.6 / 297.1
+     - 21.7
+     - 133.1 / 138.2 / 148.4
+     - 15.4
+   * - ``fab_clk``
+     - 273.3 / 283.8 / 288.4
+     - 15.1
+     - 136.7 / 143.4 / 156.1
+     - 19.4
+   * - ``tck``
+     - 124.3 / 125.6 / 126.0
+     - 1.8
+     - 61.8 / 63.7 / 64.1
+     - 2.3
+
+In shift the means of ``core_clk`` and ``fab_clk`` lie 1.8 ps apart at the
+slow corner and 5.2 ps apart at the fast corner.
+
+.. list-table:: Macro clock pins on the routed layout (ps)
+   :header-rows: 1
+
+   * - pin
+     - slow
+     - fast
+   * - ``u_bank_0.u_ram/clk``
+     - 278.9
+     - 147.6
+   * - ``u_bank_1.u_ram/clk``
+     - 277.8
+     - 144.3
+   * - ``u_bank_2.u_ram/clk``
+     - 275.6
+     - 144.0
+   * - ``u_bank_3.u_ram/clk``
+     - 289.1
+     - 147.6
+   * - ``u_bank_4.u_ram/clk``
+     - 250.0
+     - 134.1
+   * - ``u_bank_5.u_ram/clk``
+     - 264.5
+     - 139.0
+   * - ``u_bank_6.u_ram/clk``
+     - 262.8
+     - 138.0
+   * - ``u_bank_7.u_ram/clk``
+     - 250.9
+     - 132.8
+   * - ``u_count_log.u_ram/clk``
+     - 279.0
+     - 144.8
+   * - ``u_mask_store.u_ram/clk``
+     - 273.5
+     - 141.7
+   * - ``u_scratch.u_ram/wclk``, ``rclk``
+     - 228.5
+     - 130.7
+
+At the slow corner the banks and tracker macros are clocked from 36 ps
+ahead of the register mean to 4 ps behind it. The scratch macro is 57 ps
+ahead, because the tree step estimated its buffer's 60 um wire at 296 ps
+and routing made it 68 ps faster. Every mode still meets setup and hold
+with these latencies. The macros have a typical view only, so their own
+delays in these figures are estimates.
