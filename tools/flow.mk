@@ -58,7 +58,7 @@ flow-place: $(SYNTH_NETLIST)
 	$(ROUTER) -exit $(FLOW_WORK)/write_netlist.tcl > /dev/null
 
 flow-picture:
-	LAYOUT_DEF=$(FLOW_RESULTS)/3_5_place_dp.def LAYOUT_PNG=doc/layout.png \
+	LAYOUT_DEF=$(FLOW_FINAL)/arauca_gv.def LAYOUT_PNG=doc/layout.png \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 python3 flow/layout_image.py
 
 flow-clean:
@@ -89,7 +89,7 @@ FLOW_CTS_ARGS ?= -max_skew 30
 
 FLOW_ROUTE_MAKE = $(FLOW_MAKE) CTS_ARGS='$(FLOW_CTS_ARGS)'
 
-# modes whose hold is repaired after the tree, besides func
+# modes whose hold is repaired after the tree and after global routing, besides func
 FLOW_REPAIR_MODES ?= shift bist
 
 define flow_write_def
@@ -109,6 +109,10 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/config.mk flow/cts_p
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt_setup.tcl
 	$(FLOW_ROUTE_MAKE) do-5_1_grt
+	for mode in $(FLOW_REPAIR_MODES); do \
+	  $(FLOW_ROUTE_MAKE) TIMING_MODE=$$mode MODES_STAGE=5_1_grt run RUN_SCRIPT=$(abspath flow/repair_modes.tcl) \
+	    RUN_LOG_NAME_STEM=5_1_hold_$$mode > /dev/null; \
+	done
 	$(call flow_write_def,5_1_grt)
 
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
