@@ -15,6 +15,7 @@ place_09_scan_hops,d2a67a8,placement,0.0271,0.0,,0.095,,15591,56909,two lanes wi
 place_10_two_lanes,ef5ee13,placement,0.0263,0.0,,0.095,,15588,56909,two lanes without the stitch as the flow stands; early sign-off passes
 sdc_stitched_scan,9800b1d,placement with chains,,,,,,,,trial stitch of full2; early sign-off crossings and structure pass after the scan-port constraints
 place_11_all_modes,ef5ee13,placement,0.0263,0.0,-0.0001,,,15588,56909,setup of every mode on the place_10 database; core_clk +26.3 ps in func capture bist jtag and +705 ps in shift
+stitch_b01444a,b01444a,placement with chains,,,,,,,,16 chains of 625 to 634 flops; longest hop 26.9 um; 4 lockup latches; chain check shift simulation placed equivalence and early sign-off pass
 route_01_clock_tree,d1e5e47,clock tree,0.0181,0.0,0.0151,,,,,macro clocks on buffers of their own and the fabric root balanced; placement estimates; shift hold -0.046 before the balance
 route_02_first_route,e0f3f5e,gds,0.0289,0.0,0.0052,31,1,15837,64066,first detailed route; one M4 spacing violation between the tracker macros; overflow is gcell edges over reserved capacity
 route_03_tracker_spacing,9fcd7f4,gds,0.0316,0.0,0.0082,10,0,15822,,tracker macros two sites apart with 20% route reserve; reserves by layer then left 1 edge
