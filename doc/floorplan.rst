@@ -284,8 +284,11 @@ netlist the worst rail drops 21.5 mV at 74.9 mW, which is 14.4 mV or 2.3% at
 50 mW, so the grid holds the limit up to a peak of about 52 mW. The worst
 spots are a few dozen rail pins in dense parts of the lane slots, where the
 drop is mostly in the M1 and M2 rails, and half the pins see less than a
-quarter of the worst drop. Sign-off repeats the analysis with the workload's
-power.
+quarter of the worst drop. Sign-off repeats the analysis on the routed
+layout with the workload's power. Fed at the points that
+``scripts/bump_sources.py`` writes to ``signoff/arauca_gv.power.toml`` (four
+points along each M9 strap under each pad), the worst rail drops 7.44 mV or
+1.06% at 66.1 mW and 0.70 V, at the scratch macro.
 
 M8 and M9 have no resistance in the platform, which stops the drop analysis.
 The flow gives them the extraction rules' values in ``flow/set_rc.tcl``.

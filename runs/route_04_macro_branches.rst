@@ -54,4 +54,4 @@ at the scratch macro's pin edge and all with free tracks, and the detailed
 router ended with no violation.
 
 Not checked: sign-off's own timing on this layout. The drop is in
-route_05_bump_drop.
+route_06_bump_drop.
