@@ -153,4 +153,8 @@ flow-clocks:
 flow-figures:
 	python3 scripts/layout_figures.py $(FLOW_FINAL)/arauca_gv.def
 
-.PHONY: flow-clocks flow-figures
+# bump feed points of the supply rails for sign-off's drop analysis
+flow-bumps:
+	python3 scripts/bump_sources.py $(FLOW_FINAL)/arauca_gv.def -o signoff/arauca_gv.power.toml
+
+.PHONY: flow-clocks flow-figures flow-bumps
