@@ -1,4 +1,4 @@
-  // workload: F job of 2,048 matches with the bus busy every cycle
+  // F job of 2,048 matches with the bus busy every cycle
   task automatic test_workload();
     bit [63:0] beats[$];
     int passes;
@@ -98,7 +98,7 @@
       end
     end
 
-    // 2,049 beats: the last is dropped and flagged
+    // 2,049 beats, the last one dropped and flagged
     configure(1, 24'h000400, 16'd3, 32'h0000_0033);
     scene_h(beats, 2049, 70, homography_general());
     run_job(beats);
@@ -324,8 +324,8 @@
     check_job_registers();
   endtask
 
-  // The start request crosses to the core with a latency that the bench
-  // cannot see, so the first beat is swept across it one core cycle at a time.
+  // the start request crosses to the core with a latency that the bench
+  // cannot see, so the first beat is swept across it one core cycle at a time
   task automatic test_bist_against_first_beat();
     bit [63:0] beats[$];
     bit [31:0] value;
@@ -572,9 +572,9 @@
     motion = motion_general(0.015, 0.01, 0.25, 0.05, -1.0);
     ahb_write(REG_IRQ_ENABLE, 32'h1);
 
-    // core reset during a hypothesis loop, with the next set already offered;
-    // the configuration stays at its reset values so that a job started right
-    // after the release does not depend on when it is sent again
+    // core reset during a hypothesis loop, with the next set already offered.
+    // The configuration stays at its reset values, so that a job started right
+    // after the release does not depend on when the configuration is sent again.
     scene_f(beats, 256, 100, motion);
     scene_f(next_set, 96, 100, motion);
     sets_before = sets_taken;

@@ -178,7 +178,7 @@ module arauca_gv_tb;
     end_run();
   end
 
-  // ticks: drive inputs and sample outputs a little after the edge
+  // ticks drive inputs and sample outputs a little after the edge
   task automatic core_tick(int count = 1);
     repeat (count) begin
       @(posedge core_clk);
@@ -396,10 +396,10 @@ module arauca_gv_tb;
                    job.status, job.hypotheses, job.best_count));
   endfunction
 
-  // core_high_edges counts the edges since the last one in reset, so 0 means
+  // core_high_edges counts the edges since the last one in reset, and 0 means
   // that the previous edge was in reset. The port registers are reset from the
-  // synchronizer's last plain flop, so they clear on the third edge in reset.
-  // At power-up the reset has no falling edge, and checks wait for eight edges.
+  // last plain flop of the synchronizer, so they clear on the third edge in
+  // reset. At power-up the reset has no falling edge, and checks wait for eight.
   int core_low_edges = 0;
 
   always @(posedge core_clk) begin
@@ -500,7 +500,7 @@ module arauca_gv_tb;
     end
   endfunction
 
-  // result_ready patterns: 100 is always ready, 0 never
+  // result_ready in percent of cycles
   int ready_percent = 100;
 
   initial begin
@@ -529,8 +529,8 @@ module arauca_gv_tb;
     bus_s2_data_known  = 0;
   end
 
-  // The valid bits may clear one or two edges after fab_rst_n is sampled,
-  // through the units' registered reset copies, so those edges give unknowns.
+  // the valid bits may clear one or two edges after fab_rst_n is sampled,
+  // through the registered reset copies, so those edges give unknowns
   always @(posedge fab_clk) begin
     bit settled_reset;
     bit running;
@@ -567,7 +567,7 @@ module arauca_gv_tb;
       fab_reset_seen = 1;
   end
 
-  // bus traffic: 0 idle, 100 a beat every cycle
+  // bus traffic in percent of cycles
   int bus_percent = 30;
 
   initial begin
@@ -580,7 +580,7 @@ module arauca_gv_tb;
     end
   end
 
-  // AHB monitor: idle data phases are zero-wait OKAY, ERROR takes two cycles
+  // idle data phases are zero-wait OKAY, and ERROR takes two cycles
   bit ahb_data_phase = 0;
   bit ahb_error_first = 0;
 
@@ -601,7 +601,7 @@ module arauca_gv_tb;
     end
   end
 
-  // irq: low while no interrupt is enabled
+  // irq stays low while no interrupt is enabled
   always @(posedge fab_clk)
     if (fab_reset_seen && fab_rst_n && shadow_irq_enable == 0 &&
         $realtime > irq_enable_changed_at + 3 * fab_period && irq !== 1'b0)
@@ -643,8 +643,8 @@ module arauca_gv_tb;
     ahb_ops.push_back(op);
   endfunction
 
-  // Runs ahb_ops as one pipelined sequence from a fab tick. Outputs sampled at
-  // a tick are the values that the next edge sees.
+  // runs ahb_ops as one pipelined sequence from a fab tick, where the outputs
+  // sampled are the values that the next edge sees
   task automatic ahb_execute(int limit = 6000);
     int address_index = 0;
     int data_index = -1;
@@ -739,7 +739,7 @@ module arauca_gv_tb;
     return address[7:2] >= 8 && address[7:2] <= 21;
   endfunction
 
-  // Judges one finished transfer and updates the shadow registers.
+  // judges a finished transfer and updates the shadow registers
   function automatic void ahb_judge(ahb_op_t op);
     bit [11:0] word;
     bit [31:0] expected;
@@ -867,7 +867,7 @@ module arauca_gv_tb;
     ahb_run();
   endtask
 
-  // match driver: beats carry match_last in bit 64
+  // match driver, with match_last in bit 64
   int driver_idle_percent = 0;
 
   task automatic send_stream(bit [64:0] stream[$]);
@@ -1063,8 +1063,8 @@ module arauca_gv_tb;
     return pack_match(x1, y1, x2, y2);
   endfunction
 
-  // Projects a point at normalized image position (u, v) and depth z through
-  // the motion. Returns 0 when the second view loses it.
+  // projects a point at normalized image position (u, v) and depth z through
+  // the motion, and returns 0 when the second view loses it
   function automatic bit project(motion_t m, real u, real v, real z, output bit [63:0] beat);
     real p [3];
     real q [3];
@@ -1082,8 +1082,8 @@ module arauca_gv_tb;
     return 1;
   endfunction
 
-  // Two-view scene for F. With symmetric set, points come in pairs mirrored
-  // about the image centre, balanced about the focus of expansion.
+  // two-view scene for F, where symmetric gives pairs mirrored about the image
+  // centre, balanced about the focus of expansion
   function automatic void scene_f(ref bit [63:0] beats[$], input int count, input int inlier_percent,
                                   input motion_t m, input bit symmetric = 0);
     bit [63:0] beat;
@@ -1138,7 +1138,7 @@ module arauca_gv_tb;
     return 1;
   endfunction
 
-  // plane scene for H; collinear puts the first points on one line
+  // plane scene for H, with the first points on one line when collinear is set
   function automatic void scene_h(ref bit [63:0] beats[$], input int count, input int inlier_percent,
                                   input homography_t hm, input int collinear = 0);
     bit [63:0] beat;
@@ -1260,7 +1260,7 @@ module arauca_gv_tb;
     tap_shift(0, data_in, length, data_out);
   endtask
 
-  // power-up: all resets asserted, fabric released at its clock, core off edge
+  // power-up with all resets asserted, the fabric released at its clock and the core between edges
   task automatic power_up();
     bit [31:0] value;
     set_core_reset(0);
