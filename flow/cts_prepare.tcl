@@ -12,9 +12,9 @@ foreach clock [all_clocks] {
 }
 
 # macro clock pins off the tree
-# The tree builder puts the SRAMs on a macro tree of their own, which clocks
-# them well ahead of the registers and costs hold buffers at every macro
-# input. Their clock pins are taken off here and hung on the register tree
+# The macros must be clocked with the registers around them, or every macro
+# input needs hold buffers. Their clock pins are taken off here, so that the
+# tree is balanced over the registers alone, and hung on the register tree
 # once it is built.
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {
