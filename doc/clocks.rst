@@ -98,6 +98,17 @@ after the func repair shift still missed hold at 38 endpoints at SS (worst
 -46 ps) and 85 at FF, among them ``fab_rst_n`` into the core's reset
 synchronizer.
 
+Scan enable
+-----------
+
+``scan_en`` reaches every scan flop and clock gate of both domains, so it is
+given a buffer tree by the repair during placement and kept out of the clock
+trees. On the routed layout the tree has 566 buffers in 14 levels, with at
+most 113 loads on a net. In shift ``scan_en`` reaches its 10,090 SE pins
+between 4.42 and 5.34 ns after the clock edge at the slow corner, its 4 ns
+input delay included, and meets setup with 4.76 ns to spare. The other
+modes hold it at 0.
+
 Repair after the tree
 ---------------------
 
