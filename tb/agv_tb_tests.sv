@@ -5,6 +5,7 @@
     int pass_bound;
     int interval_bound;
     ahb_write(REG_IRQ_ENABLE, 32'h1);
+    ready_percent = 70;
     configure(0, 24'h000400, 16'd6, 32'h0BAD_5EED);
     scene_f(beats, 2048, 85, motion_general(0.02, -0.01, 0.3, 0.05, -1.0));
     bus_percent = 100;
@@ -51,8 +52,9 @@
   task automatic test_homography();
     bit [63:0] beats[$];
     int interval_bound;
-    configure(1, 24'h000400, 16'd6, 32'h0000_C0DE);
-    scene_h(beats, 2048, 80, homography_general());
+    ready_percent = 60;
+    configure(1, 24'h001000, 16'd6, 32'h0000_C0DE);
+    scene_h(beats, 2048, 90, homography_general());
     bus_percent = 50;
     run_job(beats);
     if (scored_hypotheses() < 4)
@@ -99,8 +101,8 @@
     end
 
     // 2,049 beats, the last one dropped and flagged
-    configure(1, 24'h000400, 16'd3, 32'h0000_0033);
-    scene_h(beats, 2049, 70, homography_general());
+    configure(1, 24'h001000, 16'd3, 32'h0000_0033);
+    scene_h(beats, 2049, 95, homography_general());
     run_job(beats);
     if (!last_done_job.overflow || last_done_job.n != 2048)
       fail("model did not flag the 2,049-beat set as an overflow");
@@ -139,6 +141,7 @@
 
   // repeated, collinear and degenerate-motion samples
   task automatic test_degenerate();
+    int        stop_outliers [3] = '{4, 10, 20};
     bit [63:0] beats[$];
     bit [63:0] base[$];
     motion_t   motion;
@@ -174,6 +177,15 @@
     run_job(beats);
     scene_f(beats, 64, 100, motion_general(0.0, 0.0, 0.0, 0.0, -1.0), 0);
     run_job(beats);
+
+    // H jobs that end by the stopping rule at several inlier ratios
+    configure(1, 24'h001000, 16'd40, 32'h0000_0707);
+    foreach (stop_outliers[k]) begin
+      scene_h(beats, 128, 100, homography_general());
+      for (int i = 0; i < stop_outliers[k]; i++)
+        beats[(37 * i + 5) % 128] = outlier_match();
+      run_job(beats);
+    end
 
     // a zero threshold takes no inlier, a wide one takes nearly all
     configure(1, 24'h000000, 16'd3, 32'h0000_0404);
