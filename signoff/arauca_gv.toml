@@ -1,10 +1,14 @@
-include = "signoff/arauca_gv.limits.toml"
+include = ["signoff/arauca_gv.limits.toml", "signoff/arauca_gv.power.toml"]
 design = "design.json"
+
+# a copy of the flow's final layout can be judged with -D final=FOLDER
+[vars]
+final = "build/flow/final"
 
 [files]
 synth = "build/synth/arauca_gv.v"
-def = "build/flow/final/arauca_gv.def"
-gds = "build/flow/final/arauca_gv.gds"
+def = "$final/arauca_gv.def"
+gds = "$final/arauca_gv.gds"
 
 [[mode]]
 name = "func"
