@@ -52,9 +52,10 @@ before the stated first cycle.
        synchronously. In test mode the port reaches the registers directly.
      - The job in progress is abandoned and the banks, scratch, count log and
        mask store contents become undefined. ``match_ready`` and
-       ``result_valid`` are low from the first ``core_clk`` edge at which the
-       core is in reset until the end of the reset, and they change only on
-       ``core_clk`` edges. A result packet in flight is cut short without
+       ``result_valid`` fall on the third ``core_clk`` edge after
+       ``core_rst_n`` falls (two synchronizer flops, then the port register),
+       stay low until the end of the reset, and change only on ``core_clk``
+       edges. A result packet in flight is cut short without
        ``result_last``. AHB accesses to core-side registers end with an ERROR
        response while the core is in reset, as seen by the fabric side. The
        fabric-side registers keep their values, and the configuration is sent
