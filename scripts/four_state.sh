@@ -53,21 +53,7 @@ done
 
 [ -z "$netlist" ] && exit 0
 
-# Netlist cells: the kit models the R flavour only, and L and SL are copies.
-# A flop or latch output is moved in the nonblocking region, because the clock
-# trees have no delay and a flop deeper in a tree would otherwise sample its
-# neighbour's new value. The outputs still change at the clock edge, which the
-# testbench checks.
+# the kit models the R flavour only, so L and SL are renamed copies
 for flavour in R L SL; do
-    for file in "$stdcell"/asap7sc7p5t_*.v; do
-        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
-            -e 's/^\(\s*\)buf (\(QN\?\), \(int_fwire_IQN\?\));/\1reg \2_held;\n\1always @(\3) \2_held <= \3;\n\1buf (\2, \2_held);/' \
-            "$file"
-    done
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$stdcell"/asap7sc7p5t_*.v
 done > "$out_dir/cells.v"
-
-held=$(grep -c '_held <= ' "$out_dir/cells.v")
-if [ "$held" -eq 0 ]; then
-    echo "four_state.sh: no flop output found in the kit's cell models" >&2
-    exit 1
-fi
