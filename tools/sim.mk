@@ -4,8 +4,17 @@ SIM_SEED  ?= 1
 FLOW_HOME ?= /opt/orfs/flow
 NETLIST   ?=
 
+# A design that leaves X behind slows the simulator by an order of magnitude
+# and can run on to the watchdog of the bench, so each run is cut off after
+# SIM_TIMEOUT seconds and then fails.
+SIM_TIMEOUT ?= 600
+
 # Poppy runs in four states, and every register and memory starts at X.
-# -nospecify keeps the cells free of delays.
+# -nospecify leaves the cells without delays. Poppy settles a clock tree before
+# the flops behind it take their data, so a flop deeper in a tree never sees its
+# neighbour's new value. This held for twelve flops in a chain, each one buffer
+# or clock gate deeper than the last. Check it again before another simulator
+# takes over these runs.
 SIM_POPPY = poppy sim --seed $(SIM_SEED) --threads 4 -nospecify --timescale 1ns/1ps
 
 SIM_BENCH := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(" ".join(b["files"] + ["+incdir+" + i for i in b["inc"]]))' 2>/dev/null)
@@ -18,9 +27,9 @@ four-state:
 	scan_out=zero; \
 	if [ -n "$(NETLIST)" ] && grep -q 'scan_in\[' $(NETLIST); then scan_out=free; fi; \
 	/usr/bin/time -f '%e s' -o $(FOUR_STATE_DIR)/time.txt \
-	  $(SIM_POPPY) -f $(FOUR_STATE_DIR)/design.f tests/four_state_tb.sv --top four_state_tb +scan_out=$$scan_out \
+	  timeout $(SIM_TIMEOUT) $(SIM_POPPY) -f $(FOUR_STATE_DIR)/design.f tests/four_state_tb.sv --top four_state_tb +scan_out=$$scan_out \
 	  > $(FOUR_STATE_DIR)/run.log 2>&1 \
-	  || { grep -v 'warning' $(FOUR_STATE_DIR)/run.log | tail -30; exit 1; }
+	  || { grep -v 'warning' $(FOUR_STATE_DIR)/run.log | tail -30; cat $(FOUR_STATE_DIR)/time.txt; exit 1; }
 	grep -q '^FOUR-STATE PASS' $(FOUR_STATE_DIR)/run.log || { tail -30 $(FOUR_STATE_DIR)/run.log; exit 1; }
 	grep -v 'warning' $(FOUR_STATE_DIR)/run.log
 	cat $(FOUR_STATE_DIR)/time.txt
@@ -32,9 +41,9 @@ BIST_DIR = $(SIM_DIR)/netlist_bist
 netlist-bist:
 	FLOW_HOME=$(FLOW_HOME) scripts/four_state.sh $(BIST_DIR) $(BIST_NETLIST)
 	/usr/bin/time -f '%e s' -o $(BIST_DIR)/time.txt \
-	  $(SIM_POPPY) -f $(BIST_DIR)/design.f $(SIM_BENCH) --top arauca_gv_tb +test=bist_tap \
+	  timeout $(SIM_TIMEOUT) $(SIM_POPPY) -f $(BIST_DIR)/design.f $(SIM_BENCH) --top arauca_gv_tb +test=bist_tap \
 	  > $(BIST_DIR)/run.log 2>&1 \
-	  || { grep -v 'warning' $(BIST_DIR)/run.log | tail -30; exit 1; }
+	  || { grep -v 'warning' $(BIST_DIR)/run.log | tail -30; cat $(BIST_DIR)/time.txt; exit 1; }
 	grep -q '^BENCH PASS' $(BIST_DIR)/run.log && ! grep -q 'BENCH FAIL' $(BIST_DIR)/run.log \
 	  || { grep -v 'warning' $(BIST_DIR)/run.log | tail -30; exit 1; }
 	grep -E '^\[|^FIGURE|^BENCH' $(BIST_DIR)/run.log
