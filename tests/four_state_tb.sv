@@ -267,10 +267,12 @@ module four_state_tb;
       fail($sformatf("IDCODE %h, expected %h", captured, IDCODE_VALUE));
   endtask
 
-  // H job of eight matches under a pure shift, so every sample fits
+  // H job under a pure shift, so every sample fits. Eleven matches leave the
+  // last bank row partly unwritten, and the lanes must not pass its X on.
   task automatic send_matches();
-    logic [15:0] points[8][2] = '{'{-200, -100}, '{150, -120}, '{180, 90}, '{-160, 110},
-                                  '{30, -40}, '{-60, 50}, '{90, 20}, '{-20, -150}};
+    logic [15:0] points[11][2] = '{'{-200, -100}, '{150, -120}, '{180, 90}, '{-160, 110},
+                                   '{30, -40}, '{-60, 50}, '{90, 20}, '{-20, -150},
+                                   '{250, 60}, '{-90, 170}, '{60, 130}};
     int waited;
     bit ready;
     waited = 0;
@@ -282,10 +284,10 @@ module four_state_tb;
       fail("match_ready not high within 20,000 core_clk cycles after reset");
       return;
     end
-    for (int i = 0; i < 8; i++) begin
+    foreach (points[i]) begin
       match_valid = 1;
       match_data  = {points[i][1] - 16'd7, points[i][0] + 16'd12, points[i][1], points[i][0]};
-      match_last  = i == 7;
+      match_last  = i == $size(points) - 1;
       waited = 0;
       do begin
         ready = match_ready === 1'b1;
