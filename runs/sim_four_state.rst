@@ -32,8 +32,9 @@ two-state simulator.
 Models
 ------
 
-The RTL runs with the kit's sequential and buffer cell files for the
-instantiated ``ICGx1_ASAP7_75t_R`` and ``BUFx2_ASAP7_75t_R``. A netlist runs
+The RTL runs with the platform's cell files
+``asap7sc7p5t_SEQ_RVT_TT_220101.v`` and ``asap7sc7p5t_INVBUF_RVT_TT_201020.v``
+for the instantiated ``ICGx1_ASAP7_75t_R`` and ``BUFx2_ASAP7_75t_R``. A netlist runs
 with all of the kit's cell files, copied once for each threshold flavour,
 because the kit models only R. Cells have no delays. Both use the project's
 model of ``fakeregfile_64x64`` and copies of the kit's two fakeram models in
