@@ -9,6 +9,7 @@ SIGNOFF_CORES ?= 8
 include tools/synth.mk
 include tools/flow.mk
 include tools/scan.mk
+include tools/sim.mk
 
 PLACED_DEF = $(FLOW_RESULTS)/3_5_place_dp.def
 
@@ -19,6 +20,8 @@ help:
 	@echo "make flow-place   floorplan, grid, scan and placement (build/flow)"
 	@echo "make early        constraints and taps on the placed layout"
 	@echo "make check-place  floorplan and chain targets on the placed layout"
+	@echo "make four-state   reset check in four states on the RTL (NETLIST=... for a netlist)"
+	@echo "make netlist-bist BIST and TAP run of the testbench on a netlist"
 	@echo "make ci           every check that runs on a landing"
 
 # function checks
@@ -40,6 +43,7 @@ check-place:
 	python3 scripts/check_chains.py $(PLACED_DEF)
 
 ci: bench-ci
+	$(MAKE) four-state
 	$(MAKE) synth
 	$(MAKE) flow-place
 	$(MAKE) eqcheck-placed
