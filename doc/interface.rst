@@ -198,7 +198,9 @@ elsewhere.
      - out
      - 16
      - core or fab
-     - chain outputs; low in the RTL, connected when the chains are stitched
+     - chain outputs; low in the RTL, connected when the chains are stitched.
+       Outside shift a chain output follows its last flop, which may have no
+       reset, so its value is undefined until the chains are loaded
 
 Match port
 ~~~~~~~~~~
