@@ -134,12 +134,6 @@ reason = "core registers held while the fabric takes them under the synchronized
 
 [[crossing]]
 scheme = "other"
-from = ["*"]
-to = ["scan_out*"]
-reason = "a chain that ends in the fabric domain reaches scan_out, which is timed against core_clk, from a fab_clk flop, while the tester samples the port at its own 10 ns and the port carries no data outside shift"
-
-[[crossing]]
-scheme = "other"
 from = ["u_bist.fail"]
 reason = "the fail flags stand still once BIST is done, and the TAP masks them with its synchronized done flag, so a capture sees either zeros or the final flags"
 
