@@ -8,6 +8,7 @@ SIGNOFF_CORES ?= 8
 
 include tools/synth.mk
 include tools/flow.mk
+include tools/handoff.mk
 include tools/scan.mk
 include tools/sim.mk
 
@@ -22,6 +23,7 @@ help:
 	@echo "make check-place  floorplan and chain targets on the placed layout"
 	@echo "make four-state   reset check in four states on the RTL (NETLIST=... for a netlist)"
 	@echo "make netlist-bist BIST and TAP run of the testbench on a netlist"
+	@echo "make handoff      hand-off views of the routed block (build/handoff)"
 	@echo "make ci           every check that runs on a landing"
 
 # function checks
