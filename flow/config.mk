@@ -60,6 +60,7 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 export CTS_BALANCED_CLOCKS    = core_clk fab_clk
+export PORT_BUFFER_CELL       = BUFx4_ASAP7_75t_R
 export BLOCK_SDC              = $(SDC_FILE)
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 15

@@ -165,6 +165,47 @@ for {set round 0} {$round < 5} {incr round} {
 dict for {inst_name entry} $buffers {
   hang_buffer [dict get $entry buffer] [dict get $entry best]
 }
+# input ports left without a buffer
+# The flow buffers no input that the constraints hold by case analysis, such
+# as trst_n in func. An input that reaches any cell other than a buffer gets
+# a buffer beside its pin that takes all of its loads.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    lappend clock_ports [get_full_name $port]
+  }
+}
+set port_master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set loads [$net getITerms]
+  set logic 0
+  foreach iterm $loads {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      incr logic
+    }
+  }
+  if {$logic == 0} {
+    continue
+  }
+  set name "port_buffer_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]"
+  set buffer [odb::dbInst_create $block $port_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "port buffer: [$bterm getName] drives [llength $loads] loads through $name"
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
