@@ -89,8 +89,8 @@ FLOW_CTS_ARGS ?= -max_skew 30
 
 FLOW_ROUTE_MAKE = $(FLOW_MAKE) CTS_ARGS='$(FLOW_CTS_ARGS)'
 
-# modes whose hold is repaired after the tree and after global routing, besides func
-FLOW_REPAIR_MODES ?= shift bist
+# modes repaired after the tree and after global routing, besides func
+FLOW_REPAIR_MODES ?= shift bist capture
 
 define flow_write_def
 	echo "read_db $(abspath $(FLOW_RESULTS))/$(1).odb; write_def $(abspath $(FLOW_RESULTS))/$(1).def" \
