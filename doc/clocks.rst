@@ -103,11 +103,12 @@ Scan enable
 
 ``scan_en`` reaches every scan flop and clock gate of both domains, so it is
 given a buffer tree by the repair during placement and kept out of the clock
-trees. On the routed layout the tree has 566 buffers in 14 levels, with at
-most 113 loads on a net. In shift ``scan_en`` reaches its 10,090 SE pins
-between 4.42 and 5.34 ns after the clock edge at the slow corner, its 4 ns
-input delay included, and meets setup with 4.76 ns to spare. The other
-modes hold it at 0.
+trees. The func repair leaves a net under case analysis alone, so the shift
+pass repairs slew and load on it as well. On the routed layout the tree has
+559 buffers in 15 levels, with at most 64 loads on a net. In shift
+``scan_en`` reaches its 10,090 SE pins between 4.42 and 5.54 ns after the
+clock edge at the slow corner, its 4 ns input delay included, and meets
+setup with 4.60 ns to spare. The other modes hold it at 0.
 
 Repair after the tree
 ---------------------
@@ -117,11 +118,16 @@ The flow does not repair timing inside the tree step. Its hook sources
 the port budgets count from the registers' mean clock arrival, and then
 repairs setup and hold at both corners in func, with margins of 10 ps
 (setup) and 15 ps (hold), and places the cells again. Func holds
-``scan_en``, ``bist_mode`` and the TAP still, so ``flow/repair_modes.tcl``
-then repairs hold in shift and in bist on the same database, and once more
+``scan_en``, ``test_mode``, ``bist_mode`` and the TAP still, so
+``flow/repair_modes.tcl`` then repairs slew, load, setup and hold in shift,
+bist and capture on the same database, with the same margins, and once more
 after global routing, where the func repair of that stage has run. With the
 chains stitched, shift missed hold by 6.6 ps at FF on the routed layout
-before the second pass was added. ``make flow-modes FLOW_MODES_STAGE=6_final``
+before the second pass was added, and capture missed setup by 3.8 ps
+through a bank's test bypass before capture joined the passes. An input
+that the constraints hold by case analysis gets no buffer from the flow, so
+the tree hook puts one on each input that reaches logic directly
+(``trst_n`` and ``scan_en``). ``make flow-modes FLOW_MODES_STAGE=6_final``
 reports every mode on the routed layout.
 
 Measured
@@ -144,23 +150,23 @@ left out of the register figures.
      - fast min / mean / max
      - fast spread
    * - ``core_clk``
-     - 275.4 / 285.6 / 297.1
-     - 21.7
-     - 133.1 / 138.2 / 148.4
+     - 274.2 / 284.4 / 296.4
+     - 22.2
+     - 132.7 / 137.6 / 148.1
      - 15.4
    * - ``fab_clk``
-     - 273.3 / 283.8 / 288.4
-     - 15.1
-     - 136.7 / 143.4 / 156.1
-     - 19.4
+     - 273.2 / 284.3 / 289.5
+     - 16.3
+     - 136.7 / 143.9 / 157.1
+     - 20.4
    * - ``tck``
-     - 124.3 / 125.6 / 126.0
-     - 1.8
-     - 61.8 / 63.7 / 64.1
-     - 2.3
+     - 124.7 / 125.6 / 126.1
+     - 1.4
+     - 62.0 / 63.7 / 64.1
+     - 2.1
 
-In shift the means of ``core_clk`` and ``fab_clk`` lie 1.8 ps apart at the
-slow corner and 5.2 ps apart at the fast corner.
+In shift the means of ``core_clk`` and ``fab_clk`` lie 0.1 ps apart at the
+slow corner and 6.3 ps apart at the fast corner.
 
 .. list-table:: Macro clock pins on the routed layout (ps)
    :header-rows: 1
@@ -169,40 +175,40 @@ slow corner and 5.2 ps apart at the fast corner.
      - slow
      - fast
    * - ``u_bank_0.u_ram/clk``
-     - 278.9
-     - 147.6
+     - 274.9
+     - 143.5
    * - ``u_bank_1.u_ram/clk``
-     - 277.8
-     - 144.3
+     - 276.8
+     - 143.6
    * - ``u_bank_2.u_ram/clk``
-     - 275.6
-     - 144.0
+     - 274.8
+     - 143.6
    * - ``u_bank_3.u_ram/clk``
-     - 289.1
-     - 147.6
+     - 288.7
+     - 147.3
    * - ``u_bank_4.u_ram/clk``
-     - 250.0
-     - 134.1
+     - 246.4
+     - 131.1
    * - ``u_bank_5.u_ram/clk``
-     - 264.5
-     - 139.0
+     - 263.7
+     - 138.6
    * - ``u_bank_6.u_ram/clk``
-     - 262.8
-     - 138.0
+     - 261.6
+     - 137.3
    * - ``u_bank_7.u_ram/clk``
-     - 250.9
-     - 132.8
+     - 250.1
+     - 132.4
    * - ``u_count_log.u_ram/clk``
-     - 279.0
-     - 144.8
+     - 278.1
+     - 144.3
    * - ``u_mask_store.u_ram/clk``
-     - 273.5
-     - 141.7
+     - 273.1
+     - 141.6
    * - ``u_scratch.u_ram/wclk``, ``rclk``
-     - 228.5
-     - 130.7
+     - 227.7
+     - 130.3
 
-At the slow corner the banks and tracker macros are clocked from 36 ps
+At the slow corner the banks and tracker macros are clocked from 38 ps
 ahead of the register mean to 4 ps behind it. The scratch macro is 57 ps
 ahead, because the tree step estimated its buffer's 60 um wire at 296 ps
 and routing made it 68 ps faster. Every mode still meets setup and hold
