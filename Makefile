@@ -34,7 +34,7 @@ mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only mutants --out $(BUILD)/signoff/mutants
 
 bench-ci:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench_ci
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench_ci
 
 # layout checks before routing
 early:

@@ -9,6 +9,10 @@ model and returns the best model with its inlier mask. It is one flat block,
 ``arauca_gv``, in ASAP7 at 800 MHz, with 11 SRAM macros, production scan,
 memory BIST and a TAP.
 
+The RTL is frozen from commit ``3dbef1b``. A later RTL change needs a
+reason from a report, a review finding or a failing test, and is recorded in
+the runs table.
+
 This chapter is the plan of the block: units, memories, clocks, modes, test
 structure and budgets. What is seen at the ports and registers is in the
 chapter "Arauca-GV interface". The arithmetic is in the chapters "Solver" and
