@@ -25,6 +25,7 @@ help:
 	@echo "make netlist-bist BIST and TAP run of the testbench on a netlist"
 	@echo "make handoff      hand-off views of the routed block (build/handoff)"
 	@echo "make ci           every check that runs on a landing"
+	@echo "make signoff      the block from RTL to GDS, the whole sign-off run and the project's own checks"
 
 # function checks
 bench:
@@ -52,4 +53,22 @@ ci: bench-ci
 	$(MAKE) early
 	$(MAKE) check-place
 
-.PHONY: help bench mutants bench-ci early check-place ci
+# the whole block from a clean checkout, then the sign-off command and the
+# project's own measurements of what it does not judge
+FINAL_DEF = $(FLOW_FINAL)/arauca_gv.def
+FINAL_NETLIST = $(FLOW_FINAL)/arauca_gv.v
+
+signoff:
+	$(MAKE) synth
+	$(MAKE) flow-place
+	$(MAKE) flow-route
+	$(MAKE) flow-clocks
+	$(MAKE) flow-figures
+	$(MAKE) scan-check SCAN_DEF=$(FINAL_DEF)
+	$(MAKE) scan-chains scan-sim SCAN_DB=$(FLOW_FINAL)/arauca_gv.odb SCAN_DEF=$(FINAL_DEF)
+	$(MAKE) four-state NETLIST=$(FINAL_NETLIST)
+	$(MAKE) netlist-bist NETLIST=$(FINAL_NETLIST)
+	$(MAKE) handoff
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/arauca_gv
+
+.PHONY: help bench mutants bench-ci early check-place ci signoff
