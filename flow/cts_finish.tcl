@@ -168,7 +168,8 @@ dict for {inst_name entry} $buffers {
 # input ports left without a buffer
 # The flow buffers no input that the constraints hold by case analysis, such
 # as trst_n in func. An input that reaches any cell other than a buffer gets
-# a buffer beside its pin that takes all of its loads.
+# a buffer beside its pin that takes all of its loads. Later repairs take out
+# buffers that gain no time, so the new one is kept by dont-touch.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach port [get_property $clock sources] {
@@ -203,6 +204,7 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   puts "port buffer: [$bterm getName] drives [llength $loads] loads through $name"
 }
 
