@@ -105,10 +105,10 @@ Scan enable
 given a buffer tree by the repair during placement and kept out of the clock
 trees. The func repair leaves a net under case analysis alone, so the shift
 pass repairs slew and load on it as well. On the routed layout the tree has
-559 buffers in 15 levels, with at most 64 loads on a net. In shift
-``scan_en`` reaches its 10,090 SE pins between 4.42 and 5.54 ns after the
+563 buffers in 15 levels, with at most 64 loads on a net. In shift
+``scan_en`` reaches its 10,090 SE pins between 4.42 and 5.51 ns after the
 clock edge at the slow corner, its 4 ns input delay included, and meets
-setup with 4.60 ns to spare. The other modes hold it at 0.
+setup with 4.63 ns to spare. The other modes hold it at 0.
 
 Repair after the tree
 ---------------------
@@ -127,7 +127,8 @@ before the second pass was added, and capture missed setup by 3.8 ps
 through a bank's test bypass before capture joined the passes. An input
 that the constraints hold by case analysis gets no buffer from the flow, so
 the tree hook puts one on each input that reaches logic directly
-(``trst_n`` and ``scan_en``). ``make flow-modes FLOW_MODES_STAGE=6_final``
+(``trst_n`` and ``scan_en``) and marks it dont-touch, because later repairs
+remove buffers that gain no time. ``make flow-modes FLOW_MODES_STAGE=6_final``
 reports every mode on the routed layout.
 
 Measured
@@ -150,23 +151,23 @@ left out of the register figures.
      - fast min / mean / max
      - fast spread
    * - ``core_clk``
-     - 274.2 / 284.4 / 296.4
-     - 22.2
-     - 132.7 / 137.6 / 148.1
+     - 274.6 / 285.1 / 296.6
+     - 22.0
+     - 132.9 / 137.9 / 148.3
      - 15.4
    * - ``fab_clk``
-     - 273.2 / 284.3 / 289.5
-     - 16.3
-     - 136.7 / 143.9 / 157.1
-     - 20.4
+     - 271.8 / 283.0 / 288.7
+     - 16.9
+     - 136.1 / 143.0 / 154.6
+     - 18.6
    * - ``tck``
-     - 124.7 / 125.6 / 126.1
-     - 1.4
-     - 62.0 / 63.7 / 64.1
-     - 2.1
+     - 124.3 / 125.4 / 125.9
+     - 1.7
+     - 61.8 / 63.6 / 64.0
+     - 2.2
 
-In shift the means of ``core_clk`` and ``fab_clk`` lie 0.1 ps apart at the
-slow corner and 6.3 ps apart at the fast corner.
+In shift the means of ``core_clk`` and ``fab_clk`` lie 2.1 ps apart at the
+slow corner and 5.1 ps apart at the fast corner.
 
 .. list-table:: Macro clock pins on the routed layout (ps)
    :header-rows: 1
@@ -175,41 +176,41 @@ slow corner and 6.3 ps apart at the fast corner.
      - slow
      - fast
    * - ``u_bank_0.u_ram/clk``
-     - 274.9
-     - 143.5
+     - 275.0
+     - 143.6
    * - ``u_bank_1.u_ram/clk``
-     - 276.8
-     - 143.6
-   * - ``u_bank_2.u_ram/clk``
-     - 274.8
-     - 143.6
-   * - ``u_bank_3.u_ram/clk``
-     - 288.7
-     - 147.3
-   * - ``u_bank_4.u_ram/clk``
-     - 246.4
-     - 131.1
-   * - ``u_bank_5.u_ram/clk``
-     - 263.7
-     - 138.6
-   * - ``u_bank_6.u_ram/clk``
-     - 261.6
-     - 137.3
-   * - ``u_bank_7.u_ram/clk``
-     - 250.1
-     - 132.4
-   * - ``u_count_log.u_ram/clk``
-     - 278.1
+     - 277.8
      - 144.3
+   * - ``u_bank_2.u_ram/clk``
+     - 275.7
+     - 144.2
+   * - ``u_bank_3.u_ram/clk``
+     - 288.9
+     - 147.5
+   * - ``u_bank_4.u_ram/clk``
+     - 248.2
+     - 132.5
+   * - ``u_bank_5.u_ram/clk``
+     - 265.3
+     - 139.9
+   * - ``u_bank_6.u_ram/clk``
+     - 262.7
+     - 138.0
+   * - ``u_bank_7.u_ram/clk``
+     - 250.2
+     - 132.3
+   * - ``u_count_log.u_ram/clk``
+     - 278.7
+     - 144.6
    * - ``u_mask_store.u_ram/clk``
-     - 273.1
-     - 141.6
+     - 272.9
+     - 141.4
    * - ``u_scratch.u_ram/wclk``, ``rclk``
-     - 227.7
-     - 130.3
+     - 227.1
+     - 129.7
 
-At the slow corner the banks and tracker macros are clocked from 38 ps
-ahead of the register mean to 4 ps behind it. The scratch macro is 57 ps
+At the slow corner the banks and tracker macros are clocked from 37 ps
+ahead of the register mean to 4 ps behind it. The scratch macro is 58 ps
 ahead, because the tree step estimated its buffer's 60 um wire at 296 ps
 and routing made it 68 ps faster. Every mode still meets setup and hold
 with these latencies. The macros have a typical view only, so their own

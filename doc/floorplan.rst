@@ -305,7 +305,7 @@ has. SE is on ``scan_en`` and SI is looped back from the flop's own QN until
 the chains are stitched in placement order. On the two-lane netlist the taps
 and the swap add 880 um2, 11% of the cell area, which raises utilization
 from 54% to 57%. Repair during placement brings it to 59%, and the clock
-trees, the chains and the repairs after them to 61.0% on the routed layout.
+trees, the chains and the repairs after them to 61.2% on the routed layout.
 
 Checks
 ------
