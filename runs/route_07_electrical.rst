@@ -81,8 +81,12 @@ same way.
      - 0
      - 0
 
-The last column is the layout in ``build/flow/final``.
+The last column is the layout in ``build/flow/final``. Sign-off's slack and
+electrical checks pass on it::
 
-Not checked: sign-off's electrical check on the new layout, which waits
-for a free sign-off slot, and the drop, whose grid and bumps are those of
-route_06_bump_drop.
+    PASS  electrical   31 of 31 items passed, 991 s
+    PASS  slack        108 of 108 items passed, 995 s
+    figures: period_ns=1.25 setup_slack_ns=0.059337 hold_slack_ns=0.013899
+
+Not checked on this layout: sign-off's clock check and the drop, whose
+grid and bumps are those of route_06_bump_drop.

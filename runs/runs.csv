@@ -22,5 +22,5 @@ route_03_tracker_spacing,9fcd7f4,gds,0.0316,0.0,0.0082,10,0,15822,,tracker macro
 route_04_macro_branches,9fcd7f4,gds,0.0123,0.0,0.0098,3,0,,63780,macro clock branches kept best of five; worst setup is capture; cells without fill decap or tap
 route_05_stitched,8c6730e,gds,0.0174,0.0,0.0082,4,0,16130,66965,chains stitched; second shift and bist hold pass after global routing; clean rebuild; worst setup is capture
 route_06_bump_drop,11f90a9,sign-off ir,,,,,,,,drop 1.06% (7.44 mV on VSS) against 2.4% at 66.1 mW on the workload; 6 bumps a rail fed at 73 and 70 points
-route_07_electrical,b77c66c,gds,0.0413,0.0,0.0143,3,0,,67792,inputs under case analysis buffered and kept; shift bist and capture repaired for slew setup and hold; sign-off slack and clocks passed and electrical failed on the layout before
+route_07_electrical,e9fb419,gds,0.0413,0.0,0.0143,3,0,,67792,inputs under case analysis buffered and kept; shift bist and capture repaired; sign-off slack (0.0593 setup 0.0139 hold) and electrical pass on this layout
 signoff_01,17bc8de,sign-off,0.0572,0.0,0.0093,,0,,66965,whole run on route_05_stitched; failed crossings (an entry that matched nothing) electrical (scan_en slew in four modes and trst_n unbuffered) and record
