@@ -8,11 +8,8 @@ The ungated part of the ``core_clk`` tree only feeds the clock gates, which
 the placer puts in the middle of the die, so eight macros landed on one leaf
 up to 110 um from its driver. ``u_bank_0`` was clocked at 532 ps against a
 register mean of 275 ps, and the repair after the tree added 4,198 hold
-buffers, most of them at the macros' write data pins::
-
-    Clock core_clk
-     531.77 source latency u_bank_0.u_ram/clk ^
-    -227.75 target latency u_sampler.smp_data[7]$_DFFE_PP_/CLK ^
+buffers, most of them at the macros' write data pins. The skew report is
+kept in ``tools/logs/route_early.log``.
 
 Each macro now gets a buffer of its own on an ungated branch, placed beside
 the branch's driver and chosen for the register mean latency, with the
@@ -54,7 +51,6 @@ buffers here), and a hold pass in shift and in bist follows the func repair
      - +23.1
      - +18.1
 
-All figures are placement estimates. The tree step's own lines are in
-``tools/logs/route.log``.
+All figures are placement estimates.
 
 Not checked: timing after routing, which route_02_first_route gives.

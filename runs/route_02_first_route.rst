@@ -13,13 +13,9 @@ the extracted layout::
 Global routing ended with 31 gcell edges over the capacity left after the
 platform's 25% reserve on every layer, all with free tracks, mostly on M6 at
 the banks' pin edges. The detailed router cleared them and left one
-violation, a metal spacing on M4 between the two tracker macros::
-
-    violation type: Metal Spacing
-        srcs: inst:u_count_log.u_ram inst:u_mask_store.u_ram
-        bbox = (98.5400, 2.1600) - (98.6040, 44.1600) on Layer M4
-
-The macros stood one site apart, 0.064 um after snapping to the site grid.
+violation, a metal spacing on M4 between ``u_count_log`` and
+``u_mask_store`` along their whole height, from x = 98.540 to 98.604 um
+(the router's report is kept in ``tools/logs/route_early.log``). The macros stood one site apart, 0.064 um after snapping to the site grid.
 Their M4 obstructions are wider than 0.025 um, and the kit's spacing table
 asks 0.072 um next to such wide metal. route_03_tracker_spacing moves them
 apart.
