@@ -137,6 +137,8 @@
     scene_f(beats, 70, 80, motion);
     run_job(beats);
     driver_idle_percent = 0;
+
+    test_mask_stalls();
   endtask
 
   // repeated, collinear and degenerate-motion samples
@@ -203,6 +205,8 @@
       beats[10 * i] = {16'h8000, 16'h7FFF, 16'(i * 4000 - 12000), 16'h8001};
     run_job(beats);
     coordinate_scale = 1.0;
+
+    test_exact_translation();
   endtask
 
   // AHB rules, unmapped addresses and BIST starts against jobs
@@ -266,6 +270,9 @@
     scene_h(beats, 300, 70, homography_general());
     run_job(beats);
     check_job_done_irq();
+
+    // configuration copy at its margin and during a job
+    test_config_margin();
 
     // BIST start refused during a load and during a job
     test_bist_refused_during_job();
@@ -429,17 +436,27 @@
     end
   endtask
 
-  task automatic check_bist_passed(string how);
+  // a refused second start may leave the refused flag set
+  task automatic check_bist_passed(string how, bit refused = 0);
     bit [31:0] value;
     core_read(REG_STATUS, value);
-    if (value[4:3] !== 2'b10)
-      fail($sformatf("STATUS %h after BIST %s, expected done and not running", value, how));
+    if (value[4:3] !== 2'b10 || value[5] !== refused)
+      fail($sformatf("STATUS %h after BIST %s, expected done, not running and refused %b", value, how, refused));
     core_read(REG_BIST_CTRL, value);
-    if (value[2:0] !== 3'b010)
-      fail($sformatf("BIST_CTRL %h after BIST %s, expected done", value, how));
+    if (value[2:0] !== {refused, 2'b10})
+      fail($sformatf("BIST_CTRL %h after BIST %s, expected done and refused %b", value, how, refused));
     core_read(REG_BIST_FAIL, value);
     if (value[10:0] !== 0)
       fail($sformatf("BIST_FAIL %h after BIST %s on good macros", value, how));
+    core_read(REG_BIST_ADDR0, value);
+    if (value !== 0)
+      fail($sformatf("BIST_ADDR0 %h after BIST %s on good macros", value, how));
+    core_read(REG_BIST_ADDR1, value);
+    if (value !== 0)
+      fail($sformatf("BIST_ADDR1 %h after BIST %s on good macros", value, how));
+    core_read(REG_BIST_ADDR2, value);
+    if (value !== 0)
+      fail($sformatf("BIST_ADDR2 %h after BIST %s on good macros", value, how));
     if (bist_low_cycles < 2560 || bist_low_cycles > 2800)
       fail($sformatf("match_ready low for %0d cycles during BIST %s, expected about 2,600", bist_low_cycles, how));
   endtask
@@ -544,6 +561,9 @@
     if (captured[13:0] !== 14'b01_0000_0000_0000)
       fail($sformatf("TAP BIST register %h after the run, expected done and no fails", captured[15:0]));
     check_bist_passed("over the TAP");
+
+    // AHB and TAP starts together
+    test_bist_both_starts();
 
     // TAP start during a job is refused
     configure(1, 24'h000400, 16'd6, 32'h0000_9999);
@@ -704,6 +724,10 @@
     if (set_config.model_h)
       fail("bench error: configuration shadow not at its reset values");
 
+    // a write then a fabric reset, and a core reset in the drain of a loop
+    test_write_then_fab_reset();
+    test_reset_in_drain();
+
     // trst_n during a TAP data shift, and a BIST run that survives it
     trst_n = 1;
     tck_wait(2);
@@ -745,3 +769,329 @@
     scene_f(beats, 150, 75, motion);
     run_job(beats);
   endtask
+
+  // packet checks that do not rest on the model
+  function automatic void check_model_returned(string scene);
+    bit any = 0;
+    if (last_packet.size() < 6) begin
+      fail($sformatf("%s: packet of %0d beats", scene, last_packet.size()));
+      return;
+    end
+    for (int i = 1; i <= 5; i++)
+      any |= last_packet[i] != 0;
+    if (last_packet[0][7:0] !== 8'h00 || last_packet[0][35:24] == 0 || !any)
+      fail($sformatf("%s: header %h, expected status OK with a model", scene, last_packet[0]));
+  endfunction
+
+  // every sample of an exact scene has a free column before column 8 and
+  // finishes sooner than a general sample
+  function automatic void check_free_column_solve(string scene);
+    if (last_done_log.general != 0)
+      fail($sformatf("bench error: %s gave %0d samples with no failed column", scene, last_done_log.general));
+    if (perf_solve == 0 || perf_solve >= SOLVE_CYCLES_F)
+      fail($sformatf("%s: PERF_SOLVE %0d, expected below %0d", scene, perf_solve, SOLVE_CYCLES_F));
+  endfunction
+
+  // exact translations, where two columns of the F system are equal and the
+  // second of them becomes the free column
+  task automatic test_exact_translation();
+    bit [63:0] beats[$];
+    int        focus [2][2] = '{'{37, -21}, {-250, 140}};
+
+    configure(0, 24'h000400, 16'd4, 32'h0000_0E01);
+    foreach (focus[k]) begin
+      scene_forward(beats, 64, focus[k][0], focus[k][1]);
+      shuffle(beats);
+      run_job(beats);
+      if (last_done_job.centroid[0] != focus[k][0] || last_done_job.centroid[1] != focus[k][1] ||
+          last_done_job.centroid[2] != focus[k][0] || last_done_job.centroid[3] != focus[k][1])
+        fail($sformatf("bench error: forward scene centroids %p, focus (%0d, %0d)",
+                       last_done_job.centroid, focus[k][0], focus[k][1]));
+      if (last_done_log.free_column == 0)
+        fail("bench error: the forward scene reached no free column");
+      check_model_returned("forward translation");
+      check_free_column_solve("forward translation");
+    end
+
+    configure(0, 24'h000400, 16'd4, 32'h0000_0E02);
+    scene_sideways(beats, 48, 0);
+    run_job(beats);
+    if (last_done_log.free_column == 0)
+      fail("bench error: the sideways scene reached no free column");
+    check_model_returned("sideways translation");
+    check_free_column_solve("sideways translation");
+
+    scene_sideways(beats, 48, 1);
+    run_job(beats);
+    if (last_done_log.free_column == 0)
+      fail("bench error: the vertical scene reached no free column");
+    check_model_returned("vertical translation");
+    check_free_column_solve("vertical translation");
+
+    // H under a shift along each image axis
+    configure(1, 24'h000400, 16'd3, 32'h0000_0E03);
+    scene_shift(beats, 40, 23, 0);
+    run_job(beats);
+    check_model_returned("H shift along x");
+    scene_shift(beats, 40, 0, -17);
+    run_job(beats);
+    check_model_returned("H shift along y");
+  endtask
+
+  // the result port stalled for a listed number of cycles after every beat,
+  // over masks that are all ones
+  task automatic test_mask_stalls();
+    bit [63:0] beats[$];
+    ready_gaps = '{1, 2, 3, 0, 5, 0, 0, 9, 1, 17, 4, 0, 2, 33, 6, 0, 1, 64, 0, 7};
+    configure(1, 24'h001000, 16'd2, 32'h0000_3A3A);
+    scene_shift(beats, 700, 11, -6);
+    run_job(beats);
+    scene_shift(beats, 200, -3, 8);
+    run_job(beats);
+    ready_gaps.delete();
+  endtask
+
+  // offers a set whose first beat must be taken at the first core edge at
+  // which the configuration has settled
+  task automatic send_set_at_settle(bit [63:0] beats[$]);
+    if (match_ready !== 1'b1)
+      fail("bench error: match_ready low before a set timed to the configuration");
+    send_set(beats);
+    if (first_beat_at < config_settled_at - 0.001 || first_beat_at > config_settled_at + core_period)
+      fail($sformatf("bench error: first beat at %0.3f ns, configuration settled at %0.3f ns",
+                     first_beat_at, config_settled_at));
+  endtask
+
+  task automatic run_job_at_settle(bit [63:0] beats[$]);
+    send_set_at_settle(beats);
+    wait_results();
+    check_job_registers();
+  endtask
+
+  // a write followed by a first beat exactly 40 core cycles after its data
+  // phase, then writes during a job, which change only the next job
+  task automatic test_config_margin();
+    bit [63:0] beats[$];
+    bit [63:0] single[$];
+
+    configure(0, 24'h000400, 16'd3, 32'h0000_4D01);
+    for (int trial = 0; trial < 10; trial++) begin
+      wait_match_ready();
+      fab_tick(trial % 4);
+      single.delete();
+      single.push_back(pack_exact(trial, -trial, 2 * trial, 5));
+      ahb_write(REG_CONFIG, {31'h0, !shadow_model_h});
+      send_set_at_settle(single);
+      wait_results();
+    end
+
+    // threshold, MAX_HYP and SEED each written last before a set
+    configure(1, 24'h000400, 16'd3, 32'h0000_4D02);
+    scene_h(beats, 48, 70, homography_general());
+    wait_match_ready();
+    ahb_write(REG_THRESHOLD, 32'h0000_2000);
+    run_job_at_settle(beats);
+    wait_match_ready();
+    ahb_write(REG_MAX_HYP, 32'h0000_0001);
+    run_job_at_settle(beats);
+    wait_match_ready();
+    ahb_write(REG_MAX_HYP, 32'h0000_0004);
+    ahb_write(REG_SEED, 32'h0000_4D03);
+    run_job_at_settle(beats);
+
+    // writes right after the first beat and during the hypothesis loop
+    scene_h(beats, 160, 70, homography_general());
+    fork
+      send_set(beats);
+      begin
+        longint taken;
+        taken = match_beats_taken;
+        while (match_beats_taken == taken)
+          core_tick();
+        ahb_ops.delete();
+        ahb_add(1, REG_CONFIG, 32'h0);
+        ahb_add(1, REG_THRESHOLD, 32'h0000_0100);
+        ahb_add(1, REG_MAX_HYP, 32'h0000_0002);
+        ahb_add(1, REG_SEED, 32'h0000_4D04);
+        ahb_run();
+      end
+    join
+    core_tick(600);
+    ahb_ops.delete();
+    ahb_add(1, REG_THRESHOLD, 32'h0000_8000);
+    ahb_add(1, REG_SEED, 32'h0000_4D05);
+    ahb_run();
+    wait_results();
+    check_job_registers();
+    if (!set_config.model_h || set_config.max_hyp != 4)
+      fail("bench error: the job did not keep the configuration of its first beat");
+
+    // the next job takes the values written last
+    scene_f(beats, 40, 80, motion_general(0.01, 0.0, 0.3, 0.0, -1.0));
+    run_job(beats);
+  endtask
+
+  // a configuration write followed closely by a fabric reset leaves the reset
+  // values in the core
+  task automatic test_write_then_fab_reset();
+    bit [63:0] beats[$];
+    bit [63:0] single[$];
+    for (int gap = 0; gap < 3; gap++) begin
+      configure(0, 24'h003000, 16'd2, 32'h0000_5E01);
+      while ($realtime < config_settled_at)
+        core_tick();
+      wait_match_ready();
+      ahb_ops.delete();
+      ahb_add(1, REG_MAX_HYP, 32'h0000_0007);
+      ahb_add(1, REG_CONFIG, 32'h1);
+      ahb_run();
+      fab_tick(gap);
+      set_fab_reset(0);
+      fab_tick(6);
+      set_fab_reset(1);
+      single.delete();
+      single.push_back(pack_exact(gap, 3, -gap, 4));
+      send_set_at_settle(single);
+      wait_results();
+    end
+    scene_f(beats, 24, 100, motion_general(0.01, 0.01, 0.3, 0.0, -1.0));
+    run_job(beats);
+    if (!shadow_is_reset())
+      fail("bench error: configuration shadow not at its reset values");
+  endtask
+
+  // a core reset while a stopped hypothesis loop drains, swept over the
+  // cycles before match_ready rose in an identical job, then a normal job
+  task automatic test_reset_in_drain();
+    bit [63:0] beats[$];
+    bit [63:0] follow[$];
+    int        offsets [8] = '{1, 4, 30, 120, 260, 420, 600, -3};
+    longint    ready_after;
+    longint    header_after;
+    longint    reset_cycle;
+    bit [31:0] value;
+    ready_percent = 100;
+    configure(1, 24'h000400, 16'd16, 32'h0000_D0A1);
+    scene_shift(beats, 40, 9, -4);
+    scene_h(follow, 24, 90, homography_general());
+
+    // reference timing
+    send_set(beats);
+    while (match_ready !== 1'b1)
+      core_tick();
+    ready_after = core_cycle - last_beat_cycle;
+    wait_results();
+    header_after = header_cycle - last_beat_cycle;
+    note($sformatf("drain reference: match_ready %0d and header %0d cycles after the last beat",
+                   ready_after, header_after));
+
+    foreach (offsets[k]) begin
+      if (ready_after - offsets[k] >= header_after || ready_after - offsets[k] < 1)
+        continue;
+      wait_match_ready();
+      send_set(beats);
+      reset_cycle = last_beat_cycle + ready_after - offsets[k];
+      while (core_cycle < reset_cycle)
+        core_tick();
+      if (header_cycle > last_beat_cycle)
+        fail($sformatf("offset %0d: the header came before the reset", offsets[k]));
+      if (offsets[k] > 0 && match_ready !== 1'b0)
+        fail($sformatf("offset %0d: match_ready rose earlier than in the identical job", offsets[k]));
+      #(core_period * 0.36);
+      set_core_reset(0);
+      core_tick(10);
+      #(core_period * 0.52);
+      set_core_reset(1);
+
+      // the core is idle with its registers at their reset values
+      fab_tick(12);
+      core_read(REG_STATUS, value);
+      if (value !== 32'h0)
+        fail($sformatf("offset %0d: STATUS %h after a core reset in the drain, expected 0", offsets[k], value));
+      if (k == 3) begin
+        ahb_write(REG_BIST_CTRL, 32'h1);
+        do begin
+          fab_tick(100);
+          core_read(REG_STATUS, value);
+        end while (value[3]);
+        if (value[5:3] !== 3'b010)
+          fail($sformatf("offset %0d: STATUS %h after a BIST start following a core reset in the drain", offsets[k], value));
+      end
+      run_job(follow);
+    end
+  endtask
+
+  // one BIST start from each source, the AHB one step fab_clk cycles after
+  // the TAP enters Exit1-DR, 30 ns before its update. Latency runs from the
+  // AHB address phase to the fall of match_ready.
+  task automatic bist_both_trial(int step, output realtime latency, output bit refused);
+    bit [63:0] captured;
+    bit [31:0] value;
+    realtime   ahb_at;
+    realtime   fall_at;
+    wait_match_ready();
+    fork
+      measure_ready_low(6000);
+      tap_data(64'h8000, 16, captured);
+      begin
+        wait (tap_state == EXIT1_DR);
+        fab_tick(step);
+        ahb_at = $realtime;
+        ahb_write(REG_BIST_CTRL, 32'h1);
+      end
+      begin
+        wait (match_ready === 1'b0);
+        fall_at = $realtime;
+      end
+    join
+    latency = fall_at - ahb_at;
+
+    core_read(REG_STATUS, value);
+    while (value[3]) begin
+      fab_tick(50);
+      core_read(REG_STATUS, value);
+    end
+    core_tick(60);
+    if (match_ready !== 1'b1)
+      fail($sformatf("step %0d: match_ready low after the BIST run, a second run may have started", step));
+    refused = value[5];
+    check_bist_passed($sformatf("from both sources, step %0d", step), refused);
+    tap_data(64'h0, 16, captured);
+    if (captured[13:11] !== {refused, 2'b10})
+      fail($sformatf("step %0d: TAP BIST register %h, STATUS %h", step, captured[15:0], value));
+  endtask
+
+  // AHB and TAP starts swept across each other. Each pair gives one run, and
+  // the later of two starts in different cycles is refused. Step 0 lets AHB
+  // win and gives the reference latency, a shorter one means that the TAP
+  // start came first, and the trials after that alternate across the boundary.
+  task automatic test_bist_both_starts();
+    realtime latency;
+    realtime reference = 0;
+    bit      refused;
+    int      step = 0;
+    int      boundary = -1;
+    int      refused_count = 0;
+    int      single_count = 0;
+    tap_instruction(IR_BIST);
+    for (int trial = 0; trial < 20; trial++) begin
+      bist_both_trial(step, latency, refused);
+      if (trial == 0)
+        reference = latency;
+      if (refused)
+        refused_count++;
+      else
+        single_count++;
+      if (boundary < 0 && latency < reference - 1.5 * core_period)
+        boundary = step;
+      if (boundary < 0)
+        step += 2;
+      else
+        step = boundary - trial % 2;
+    end
+    note($sformatf("AHB and TAP BIST starts: %0d with the later start refused, %0d with both taken as one, boundary at step %0d",
+                   refused_count, single_count, boundary));
+    if (boundary < 0)
+      fail("the sweep did not reach a TAP start ahead of the AHB start");
+  endtask
+

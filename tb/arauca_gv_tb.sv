@@ -236,8 +236,15 @@ module arauca_gv_tb;
   endfunction
 
   // a configuration change reaches the core within 40 core cycles
+  localparam int CONFIG_CYCLES = 40;
+
   function automatic void config_changed();
     config_settled_at = $realtime + 44 * core_period;
+  endfunction
+
+  function automatic void config_written(realtime phase_end);
+    if (phase_end + CONFIG_CYCLES * core_period > config_settled_at)
+      config_settled_at = phase_end + CONFIG_CYCLES * core_period;
   endfunction
 
   function automatic void shadow_reset_fabric();
@@ -258,6 +265,8 @@ module arauca_gv_tb;
   bit      fab_reset_seen  = 0;
 
   // resets are driven only through these, so that the history is current
+  // after a core reset the fabric sends the configuration again once it sees
+  // the release, about four fab_clk cycles later, so eight are allowed
   task automatic set_core_reset(bit level);
     core_rst_n = level;
     core_reset_changed_at = $realtime;
@@ -265,13 +274,18 @@ module arauca_gv_tb;
       core_reset_count++;
       if (!shadow_is_reset())
         config_changed();
+    end else if (!shadow_is_reset()) begin
+      config_written($realtime + 8 * fab_period);
     end
   endtask
 
+  // the core may keep the old configuration until 40 core cycles after the release
   task automatic set_fab_reset(bit level);
     fab_rst_n = level;
     if (!level)
       shadow_reset_fabric();
+    else
+      config_written($realtime);
   endtask
 
   // outputs change only on their clock edges
@@ -334,11 +348,27 @@ module arauca_gv_tb;
   int        finished_jobs = 0;
   agv_hyp_t  last_trace[$];
 
+  // beats of the packet in flight and of the last whole packet
+  bit [63:0] received_beats[$];
+  bit [63:0] last_packet[$];
+
+  // core cycle stamps of port events, counted on the falling edge so that
+  // every block at a rising edge sees one value
+  longint    core_cycle = 0;
+  realtime   first_beat_at = 0;
+  longint    last_beat_cycle = -1;
+  longint    header_cycle = -1;
+
+  always @(negedge core_clk)
+    core_cycle++;
+
   // the last entries of the count log that a job leaves
   localparam int LOG_CHECKED = 4;
 
   typedef struct {
     int scored;
+    int general;
+    int free_column;
     bit model_h;
     int first;
     int number;
@@ -351,6 +381,7 @@ module arauca_gv_tb;
 
   function automatic void abandon_core_work();
     set_beats.delete();
+    received_beats.delete();
     expected_beats.delete();
     expected_lengths.delete();
     expected_jobs.delete();
@@ -359,6 +390,46 @@ module arauca_gv_tb;
     beat_in_packet = 0;
     packet_mismatch = 0;
     finished_jobs = 0;
+  endfunction
+
+  // counts the samples of the last model run whose elimination found eight
+  // pivots before column 8, and those that took an earlier free column. The
+  // free column is the last nonzero entry of the null vector.
+  function automatic void classify_samples(agv_cfg_t cfg, bit [63:0] beats[$],
+                                           output int general, output int free_column);
+    agv_load_t   load;
+    agv_norm_t   norm;
+    agv_system_t system;
+    bit [63:0]   sample [8];
+    bit [31:0]   x [9];
+    bit          degenerate;
+    int          size;
+    int          last;
+    general = 0;
+    free_column = 0;
+    size = cfg.model_h ? 4 : 8;
+    agv_load(beats, load);
+    if (load.n < size)
+      return;
+    agv_normalize(load, cfg, norm);
+    foreach (agv_trace[j]) begin
+      sample = '{default: 64'h0};
+      for (int i = 0; i < size; i++)
+        sample[i] = load.match[agv_trace[j].index[i]];
+      system = '{default: '{default: FP_ZERO}};
+      agv_build_system(cfg.model_h, norm, sample, system);
+      agv_eliminate(system, degenerate, x);
+      if (degenerate)
+        continue;
+      last = 0;
+      foreach (x[c])
+        if (x[c][30:0] != 0)
+          last = c;
+      if (last == 8)
+        general++;
+      else
+        free_column++;
+    end
   endfunction
 
   function automatic void model_set();
@@ -381,6 +452,7 @@ module arauca_gv_tb;
     foreach (agv_trace[i])
       if (!agv_trace[i].degenerate)
         tail.scored++;
+    classify_samples(set_config, set_beats, tail.general, tail.free_column);
     tail.model_h = set_config.model_h;
     tail.number = agv_trace.size() < LOG_CHECKED ? agv_trace.size() : LOG_CHECKED;
     tail.first = agv_trace.size() - tail.number;
@@ -391,9 +463,9 @@ module arauca_gv_tb;
     expected_logs.push_back(tail);
     foreach (set_beats[i])
       digest = {digest[30:0], digest[31]} ^ set_beats[i][31:0] ^ set_beats[i][63:32];
-    note($sformatf("set %0d: %0d beats (digest %h), %s, status %0d, %0d hypotheses, best %0d",
+    note($sformatf("set %0d: %0d beats (digest %h), %s, status %0d, %0d hypotheses, best %0d, %0d free-column samples",
                    sets_taken, set_beats.size(), digest, set_config.model_h ? "H" : "F",
-                   job.status, job.hypotheses, job.best_count));
+                   job.status, job.hypotheses, job.best_count, tail.free_column));
   endfunction
 
   // core_high_edges counts the edges since the last one in reset, and 0 means
@@ -428,12 +500,14 @@ module arauca_gv_tb;
       if (core_reset_seen && core_high_edges > 1 && match_valid && match_ready === 1'b1) begin
         if (set_beats.size() == 0) begin
           set_config = shadow_config();
-          if ($realtime < config_settled_at)
+          first_beat_at = $realtime;
+          if ($realtime < config_settled_at - 0.001)
             fail("bench error: first beat taken before the configuration reached the core");
         end
         set_beats.push_back(match_data);
         match_beats_taken++;
         if (match_last) begin
+          last_beat_cycle = core_cycle;
           model_set();
           set_beats.delete();
           sets_taken++;
@@ -445,12 +519,14 @@ module arauca_gv_tb;
 
   // result port
   bit        previous_hold = 0;
+  bit        previous_valid = 0;
   bit [63:0] previous_data;
   bit        previous_last;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       previous_hold = 0;
+      previous_valid = 0;
     end else if (core_reset_seen && core_high_edges > 1) begin
       if (previous_hold) begin
         if (result_valid !== 1'b1)
@@ -459,6 +535,9 @@ module arauca_gv_tb;
           fail($sformatf("result beat changed while result_ready was low: %h/%b became %h/%b",
                          previous_data, previous_last, result_data, result_last));
       end
+      if (result_valid === 1'b1 && !previous_valid && beat_in_packet == 0)
+        header_cycle = core_cycle;
+      previous_valid = result_valid === 1'b1 && !(result_ready && result_last === 1'b1);
       previous_hold = result_valid === 1'b1 && !result_ready;
       previous_data = result_data;
       previous_last = result_last;
@@ -477,6 +556,7 @@ module arauca_gv_tb;
     end
     expected = expected_beats.pop_front();
     expected_last = beat_in_packet == expected_lengths[0] - 1;
+    received_beats.push_back(result_data);
     if (!packet_mismatch && (result_data !== expected || result_last !== expected_last)) begin
       packet_mismatch = 1;
       fail($sformatf("set %0d, result beat %0d of %0d: got %h last %b, model %h last %b",
@@ -489,6 +569,8 @@ module arauca_gv_tb;
         fail("result_last missing on the final beat");
       last_done_job = expected_jobs[0];
       last_done_log = expected_logs[0];
+      last_packet = received_beats;
+      received_beats.delete();
       void'(expected_logs.pop_front());
       void'(expected_lengths.pop_front());
       void'(expected_jobs.pop_front());
@@ -500,18 +582,34 @@ module arauca_gv_tb;
     end
   endfunction
 
-  // result_ready in percent of cycles
+  // result_ready in percent of cycles, or low for the next listed gap after
+  // every beat taken while ready_gaps is not empty
   int ready_percent = 100;
+  int ready_gaps[$];
 
   initial begin
+    bit ready_driven = 0;
+    bit valid_seen = 0;
+    int gap_left = 0;
+    int gap_index = 0;
     forever begin
       core_tick();
-      if (ready_percent >= 100)
+      if (ready_gaps.size() != 0) begin
+        if (ready_driven && valid_seen) begin
+          gap_left = ready_gaps[gap_index % ready_gaps.size()];
+          gap_index++;
+        end
+        result_ready = gap_left == 0;
+        if (gap_left > 0)
+          gap_left--;
+      end else if (ready_percent >= 100)
         result_ready = 1;
       else if (ready_percent <= 0)
         result_ready = 0;
       else
         result_ready = ($urandom % 100) < ready_percent;
+      ready_driven = result_ready;
+      valid_seen = result_valid === 1'b1;
     end
   end
 
@@ -766,19 +864,19 @@ module arauca_gv_tb;
       if (op.write) begin
         case (word)
           REG_CONFIG: begin
-            if (shadow_model_h != op.wdata[0]) config_changed();
+            if (shadow_model_h != op.wdata[0]) config_written($realtime - drive_skew);
             shadow_model_h = op.wdata[0];
           end
           REG_THRESHOLD: begin
-            if (shadow_threshold != op.wdata[23:0]) config_changed();
+            if (shadow_threshold != op.wdata[23:0]) config_written($realtime - drive_skew);
             shadow_threshold = op.wdata[23:0];
           end
           REG_MAX_HYP: begin
-            if (shadow_max_hyp != op.wdata[15:0]) config_changed();
+            if (shadow_max_hyp != op.wdata[15:0]) config_written($realtime - drive_skew);
             shadow_max_hyp = op.wdata[15:0];
           end
           REG_SEED: begin
-            if (shadow_seed != op.wdata) config_changed();
+            if (shadow_seed != op.wdata) config_written($realtime - drive_skew);
             shadow_seed = op.wdata;
           end
           REG_IRQ_ENABLE: begin
@@ -875,7 +973,7 @@ module arauca_gv_tb;
     longint taken;
     int waited;
     reset_count = core_reset_count;
-    while ($realtime < config_settled_at)
+    while ($realtime - drive_skew + core_period < config_settled_at - 0.001)
       core_tick();
     foreach (stream[i]) begin
       while (driver_idle_percent > 0 && ($urandom % 100) < driver_idle_percent) begin
@@ -950,11 +1048,16 @@ module arauca_gv_tb;
     check_perf(job, last_done_log);
   endtask
 
+  // a sample with no failed column takes a fixed number of cycles, the longest case
+  localparam int SOLVE_CYCLES_F = 1995;
+  localparam int SOLVE_CYCLES_H = 734;
+
   // a completed pass of N matches takes 4 * ceil(N / lanes) - 3 cycles
   task automatic check_perf(agv_job_t job, log_tail_t tail);
     int passes;
     int budget;
     read_perf();
+    note($sformatf("perf: solve %0d, pass %0d, matches %0d, interval %0d", perf_solve, perf_pass, perf_matches, perf_interval));
     passes = (job.n + num_lanes - 1) / num_lanes;
     budget = tail.model_h ? 1500 : 2500;
     if (tail.scored == 0) begin
@@ -967,6 +1070,9 @@ module arauca_gv_tb;
       if (perf_matches != job.n)
         fail($sformatf("PERF_MATCHES %0d, expected %0d", perf_matches, job.n));
     end
+    if (tail.general > 0 && perf_solve != (tail.model_h ? SOLVE_CYCLES_H : SOLVE_CYCLES_F))
+      fail($sformatf("PERF_SOLVE %0d, expected exactly %0d after %0d samples with no failed column",
+                     perf_solve, tail.model_h ? SOLVE_CYCLES_H : SOLVE_CYCLES_F, tail.general));
     if (job.hypotheses > 0 && (perf_solve == 0 || perf_solve > budget))
       fail($sformatf("PERF_SOLVE %0d, expected 1 to %0d", perf_solve, budget));
     if (job.hypotheses == 0 && perf_solve != 0)
@@ -1154,6 +1260,58 @@ module arauca_gv_tb;
         beats.push_back(outlier_match());
       else if (in_image(x1, y1) && map_h(hm, x1, y1, beat))
         beats.push_back(beat);
+    end
+  endfunction
+
+  // exact scenes in integer pixels
+  function automatic bit [63:0] pack_exact(int x1, int y1, int x2, int y2);
+    return {16'(y2), 16'(x2), 16'(y1), 16'(x1)};
+  endfunction
+
+  // forward translation: each pair is mirrored about the focus of expansion
+  // with one scale, so the truncated centroids of both images are the focus
+  // and x2 - cx2 = scale * (x1 - cx1) holds exactly
+  function automatic void scene_forward(ref bit [63:0] beats[$], input int count,
+                                        input int focus_x, input int focus_y);
+    beats.delete();
+    while (beats.size() < count) begin
+      int dx, dy, scale;
+      dx = pick(601) - 300;
+      dy = pick(401) - 200;
+      scale = 1 + pick(3);
+      if (dx != 0 || dy != 0) begin
+        beats.push_back(pack_exact(focus_x + dx, focus_y + dy, focus_x + scale * dx, focus_y + scale * dy));
+        beats.push_back(pack_exact(focus_x - dx, focus_y - dy, focus_x - scale * dx, focus_y - scale * dy));
+      end
+    end
+  endfunction
+
+  // translation along one image axis by a disparity of each match, with the
+  // other coordinate unchanged, so its centroid and normalized value are equal
+  // in both images
+  function automatic void scene_sideways(ref bit [63:0] beats[$], input int count, input bit vertical);
+    beats.delete();
+    while (beats.size() < count) begin
+      int x, y, disparity;
+      x = pick(1201) - 600;
+      y = pick(681) - 340;
+      disparity = 4 + pick(120);
+      if (vertical)
+        beats.push_back(pack_exact(x, y, x, y - disparity));
+      else
+        beats.push_back(pack_exact(x, y, x - disparity, y));
+    end
+  endfunction
+
+  // plane at constant depth seen after a translation: one integer shift for every match
+  function automatic void scene_shift(ref bit [63:0] beats[$], input int count,
+                                      input int shift_x, input int shift_y);
+    beats.delete();
+    while (beats.size() < count) begin
+      int x, y;
+      x = pick(1201) - 600;
+      y = pick(681) - 340;
+      beats.push_back(pack_exact(x, y, x + shift_x, y + shift_y));
     end
   endfunction
 
