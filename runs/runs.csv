@@ -24,3 +24,5 @@ route_05_stitched,8c6730e,gds,0.0174,0.0,0.0082,4,0,16130,66965,chains stitched;
 route_06_bump_drop,11f90a9,sign-off ir,,,,,,,,drop 1.06% (7.44 mV on VSS) against 2.4% at 66.1 mW on the workload; 6 bumps a rail fed at 73 and 70 points
 route_07_electrical,e9fb419,gds,0.0413,0.0,0.0143,3,0,,67792,inputs under case analysis buffered and kept; shift bist and capture repaired; sign-off slack (0.0593 setup 0.0139 hold) and electrical pass on this layout
 signoff_01,17bc8de,sign-off,0.0572,0.0,0.0093,,0,,66965,whole run on route_05_stitched; failed crossings (an entry that matched nothing) electrical (scan_en slew in four modes and trst_n unbuffered) and record
+signoff_02,e7cd791,sign-off,0.0593,0.0,0.0139,,0,,67792,whole run on route_07_electrical; SIGNOFF PASS with 28 checks passed; recorded in runs/signoff.csv
+mutants_01,78961b5,mutants,,,,,,,,28 of 30 and 16 of 20 in control caught; six survivors listed with the reason each is missed
