@@ -128,7 +128,9 @@ them.
      - A column with no acceptable pivot becomes the free column and
        elimination goes on with the next column. The sample is degenerate
        only when a second column fails.
-     - ``test=degenerate`` (forward and sideways translation)
+     - ``test=degenerate`` (forward, sideways and vertical translation in
+       exact integers, where every sample takes the free-column rule and
+       the job must return a model)
    * - R15
      - The asynchronous clear of the reset synchronizer, gating
        ``match_ready`` and ``result_valid`` directly, changes them between
