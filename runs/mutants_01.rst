@@ -31,7 +31,10 @@ needs a better test:
      - moves the release of the core reset by one edge, which the
        specification allows, because a synchronizer's latency is not exact
 
-The first five are answered by tests under way: exact-data translation
-scenes, a core reset swept across the drain, exact PERF_SOLVE values,
-configuration writes at the edge of the 40-cycle rule and long result
-stalls during the mask. The last one cannot be told apart at the ports.
+Commit ``523c5a1`` added exact-integer translation scenes (every sample
+takes the free-column rule), exact PERF_SOLVE values, a core reset swept
+across the drain, configuration writes at the edge of the 40-cycle rule and
+BIST starts from both sources in one cycle. A mutation run at commit
+``fba8d4d`` still leaves the same six survivors with the same score, so
+these tests do not yet reach them, and each stays open. The last one cannot
+be told apart at the ports.
