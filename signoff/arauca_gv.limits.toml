@@ -103,3 +103,10 @@ max = 1.0
 figure = "interval4_ratio"
 value = "bench_interval4_cycles / max(1500, 8192 / bench_lanes)"
 max = 1.0
+
+# The outline that 54% starting utilization gives the frozen two-lane netlist
+# (cell and macro area of the synthesized netlist over 0.54, at 1.4:1, plus the
+# die margin), with room for the row and track grid only.
+[[goal]]
+figure = "die_area_um2"
+max = 28100
