@@ -11,6 +11,7 @@ include tools/flow.mk
 include tools/handoff.mk
 include tools/scan.mk
 include tools/sim.mk
+include tools/timing.mk
 
 PLACED_DEF = $(FLOW_RESULTS)/3_5_place_dp.def
 
