@@ -4,7 +4,7 @@
 import argparse
 import sys
 
-from write_chains import BUFFERS, INVERTERS, Design, add_arguments, lef_paths, trace_chains
+from write_chains import BUFFERS, INVERTERS, Design, InputError, add_arguments, lef_paths, trace_chains
 
 CHAINS = 16
 BALANCE = 0.02
@@ -46,9 +46,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     add_arguments(parser)
     args = parser.parse_args()
+    try:
+        return check(args)
+    except InputError as error:
+        print(f"FAIL {error}")
+        return 2
 
+
+def check(args):
     design = Design(args.def_file, lef_paths(args.platform, args.lef))
     chains, faults = trace_chains(design)
+    if not chains:
+        print(f"FAIL no scan chain: {args.def_file} has no scan_in[0] port")
+        return 1
 
     if len(chains) != CHAINS:
         faults.append(f"{len(chains)} chains, not {CHAINS}")

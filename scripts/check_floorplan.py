@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF of arauca_gv and the flow settings to the floorplan and scan targets."""
+"""Hold a placed or routed DEF of arauca_gv and the flow settings to the floorplan and scan targets."""
 
 import argparse
 import glob
 import os
 import re
 import sys
+
+from write_chains import InputError, check_count, declared_count, numbered_lines
 
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
                 "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
@@ -14,17 +16,24 @@ PINS_EAST = {"MY", "R180"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 NON_SCAN = re.compile(r"^(u_tap|u_core_rst|u_fab_rst_core|u_core_rst_fab)[./]")
 SOUTH = re.compile(r"^(match_|result_|core_clk$|core_rst_n$)")
+LANE = re.compile(r"(?:u_lane_|lane\\?\[)(\d+)")
+BANK = re.compile(r"u_bank_(\d+)[./]u_ram$")
+SCAN_ENABLE_TREE = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)")
 
 UTILIZATION = 54.0
 ASPECT = 1.4
 HALO_UM = 1.08
 MAX_LAYER = "M7"
 SLVT_SHARE = 25.0
+STRIP_UM = 16.2
+TRACKER_CHANNEL_UM = 17.28
+# the macro placement steps up to this many rows to put a macro's pins on M4 tracks
+ROW_SEARCH = 16
 
 
 def read_settings(path):
     settings = {}
-    for line in open(path):
+    for _, line in numbered_lines(path, "flow settings"):
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -33,66 +42,95 @@ def read_settings(path):
 
 def read_lefs(platform):
     masters = {}
-    for path in glob.glob(os.path.join(platform, "lef", "*.lef")):
+    paths = sorted(glob.glob(os.path.join(platform, "lef", "*.lef")))
+    if not paths:
+        raise InputError(f"no LEF under {os.path.join(platform, 'lef')}")
+    for path in paths:
         name = None
-        for line in open(path, errors="replace"):
+        for number, line in numbered_lines(path, "LEF"):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "MACRO":
-                name = words[1]
-                masters[name] = {"class": "", "size": (0.0, 0.0)}
-            elif name and words[0] == "CLASS":
-                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-            elif name and words[0] == "SIZE":
-                masters[name]["size"] = (float(words[1]), float(words[3]))
-            elif name and words[0] == "END" and words[1:2] == [name]:
-                name = None
+            try:
+                if words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"class": "", "size": (0.0, 0.0)}
+                elif name and words[0] == "CLASS":
+                    masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif name and words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "END" and words[1:2] == [name]:
+                    name = None
+            except (ValueError, IndexError):
+                raise InputError(f"{path}:{number}: cannot parse '{line.strip()[:80]}'") from None
     return masters
 
 
 def statements(lines):
+    """Each statement with its first line and that line's number."""
     text = []
-    for line in lines:
+    for number, line in lines:
+        if not text:
+            first = (number, line.strip())
         text.append(line.strip())
         if line.rstrip().endswith(";"):
-            yield " ".join(text)
+            yield first, " ".join(text)
             text = []
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "units": 1000}
+    design = {"components": {}, "pins": {}, "nets": {}, "units": 1000, "rows": []}
+    declared = {}
     section = None
     body = []
-    for line in open(path):
+    ended = False
+    for number, line in numbered_lines(path, "DEF"):
         words = line.split()
         if not words:
             continue
-        if section is None:
-            if words[0] == "UNITS":
-                design["units"] = int(words[3])
-            elif words[0] == "DIEAREA":
-                numbers = [int(n) for n in re.findall(r"-?\d+", line)]
-                design["die"] = numbers[:4]
-            elif words[0] in ("COMPONENTS", "PINS", "NETS"):
-                section = words[0]
-                body = []
-        elif words[0] == "END" and words[1] == section:
-            parse_section(design, section, body)
-            section = None
-        else:
-            body.append(line)
+        try:
+            if section is None:
+                if words[0] == "UNITS":
+                    design["units"] = int(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [int(n) for n in re.findall(r"-?\d+", line)]
+                    design["die"] = numbers[:4]
+                elif words[0] == "ROW":
+                    design["rows"].append((int(words[3]), int(words[4]), int(words[7]), int(words[11])))
+                elif words[0] in ("COMPONENTS", "PINS", "NETS"):
+                    section = words[0]
+                    declared[section] = declared_count(path, number, words)
+                    body = []
+                elif words[:2] == ["END", "DESIGN"]:
+                    ended = True
+            elif words[0] == "END" and words[1:2] == [section]:
+                parse_section(path, design, section, body)
+                check_count(path, section, declared[section], len(design[section.lower()]))
+                section = None
+            else:
+                body.append((number, line))
+        except (ValueError, IndexError, KeyError):
+            raise InputError(f"{path}:{number}: cannot parse '{line.strip()[:80]}'") from None
+    for name in ("COMPONENTS", "PINS", "NETS"):
+        if name not in declared:
+            raise InputError(f"{path} has no {name} section")
+    if section is not None or not ended:
+        raise InputError(f"{path} ends before END DESIGN")
+    if "die" not in design or len(design["die"]) < 4 or not design["rows"]:
+        raise InputError(f"{path} has no DIEAREA or no ROW")
     return design
 
 
-def parse_section(design, section, body):
-    for statement in statements(body):
-        if not statement.startswith("-"):
-            continue
+def parse_section(path, design, section, body):
+    for (number, line), statement in statements(body):
         words = statement.split()
+        if words[0] != "-" or len(words) < 2 or section == "COMPONENTS" and len(words) < 3:
+            raise InputError(f"{path}:{number}: cannot parse '{line[:80]}' in {section}")
         name = words[1]
         if section == "COMPONENTS":
             match = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+            if not match and "+ UNPLACED" not in statement and "+" in words:
+                raise InputError(f"{path}:{number}: cannot parse the place of component {name}")
             design["components"][name] = {
                 "master": words[2],
                 "status": match.group(1) if match else "UNPLACED",
@@ -112,6 +150,8 @@ def parse_section(design, section, body):
             }
         else:
             design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+    if body and not body[-1][1].rstrip().endswith(";"):
+        raise InputError(f"{path}:{body[-1][0]}: {section} ends inside a statement")
 
 
 def box(component, masters, units):
@@ -130,7 +170,14 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     args = parser.parse_args()
+    try:
+        return check(args)
+    except InputError as error:
+        print(f"FAIL {error}")
+        return 2
 
+
+def check(args):
     faults = []
     settings = read_settings(args.config)
     masters = read_lefs(args.platform)
@@ -147,18 +194,19 @@ def main():
         faults.append(f"setting MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not {MAX_LAYER}")
 
     # core from the rows
-    rows = [line.split() for line in open(args.def_file) if line.startswith("ROW ")]
-    row_x0 = min(int(r[3]) for r in rows) / units
-    row_y0 = min(int(r[4]) for r in rows) / units
-    row_x1 = max(int(r[3]) + int(r[7]) * int(r[11]) for r in rows) / units
-    row_y1 = max(int(r[4]) for r in rows) / units + masters_row_height(masters)
+    rows = design["rows"]
+    row_x0 = min(x for x, y, count, step in rows) / units
+    row_y0 = min(y for x, y, count, step in rows) / units
+    row_x1 = max(x + count * step for x, y, count, step in rows) / units
+    row_y1 = max(y for x, y, count, step in rows) / units + masters_row_height(masters)
+    site = rows[0][3] / units
     core = (row_x0, row_y0, row_x1, row_y1)
     core_w = row_x1 - row_x0
     core_h = row_y1 - row_y0
     if abs(core_w / core_h - ASPECT) > 0.03:
         faults.append(f"core {core_w:.1f} x {core_h:.1f} um is not {ASPECT}:1 with the long side east-west")
 
-    # utilization
+    # utilization, filler and decap left out
     used = 0.0
     macros = {}
     cells = []
@@ -168,7 +216,8 @@ def main():
             faults.append(f"{name} has an unknown master {component['master']}")
             continue
         width, height = master["size"]
-        used += width * height
+        if master["class"] != "CORE SPACER":
+            used += width * height
         if component["status"] == "UNPLACED":
             faults.append(f"{name} is not placed")
         if master["class"].startswith("BLOCK"):
@@ -179,8 +228,8 @@ def main():
     if not UTILIZATION <= utilization <= 72:
         faults.append(f"utilization {utilization:.1f}% lies outside {UTILIZATION}% to 72%")
 
-    # threshold mix, taps left out
-    logic = [c["master"] for n, c in cells if masters[c["master"]]["class"] != "CORE WELLTAP"]
+    # threshold mix, taps, filler and decap left out
+    logic = [c["master"] for n, c in cells if masters[c["master"]]["class"] not in ("CORE WELLTAP", "CORE SPACER")]
     slvt = 100 * sum(1 for master in logic if master.endswith("_SL")) / max(len(logic), 1)
     if slvt > SLVT_SHARE:
         faults.append(f"SLVT cells are {slvt:.1f}% of the cells, over {SLVT_SHARE}%")
@@ -204,6 +253,7 @@ def main():
             faces_east = component["orient"] in PINS_EAST
             if faces_east != (index % 2 == 0):
                 faults.append(f"bank {name} does not face its lane ({component['orient']})")
+    faults += lane_slot_faults(components, macros, masters, core, site, units)
     for name, component in macros.items():
         if component["master"] == "fakeram7_256x32" and abs(boxes[name][1] - core[1]) > 1e-6:
             faults.append(f"tracker macro {name} is not flush with the south edge")
@@ -277,6 +327,47 @@ def main():
     return 1 if faults else 0
 
 
+def lane_slot_faults(components, macros, masters, core, site, units):
+    """Each bank at its column and row beside its lane's slot, as the macro placement derives them."""
+    lanes = {int(match.group(1)) for match in map(LANE.search, components) if match}
+    if len(lanes) not in (2, 4, 8):
+        return [f"found {len(lanes)} lanes, not 2, 4 or 8"]
+    bank_w, bank_h = masters["fakeram_256x64"]["size"]
+    tracker_w = masters["fakeram7_256x32"]["size"][0]
+    scratch_h = masters["fakeregfile_64x64"]["size"][1]
+    row_h = masters_row_height(masters)
+    core_w = core[2] - core[0]
+    core_h = core[3] - core[1]
+
+    gap = 2 * tracker_w + 2 * TRACKER_CHANNEL_UM
+    slot = (core_w - 2 * STRIP_UM - 4 * bank_w - gap) / 2
+    columns = [STRIP_UM, STRIP_UM + bank_w + slot, core_w - STRIP_UM - 2 * bank_w - slot, core_w - STRIP_UM - bank_w]
+    north_band = scratch_h + 2 * HALO_UM
+    south_band = 0.6 * (core_h - 2 * bank_h - north_band)
+    rows = [south_band, core_h - north_band - bank_h]
+
+    faults = []
+    count = len(lanes)
+    for name, component in macros.items():
+        match = BANK.search(name)
+        if component["master"] != "fakeram_256x64":
+            continue
+        if not match:
+            faults.append(f"bank macro {name} is not named u_bank_N.u_ram")
+            continue
+        index = int(match.group(1))
+        lane = index % count
+        row = lane // (count // 2)
+        column = (lane % (count // 2)) * (8 // count) + index // count
+        x = component["x"] / units - core[0]
+        y = component["y"] / units - core[1]
+        wanted = (columns[column], rows[row])
+        if not (wanted[0] - site - 1e-6 < x <= wanted[0] + 1e-6 and wanted[1] - row_h - 1e-6 < y <= wanted[1] + ROW_SEARCH * row_h):
+            faults.append(f"bank {name} at ({x:.2f}, {y:.2f}) um is off its lane slot, "
+                          f"its place for lane {lane} is ({wanted[0]:.2f}, {wanted[1]:.2f}) um")
+    return faults
+
+
 def masters_row_height(masters):
     return masters.get("TAPCELL_ASAP7_75t_R", {"size": (0, 0.27)})["size"][1]
 
@@ -300,8 +391,8 @@ def scan_enable_loads(design, components):
             if not inverted:
                 loads.add((inst, pin))
             master = components.get(inst, {}).get("master", "")
-            if pin == "A" and inst in output_net and master.startswith(("BUF", "INV")):
-                pending.append((output_net[inst], inverted != master.startswith("INV")))
+            if pin == "A" and inst in output_net and SCAN_ENABLE_TREE.match(master):
+                pending.append((output_net[inst], inverted != master.startswith(("INV", "CKINV"))))
     return loads
 
 

@@ -18,6 +18,32 @@ LOCKUPS = re.compile(r"^DLL")
 # same name rule.
 FIRST_STAGE = re.compile(r"\.meta(\\?\[\d+\\?\])?(\$|$)")
 PLUS = re.compile(r"(^|\s)\+(\s|$)")
+SECTIONS = ("COMPONENTS", "PINS", "NETS")
+
+
+class InputError(Exception):
+    """A file that is missing, unreadable or not understood."""
+
+
+def numbered_lines(path, kind):
+    try:
+        with open(path) as file:
+            yield from enumerate(file, 1)
+    except FileNotFoundError:
+        raise InputError(f"{kind} {path} does not exist") from None
+    except (OSError, UnicodeDecodeError) as error:
+        raise InputError(f"{kind} {path} cannot be read: {getattr(error, 'strerror', None) or error}") from None
+
+
+def declared_count(path, number, words):
+    if len(words) < 2 or not words[1].isdigit():
+        raise InputError(f"{path}:{number}: {words[0]} gives no count")
+    return int(words[1])
+
+
+def check_count(path, section, declared, read):
+    if read != declared:
+        raise InputError(f"{path}: {section} declares {declared} entries, {read} were read")
 
 
 def read_lefs(paths):
@@ -25,50 +51,65 @@ def read_lefs(paths):
     for path in paths:
         name = None
         pin = None
-        for line in open(path, errors="replace"):
+        for number, line in numbered_lines(path, "LEF"):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "MACRO":
-                name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "pins": {}}
-            elif name is None:
-                continue
-            elif words[0] == "SIZE":
-                masters[name]["size"] = (float(words[1]), float(words[3]))
-            elif words[0] == "PIN":
-                pin = words[1]
-                masters[name]["pins"][pin] = "INPUT"
-            elif words[0] == "DIRECTION" and pin:
-                masters[name]["pins"][pin] = words[1]
-            elif words[0] == "END" and words[1:2] == [pin]:
-                pin = None
-            elif words[0] == "END" and words[1:2] == [name]:
-                name = None
+            try:
+                if words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"size": (0.0, 0.0), "pins": {}}
+                elif name is None:
+                    continue
+                elif words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    masters[name]["pins"][pin] = "INPUT"
+                elif words[0] == "DIRECTION" and pin:
+                    masters[name]["pins"][pin] = words[1]
+                elif words[0] == "END" and words[1:2] == [pin]:
+                    pin = None
+                elif words[0] == "END" and words[1:2] == [name]:
+                    name = None
+            except (ValueError, IndexError):
+                raise InputError(f"{path}:{number}: cannot parse '{line.strip()[:80]}'") from None
     return masters
 
 
 def read_def(path):
     design = {"components": {}, "pins": {}, "nets": {}, "units": 1000}
+    declared = {}
     section = None
     statement = []
+    inside = False
     connections_done = False
-    for line in open(path):
+    ended = False
+    for number, line in numbered_lines(path, "DEF"):
         words = line.split()
         if not words:
             continue
         if section is None:
-            if words[0] == "UNITS":
+            if words[0] == "UNITS" and len(words) > 3 and words[3].isdigit():
                 design["units"] = int(words[3])
-            elif words[0] in ("COMPONENTS", "PINS", "NETS"):
+            elif words[0] == "UNITS":
+                raise InputError(f"{path}:{number}: cannot parse '{line.strip()[:80]}'")
+            elif words[0] in SECTIONS:
                 section = words[0]
+                declared[section] = declared_count(path, number, words)
+            elif words[:2] == ["END", "DESIGN"]:
+                ended = True
             continue
-        if words[0] == "END" and words[1:2] == [section]:
+        if words[0] == "END" and words[1:2] == [section] and not inside:
+            check_count(path, section, declared[section], len(design[section.lower()]))
             section = None
             continue
-        if words[0] == "-":
+        if not inside:
+            if words[0] != "-" or len(words) < 2:
+                raise InputError(f"{path}:{number}: cannot parse '{line.strip()[:80]}' in {section}")
             statement = []
             connections_done = False
+            inside = True
         # a routed net's wiring follows its first '+', so it is skipped
         if section == "NETS" and not connections_done:
             plus = PLUS.search(line)
@@ -76,23 +117,32 @@ def read_def(path):
             connections_done = plus is not None
         elif section != "NETS":
             statement.append(line)
-        if line.rstrip().endswith(";") and statement:
-            store(design, section, " ".join(statement))
+        if line.rstrip().endswith(";"):
+            if not store(design, section, " ".join(statement)):
+                raise InputError(f"{path}:{number}: cannot parse '{' '.join(statement).split()[1]}' in {section}")
             statement = []
+            inside = False
+    missing = [name for name in SECTIONS if name not in declared]
+    if missing:
+        raise InputError(f"{path} has no {missing[0]} section")
+    if section is not None or not ended:
+        raise InputError(f"{path} ends before END DESIGN")
     return design
 
 
 def store(design, section, text):
     words = text.split()
-    if len(words) < 2 or words[0] != "-":
-        return
     name = words[1]
+    if section == "COMPONENTS" and len(words) < 3:
+        return False
     if section == "COMPONENTS":
         place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
         if place:
             design["components"][name] = (words[2], int(place.group(2)), int(place.group(3)), place.group(4))
+        elif "+ UNPLACED" in text or not PLUS.search(text):
+            design["components"][name] = (words[2], None, None, "N")
         else:
-            design["components"][name] = (words[2], 0, 0, "N")
+            return False
     elif section == "PINS":
         place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", text)
         direction = re.search(r"\+ DIRECTION (\w+)", text)
@@ -103,12 +153,16 @@ def store(design, section, text):
         }
     else:
         design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text)
+    return True
 
 
 class Design:
     def __init__(self, def_path, lef_paths):
         self.masters = read_lefs(lef_paths)
         raw = read_def(def_path)
+        unknown = sorted({master for master, *_ in raw["components"].values() if master not in self.masters})
+        if unknown:
+            raise InputError(f"no LEF defines {unknown[0]}" + (f" and {len(unknown) - 1} more masters" if len(unknown) > 1 else ""))
         self.units = raw["units"]
         self.components = raw["components"]
         self.pins = raw["pins"]
@@ -136,6 +190,8 @@ class Design:
 
     def centre(self, inst):
         master, x, y, orient = self.components[inst]
+        if x is None:
+            raise InputError(f"{inst} is not placed")
         width, height = self.masters[master]["size"]
         if orient in ROTATED:
             width, height = height, width
@@ -143,6 +199,8 @@ class Design:
 
     def port_point(self, name):
         pin = self.pins[name]
+        if pin["x"] is None:
+            raise InputError(f"port {name} is not placed")
         return (pin["x"] / self.units, pin["y"] / self.units)
 
     def clock_root(self, inst):
@@ -256,6 +314,8 @@ def trace_chains(design):
 
 def lef_paths(platform, extra):
     paths = sorted(glob.glob(os.path.join(platform, "lef", "*.lef")))
+    if not paths:
+        raise InputError(f"no LEF under {os.path.join(platform, 'lef')}")
     return paths + list(extra)
 
 
@@ -272,8 +332,15 @@ def main():
     parser.add_argument("-o", "--output", required=True, help="chain description (JSON)")
     args = parser.parse_args()
 
-    design = Design(args.def_file, lef_paths(args.platform, args.lef))
-    chains, faults = trace_chains(design)
+    try:
+        design = Design(args.def_file, lef_paths(args.platform, args.lef))
+        chains, faults = trace_chains(design)
+    except InputError as error:
+        print(f"FAIL {error}")
+        return 2
+    if not chains:
+        print(f"FAIL no scan chain: {args.def_file} has no scan_in[0] port")
+        return 1
     description = {
         "design": "arauca_gv",
         "source": os.path.basename(args.def_file),
