@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the hand-off views of arauca_gv with the routed DEF and with each other."""
+"""Compare the abstract (LEF) of arauca_gv with the routed DEF."""
 
 import argparse
 import re
@@ -7,6 +7,15 @@ import sys
 
 # a pin shape closer to the die edge than this lies on that edge (um)
 EDGE_REACH_UM = 0.5
+
+OBSTRUCTED = [f"M{level}" for level in range(1, 8)]
+SUPPLY_LAYER = "M9"
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+
+
+def layer_order(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    return (0, int(match.group(1))) if match else (1, name)
 
 
 def def_pins(path):
@@ -53,11 +62,13 @@ def def_pins(path):
     return die, pins
 
 
-def lef_pins(path):
+def lef_pins(path, obstructions=None):
     pins = {}
     size = None
     name = None
     in_pin = False
+    in_obstruction = False
+    layer = None
     for line in open(path):
         words = line.replace(";", " ").split()
         if not words:
@@ -66,10 +77,18 @@ def lef_pins(path):
             size = (float(words[1]), float(words[3]))
         elif words[0] == "PIN":
             name = words[1]
-            pins[name] = {"use": "SIGNAL", "direction": "INOUT", "layers": set(), "rects": []}
+            pins[name] = {"use": "SIGNAL", "direction": "INOUT", "layers": set(), "rects": [], "shapes": []}
             in_pin = True
         elif words[0] == "OBS":
             in_pin = False
+            in_obstruction = True
+        elif in_obstruction:
+            if words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT" and obstructions is not None:
+                obstructions.setdefault(layer, []).append(tuple(float(word) for word in words[1:5]))
+            elif words[0] == "END":
+                in_obstruction = False
         elif not in_pin:
             continue
         elif words[0] == "END" and len(words) > 1 and words[1] == name:
@@ -80,8 +99,11 @@ def lef_pins(path):
             pins[name]["direction"] = words[1]
         elif words[0] == "LAYER":
             pins[name]["layers"].add(words[1])
+            layer = words[1]
         elif words[0] == "RECT":
-            pins[name]["rects"].append(tuple(float(word) for word in words[1:5]))
+            rect = tuple(float(word) for word in words[1:5])
+            pins[name]["rects"].append(rect)
+            pins[name]["shapes"].append((layer, rect))
     return size, pins
 
 
@@ -98,9 +120,38 @@ def same_shapes(first, second):
     return all(abs(a - b) <= 0.001 for one, other in zip(sorted(first), sorted(second)) for a, b in zip(one, other))
 
 
-def check_pins(lef_path, def_path):
+def covered_area(rects, box):
+    """Area of the union of rects inside box."""
+    x1, y1, x2, y2 = box
+    clipped = [(max(r[0], x1), max(r[1], y1), min(r[2], x2), min(r[3], y2)) for r in rects]
+    clipped = [r for r in clipped if r[0] < r[2] and r[1] < r[3]]
+    xs = sorted({x for r in clipped for x in (r[0], r[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((r[1], r[3]) for r in clipped if r[0] <= left and r[2] >= right)
+        covered = 0.0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def check_lef(lef_path, def_path):
     die, design = def_pins(def_path)
-    size, abstract = lef_pins(lef_path)
+    obstructions = {}
+    size, abstract = lef_pins(lef_path, obstructions)
+    if size is None:
+        raise ValueError("no SIZE in the LEF")
     width = die[2] - die[0]
     height = die[3] - die[1]
     faults = []
@@ -132,120 +183,52 @@ def check_pins(lef_path, def_path):
             faults.append(f"{name}: not on an edge")
         for side in design_sides:
             sides[side] = sides.get(side, 0) + 1
+
+    # obstructions over the whole outline on the routing layers
+    outline = (0.0, 0.0, width, height)
+    for layer in OBSTRUCTED:
+        share = covered_area(obstructions.get(layer, []), outline) / (width * height)
+        if share < 1.0 - 1e-9:
+            faults.append(f"obstruction on {layer} covers {share:.1%} of the block")
+
+    # supply pins on the top layer alone, clear of obstructions there
+    for name, use in SUPPLIES.items():
+        if name not in abstract:
+            faults.append(f"{name}: no supply pin in the LEF")
+            continue
+        pin = abstract[name]
+        if pin["use"] != use:
+            faults.append(f"{name}: use {pin['use']}, not {use}")
+        if pin["layers"] != {SUPPLY_LAYER}:
+            faults.append(f"{name}: supply pin on {sorted(pin['layers'])}, not on {SUPPLY_LAYER} alone")
+        blocked = sum(1 for layer, rect in pin["shapes"] for obstruction in obstructions.get(layer, [])
+                      if overlaps(rect, obstruction))
+        if blocked:
+            faults.append(f"{name}: {blocked} supply shapes lie under an obstruction on {SUPPLY_LAYER}")
+        print(f"{name}: {len(pin['rects'])} shapes on {', '.join(sorted(pin['layers']))}")
+    print("obstructions: " + ", ".join(f"{layer} {covered_area(obstructions[layer], outline) / (width * height):.0%}"
+                                       for layer in sorted(obstructions, key=layer_order)))
+
+    print(f"size: {size[0]} x {size[1]} um, die {width:.3f} x {height:.3f} um")
     signals = sum(1 for pin in design.values() if pin["use"] == "SIGNAL")
     print(f"pins: {len(design)} in the DEF ({signals} signal), {len(abstract)} in the LEF")
     print("pins by edge: " + ", ".join(f"{side} {count}" for side, count in sorted(sides.items())))
     return faults
 
 
-def liberty_groups(text):
-    """Nested groups of a Liberty file as (kind, argument, attributes, children)."""
-    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
-    tokens = re.finditer(r'(\w+)\s*\(([^)]*)\)\s*\{|\}|(\w+)\s*:\s*("[^"]*"|[^;{}\n]*);|(\w+)\s*\(((?:"[^"]*"|[^)])*)\)\s*;', text)
-    root = ("file", "", {}, [])
-    stack = [root]
-    for token in tokens:
-        if token.group(1):
-            group = (token.group(1), token.group(2).strip().strip('"'), {}, [])
-            stack[-1][3].append(group)
-            stack.append(group)
-        elif token.group(0) == "}":
-            stack.pop()
-        elif token.group(3):
-            stack[-1][2][token.group(3)] = token.group(4).strip().strip('"')
-        else:
-            stack[-1][2][token.group(5)] = token.group(6)
-    return root[3][0]
-
-
-def numbers(text):
-    return [float(value) for value in re.findall(r"-?\d+(?:\.\d*)?(?:e-?\d+)?", text)]
-
-
-def interpolate(axis, values, point):
-    if len(axis) == 1:
-        return values[0]
-    index = max(0, min(len(axis) - 2, sum(1 for value in axis if value <= point) - 1))
-    low, high = axis[index], axis[index + 1]
-    share = (point - low) / (high - low)
-    return values[index] + share * (values[index + 1] - values[index])
-
-
-def table_value(library, table, slew, load):
-    template = next(group for group in library[3] if group[0] == "lu_table_template" and group[1] == table[1])
-    slews = numbers(table[2].get("index_1", template[2]["index_1"]))
-    loads = numbers(table[2].get("index_2", template[2].get("index_2", "0")))
-    values = numbers(table[2]["values"])
-    rows = [values[i * len(loads):(i + 1) * len(loads)] for i in range(len(slews))]
-    return interpolate(slews, [interpolate(loads, row, load) for row in rows], slew)
-
-
-def model_pin(library, path, pin):
-    cell = next(group for group in library[3] if group[0] == "cell")
-    found = [group for group in cell[3] if group[0] == "pin" and group[1] == pin]
-    for bus in (group for group in cell[3] if group[0] == "bus"):
-        found += [group for group in bus[3] if group[0] == "pin" and group[1] == pin]
-    if not found:
-        raise SystemExit(f"{path}: no pin {pin}")
-    return found[0]
-
-
-def clock_to_output(path, pin, clock, slew, load):
-    """Early and late rise delay of the rising-edge arcs from clock to pin, and the clock's minimum period."""
-    library = liberty_groups(open(path).read())
-    # the model writes its early arc with an sdf_cond and its late arc without
-    delays = {}
-    for arc in model_pin(library, path, pin)[3]:
-        attributes = arc[2]
-        if arc[0] != "timing" or attributes.get("related_pin") != clock or attributes.get("timing_type") != "rising_edge":
-            continue
-        side = "early" if "sdf_cond" in attributes else "late"
-        table = next(group for group in arc[3] if group[0] == "cell_rise")
-        delays[side] = table_value(library, table, slew, load)
-    if set(delays) != {"early", "late"}:
-        raise SystemExit(f"{path}: no early and late rising-edge arcs from {clock} to {pin}")
-    for arc in model_pin(library, path, clock)[3]:
-        if arc[0] == "timing" and arc[2].get("timing_type") == "minimum_period":
-            table = next(group for group in arc[3] if group[0] == "rise_constraint")
-            delays["period"] = max(numbers(table[2]["values"]))
-    if "period" not in delays:
-        raise SystemExit(f"{path}: no minimum period of {clock}")
-    return delays
-
-
-def check_corners(slow_path, fast_path, pin, clock, slew, load):
-    slow = clock_to_output(slow_path, pin, clock, slew, load)
-    fast = clock_to_output(fast_path, pin, clock, slew, load)
-    print(f"{clock} to {pin} at {slew:g} ps and {load:g} fF, early / late (ps): "
-          f"slow {slow['early']:.1f} / {slow['late']:.1f}, fast {fast['early']:.1f} / {fast['late']:.1f}")
-    print(f"{clock} minimum period (ps): slow {slow['period']:.1f}, fast {fast['period']:.1f}")
-    names = {"early": f"{pin} early", "late": f"{pin} late", "period": f"{clock} period"}
-    return [f"{names[side]}: the fast view is not below the slow view"
-            for side in names if fast[side] >= slow[side]]
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    commands = parser.add_subparsers(dest="command", required=True)
-    pins = commands.add_parser("pins", help="LEF pins against the DEF ports: names, use, direction, layers, shapes and edges")
-    pins.add_argument("lef")
-    pins.add_argument("def_file")
-    corners = commands.add_parser("corners", help="clock-to-output of one arc and the minimum period in the slow and the fast view")
-    corners.add_argument("slow")
-    corners.add_argument("fast")
-    corners.add_argument("--pin", default="result_valid")
-    corners.add_argument("--clock", default="core_clk")
-    corners.add_argument("--slew", type=float, default=20.0, help="clock slew (ps)")
-    corners.add_argument("--load", type=float, default=5.0, help="output load (fF)")
+    parser.add_argument("lef")
+    parser.add_argument("def_file")
     args = parser.parse_args()
-
-    if args.command == "pins":
-        faults = check_pins(args.lef, args.def_file)
-    else:
-        faults = check_corners(args.slow, args.fast, args.pin, args.clock, args.slew, args.load)
+    try:
+        faults = check_lef(args.lef, args.def_file)
+    except (OSError, ValueError, IndexError, KeyError, TypeError, SystemExit) as error:
+        print(f"{args.lef} or {args.def_file} can't be read: {error}")
+        return 1
     for fault in faults:
-        print("FAIL " + fault)
-    print(f"{len(faults)} faults")
+        print(fault)
+    print(f"{len(faults)} misses")
     return 1 if faults else 0
 
 
