@@ -307,6 +307,98 @@ and the swap add 880 um2, 11% of the cell area, which raises utilization
 from 54% to 57%. Repair during placement brings it to 59%, and the clock
 trees, the chains and the repairs after them to 61.2% on the routed layout.
 
+Spare cells
+-----------
+
+Spare gates for metal-only changes are added once the scan chains are
+stitched after global placement (``flow/spare_cells.tcl``). They come in
+groups of twelve RVT cells, and each group has its own tie cells. Every
+input of a group is tied to them, NAND inputs high and all others low, so
+that each output, which is left open, sits at a defined level. The spares
+and their tie nets are dont-touch, which keeps them through repair, the
+clock tree, routing and the final netlist. No spare is a flop, because a
+dont-touch flop stops the clock tree builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a group
+     - two-lane netlist
+   * - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - 68 each
+   * - ``INVx4_ASAP7_75t_R``, ``NAND2x2_ASAP7_75t_R``, ``NOR2x2_ASAP7_75t_R``,
+       ``BUFx4_ASAP7_75t_R``
+     - 2 each
+     - 136 each
+   * - ``AOI21x1_ASAP7_75t_R``, ``AOI22x1_ASAP7_75t_R``
+     - 1 each
+     - 68 each
+   * - group
+     - 12 cells, 1.31 um2
+     - 816 cells, 89.2 um2
+
+The group count is 1% of the logic cell area at global placement (taps
+left out) over the area of a group, which gives 68 groups for 8,885 um2 of
+cells on the two-lane netlist. Every region below takes one group, and the
+rest are shared out by free area, that is the region less the macros, their
+halos and the regions of the bus stages. Within a region the groups stand
+on an even grid, each in one row. Legalization moves them by less than
+2 um, and the later repairs by less than 3 um in all. Instances are named
+``spare_<region>_<n>`` and tie nets ``spare_<region>_high_<g>`` and
+``spare_<region>_low_<g>``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - bounds
+     - free area (um2)
+     - groups
+     - cells
+   * - ``north``
+     - north band, beside the scratch macro
+     - 4,934
+     - 17
+     - 204
+   * - ``south``
+     - south band, beside the tracker macros
+     - 2,112
+     - 8
+     - 96
+   * - ``channel``
+     - between the bank rows, from the west strip to the east strip
+     - 1,248
+     - 5
+     - 60
+   * - ``west``, ``east``
+     - bus strips beside the bank rows, between the bus stages' regions and the banks
+     - 933, 935
+     - 4 each
+     - 48 each
+   * - ``lane_southwest``, ``lane_southeast``, ``lane_northwest``,
+       ``lane_northeast``
+     - lane slots
+     - 795 to 797
+     - 4 each
+     - 48 each
+   * - ``middle_south``
+     - middle gap of the south row, beside and above the tracker macros
+     - 1,511
+     - 6
+     - 72
+   * - ``middle_north``
+     - middle gap of the north row
+     - 2,052
+     - 8
+     - 96
+
+The spares take 1.00% of the cell area, and utilization stays at 59% after
+placement. The stage prints one line that a script can read, such as::
+
+    spare cells: count=816 area_um2=89.23 cell_area_um2=8884.6 share_pct=1.00
+
 Checks
 ------
 

@@ -26,3 +26,11 @@ route_07_electrical,e9fb419,gds,0.0413,0.0,0.0143,3,0,,67792,inputs under case a
 signoff_01,17bc8de,sign-off,0.0572,0.0,0.0093,,0,,66965,whole run on route_05_stitched; failed crossings (an entry that matched nothing) electrical (scan_en slew in four modes and trst_n unbuffered) and record
 signoff_02,e7cd791,sign-off,0.0593,0.0,0.0139,,0,,67792,whole run on route_07_electrical; SIGNOFF PASS with 28 checks passed; recorded in runs/signoff.csv
 mutants_01,78961b5,mutants,,,,,,,,28 of 30 and 16 of 20 in control caught; six survivors listed with the reason each is missed
+rebuild_content_empty,71aad3e,gds,,,,1,0,,,stamps from an empty build folder; 816 spare cells at 1.00% of cell area kept to the final netlist; its placement hashed as in rebuild_content_spare_hook
+rebuild_content_spare_hook,71aad3e,gds,0.0688,0.0,-0.0019,1,0,16193,67532,comment in the spare cell hook; placement (identical database) and every later stage ran again; fab_clk hold misses 1.9 ps at FF on fwb_in_data[163]
+rebuild_content_touch,71aad3e,rebuild,,,,,,,,every file of a copy of the tree touched; make synth flow-place flow-route ran no stage in 5 s
+rebuild_content_grt_comment,71aad3e,rebuild,,,,,,,,comment added to flow/grt_setup.tcl; global route alone ran again (1:30) and wrote an identical database
+rebuild_content_grt_change,71aad3e,rebuild,,,,,,,,M6-M7 adjustment 0.1 to 0.15; global route detailed route fill final and GDS ran again (2:28)
+rebuild_content_grt_revert,71aad3e,gds,0.0688,0.0,-0.0019,1,0,16193,67532,change reverted; the same five stages ran again (2:33) and gave the databases of rebuild_content_spare_hook
+rebuild_content_no_spares,71aad3e,gds,0.0413,0.0,0.0143,3,0,16206,67792,same flow with the stitch alone after global placement; reproduces route_07_electrical
+rebuild_content_hold_margin,71aad3e,gds,0.0447,0.0,0.0108,1,0,16352,69401,spares with HOLD_SLACK_MARGIN 20 through FLOW_ARGS; hold met in every mode with 1817 more hold buffers
