@@ -6,15 +6,54 @@ SYNTH_LANES ?=
 PLACED_NETLIST ?= build/flow/placed/arauca_gv.v
 
 SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SYNTH_INCLUDES := $(foreach dir,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))' 2>/dev/null),$(wildcard $(dir)/*))
 SYNTH_SCRIPTS := tools/synth.tcl tools/synth_setup.tcl constraints/arauca_gv.sdc
 
-$(SYNTH_DIR)/files.txt: design.json
-	mkdir -p $(SYNTH_DIR)
-	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + ["+incdir+" + i for i in d["inc"]]))' > $@
+# rebuild by content
+# A stage's stamp holds a hash of each input file and of each make variable
+# that the stage reads, and is written again only when one of them changes.
+# The stage depends on its stamp, so it runs again when the content of an
+# input changes, not when only its date does. Every call checks the stamp,
+# once the stage before it is up to date. Upstream results are listed by
+# file name alone, so that another spelling of a build folder reruns nothing.
+#   $(call content_stamp,FILES,VARIABLES,UPSTREAM)
+stamp_quote = '$(subst ','\'',$(1))'
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/files.txt $(SYNTH_SOURCES) $(SYNTH_SCRIPTS)
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/files.txt $(SYNTH_LANES) > $(SYNTH_DIR)/synth.log 2>&1
-	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+define content_stamp
+	@mkdir -p $(@D)
+	@{ $(if $(strip $(1)),sha256sum $(1);) \
+	  $(foreach file,$(3),sha256sum < $(file) | sed 's|-$$|$(notdir $(file))|';) \
+	  $(foreach name,$(2),printf '%s' $(call stamp_quote,$($(name))) | sha256sum | sed 's|-$$|$$($(name))|';) \
+	  } > $@.new
+	@if [ ! -e $@ ]; then \
+	  echo "stamp $(@F): new"; mv $@.new $@; \
+	elif cmp -s $@.new $@; then \
+	  rm $@.new; \
+	else \
+	  echo "stamp $(@F): changed $$(diff $@ $@.new | sed -n 's/^> [0-9a-f]*  //p' | paste -sd ' ')"; \
+	  mv $@.new $@; \
+	fi
+endef
+
+FORCE:
+
+.PHONY: FORCE
+
+SYNTH_STAMPS = $(SYNTH_DIR)/stamps
+SYNTH_TOOL = gatesyn
+SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version)
+
+$(SYNTH_STAMPS)/synth: FORCE
+	$(call content_stamp,design.json $(SYNTH_SOURCES) $(SYNTH_INCLUDES) $(SYNTH_SCRIPTS),SYNTH_LANES SYNTH_VERSION)
+
+# A failed run takes its netlist away, so that the next call runs again.
+$(SYNTH_NETLIST): $(SYNTH_STAMPS)/synth
+	mkdir -p $(SYNTH_DIR)
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + ["+incdir+" + i for i in d["inc"]]))' \
+	  > $(SYNTH_DIR)/files.txt
+	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/files.txt $(SYNTH_LANES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { rm -f $@; tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log || { rm -f $@; exit 1; }
 	cat $(SYNTH_DIR)/vt.txt
 
 synth: $(SYNTH_NETLIST)
