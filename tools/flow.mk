@@ -1,5 +1,5 @@
-# Place and route through global placement on laypnr, which runs the stock
-# OpenROAD-flow-scripts with the settings and hooks in flow/.
+# Place and route on laypnr, which runs the stock OpenROAD-flow-scripts with
+# the settings and hooks in flow/.
 
 BUILD         ?= build
 FLOW_HOME     ?= /opt/orfs/flow
@@ -16,8 +16,10 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/arauca_gv/base
 FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/arauca_gv/base
 
 # The platform sets its own list, so extend it on the command line. DFFHQx4
-# has no scan twin.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+# has no scan twin. Flops and latches are kept off SLVT for leakage, as the
+# specification's budgets ask, so repair can't swap them there.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* \
+	DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -36,12 +38,35 @@ FLOW_TAPS = TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL
 FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
 	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
+# hooks and settings that each stage reads
+FLOW_SETTINGS = flow/config.mk flow/set_rc.tcl
+FLOW_PLACE_INPUTS = constraints/arauca_gv.sdc flow/floorplan_setup.tcl flow/check_constraints.tcl \
+	flow/macro_place.tcl flow/check_macros.tcl flow/bus_strips.tcl flow/pin_place.tcl flow/tapcell.tcl \
+	flow/scan_swap.tcl flow/pdn.tcl flow/check_supply.tcl flow/global_place_finish.tcl \
+	flow/scan_stitch.tcl flow/spare_cells.tcl flow/read_constraints.tcl flow/report_place.tcl \
+	flow/drop_check.tcl
+FLOW_CTS_INPUTS = constraints/arauca_gv.sdc flow/cts_prepare.tcl flow/cts_finish.tcl flow/repair_modes.tcl
+FLOW_GRT_INPUTS = constraints/arauca_gv.sdc flow/grt_setup.tcl flow/repair_modes.tcl
+
+# make variables that every stage reads, the thread count left out
+ROUTER_VERSION = $(shell $(ROUTER) -version)
+FLOW_VARIABLES = FLOW_HOME ROUTER ROUTER_VERSION FLOW_DONT_USE TIMING_MODE FLOW_ARGS
+
+# Stamps are written by content_stamp of tools/synth.mk. A stage is done
+# once its marker is newer than its stamp. The marker is written last, so a
+# stage that failed runs again on the next call.
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+
 # The router's database can't be read by other tools, so every stage is
 # also written as DEF, and the placed netlist goes to equivalence.
-# Every call starts afresh, because the flow's stages don't depend on the
-# settings and hooks in flow/.
-flow-place: $(SYNTH_NETLIST)
-	rm -rf $(FLOW_WORK)
+# Placement starts from an empty work folder, because the flow's own stages
+# go by date. The floorplan check and the copy of the placed netlist run on
+# every call.
+$(FLOW_STAMPS)/place: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(FLOW_SETTINGS) $(FLOW_PLACE_INPUTS),$(FLOW_VARIABLES) FLOW_TAPS,$(SYNTH_NETLIST))
+
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place
+	rm -rf $(addprefix $(FLOW_WORK)/,logs objects reports results) $(FLOW_STAMPS)/*.done
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp constraints/arauca_gv.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -51,11 +76,25 @@ flow-place: $(SYNTH_NETLIST)
 	    > $(FLOW_WORK)/write_def.tcl; \
 	  $(ROUTER) -exit $(FLOW_WORK)/write_def.tcl > /dev/null; \
 	done
-	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/3_5_place_dp.def
-	mkdir -p $(FLOW_PLACED)
-	echo "read_db $(FLOW_RESULTS)/3_5_place_dp.odb; write_verilog -remove_cells {$(FLOW_TAPS)} $(abspath $(FLOW_PLACED))/arauca_gv.v" \
+	echo "read_db $(FLOW_RESULTS)/3_5_place_dp.odb; write_verilog -remove_cells {$(FLOW_TAPS)} $(abspath $(FLOW_RESULTS))/3_place.v" \
 	  > $(FLOW_WORK)/write_netlist.tcl
 	$(ROUTER) -exit $(FLOW_WORK)/write_netlist.tcl > /dev/null
+	touch $@
+
+# every spare that placement added, still in a netlist
+define spare_check
+	expected=$$(sed -n 's/^spare cells: count=\([0-9]*\) .*/\1/p' $(FLOW_LOGS)/3_3_place_gp.log); \
+	found=$$(grep -cE '^ *[^ ]+ spare_[a-z_]+_[0-9]+ \(' $(1) || true); \
+	echo "spare cells: $$found of $${expected:-none} kept in $(1)"; \
+	[ -n "$$expected" ] && [ "$$found" -eq "$$expected" ]
+endef
+
+flow-place: $(FLOW_STAMPS)/place.done
+	grep -h '^spare cells:' $(FLOW_LOGS)/3_3_place_gp.log
+	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/3_5_place_dp.def
+	$(call spare_check,$(FLOW_RESULTS)/3_place.v)
+	mkdir -p $(FLOW_PLACED)
+	cmp -s $(FLOW_RESULTS)/3_place.v $(FLOW_PLACED)/arauca_gv.v || cp $(FLOW_RESULTS)/3_place.v $(FLOW_PLACED)/arauca_gv.v
 
 flow-picture:
 	LAYOUT_DEF=$(FLOW_FINAL)/arauca_gv.def LAYOUT_PNG=doc/layout.png \
@@ -80,8 +119,9 @@ flow-modes:
 .PHONY: flow-modes
 
 # Clock tree, routing, fill and GDS, from the placed database on. Each stage
-# runs again only when its input database or its own scripts are newer, and
-# leaves its database and a DEF.
+# runs again when its stamp changes, that is when the content of the
+# database before it, of its own hooks or of its make variables changes,
+# and leaves its database and a DEF.
 FLOW_FINAL ?= $(BUILD)/flow/final
 
 # laypnr's tree builder spends skew on timing unless its own bound holds it.
@@ -98,49 +138,81 @@ define flow_write_def
 	$(ROUTER) -exit $(FLOW_WORK)/write_def_$(1).tcl > /dev/null
 endef
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/config.mk flow/cts_prepare.tcl \
-    flow/cts_finish.tcl flow/repair_modes.tcl constraints/arauca_gv.sdc
+$(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/place.done FORCE
+	$(call content_stamp,$(FLOW_SETTINGS) $(FLOW_CTS_INPUTS),$(FLOW_VARIABLES) FLOW_CTS_ARGS FLOW_REPAIR_MODES,$(FLOW_RESULTS)/3_place.odb)
+
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts
 	$(FLOW_ROUTE_MAKE) do-4_1_cts do-4_cts
 	for mode in $(FLOW_REPAIR_MODES); do \
 	  $(FLOW_ROUTE_MAKE) TIMING_MODE=$$mode MODES_STAGE=4_cts run RUN_SCRIPT=$(abspath flow/repair_modes.tcl) \
 	    RUN_LOG_NAME_STEM=4_2_hold_$$mode > /dev/null; \
 	done
 	$(call flow_write_def,4_cts)
+	touch $@
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt_setup.tcl
+$(FLOW_STAMPS)/grt: $(FLOW_STAMPS)/cts.done FORCE
+	$(call content_stamp,$(FLOW_SETTINGS) $(FLOW_GRT_INPUTS),$(FLOW_VARIABLES) FLOW_REPAIR_MODES,$(FLOW_RESULTS)/4_cts.odb)
+
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt
 	$(FLOW_ROUTE_MAKE) do-5_1_grt
 	for mode in $(FLOW_REPAIR_MODES); do \
 	  $(FLOW_ROUTE_MAKE) TIMING_MODE=$$mode MODES_STAGE=5_1_grt run RUN_SCRIPT=$(abspath flow/repair_modes.tcl) \
 	    RUN_LOG_NAME_STEM=5_1_hold_$$mode > /dev/null; \
 	done
 	$(call flow_write_def,5_1_grt)
+	touch $@
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_STAMPS)/route: $(FLOW_STAMPS)/grt.done FORCE
+	$(call content_stamp,$(FLOW_SETTINGS),$(FLOW_VARIABLES),$(FLOW_RESULTS)/5_1_grt.odb)
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route
 	$(FLOW_ROUTE_MAKE) do-5_2_route
+	touch $@
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
+$(FLOW_STAMPS)/fill: $(FLOW_STAMPS)/route.done FORCE
+	$(call content_stamp,$(FLOW_SETTINGS),$(FLOW_VARIABLES),$(FLOW_RESULTS)/5_2_route.odb)
+
+$(FLOW_STAMPS)/fill.done: $(FLOW_STAMPS)/fill
 	$(FLOW_ROUTE_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call flow_write_def,5_route)
+	touch $@
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb flow/set_rc.tcl
+$(FLOW_STAMPS)/final: $(FLOW_STAMPS)/fill.done FORCE
+	$(call content_stamp,$(FLOW_SETTINGS),$(FLOW_VARIABLES),$(FLOW_RESULTS)/5_route.odb)
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final
 	$(FLOW_ROUTE_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	touch $@
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+$(FLOW_STAMPS)/gds: $(FLOW_STAMPS)/final.done FORCE
+	$(call content_stamp,$(FLOW_SETTINGS),$(FLOW_VARIABLES),$(FLOW_RESULTS)/6_final.odb)
+
+$(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds
 	$(FLOW_ROUTE_MAKE) do-gds
+	touch $@
 
 FLOW_FINAL_FILES = odb def v sdc spef gds
 
-flow-cts: $(FLOW_RESULTS)/4_cts.odb
+flow-cts: $(FLOW_STAMPS)/cts.done
 
-flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+flow-grt: $(FLOW_STAMPS)/grt.done
 
-flow-route: $(FLOW_RESULTS)/6_final.gds
+# A final file is copied only when it differs, so that the steps after it
+# that go by date don't run again.
+flow-route: $(FLOW_STAMPS)/gds.done
 	mkdir -p $(FLOW_FINAL)
 	for kind in $(FLOW_FINAL_FILES); do \
-	  cp $(FLOW_RESULTS)/6_final.$$kind $(FLOW_FINAL)/arauca_gv.$$kind; \
+	  cmp -s $(FLOW_RESULTS)/6_final.$$kind $(FLOW_FINAL)/arauca_gv.$$kind \
+	    || cp $(FLOW_RESULTS)/6_final.$$kind $(FLOW_FINAL)/arauca_gv.$$kind; \
 	done
+	$(call spare_check,$(FLOW_FINAL)/arauca_gv.v)
 
-.PHONY: flow-cts flow-grt flow-route
+SPARE_NETLIST ?= $(FLOW_FINAL)/arauca_gv.v
+
+flow-spares:
+	$(call spare_check,$(SPARE_NETLIST))
+
+.PHONY: flow-cts flow-grt flow-route flow-spares
 
 # insertion delay and skew of every clock on the routed database
 flow-clocks:
