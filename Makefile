@@ -5,12 +5,15 @@ SHELL := /bin/bash
 CONFIG := signoff/arauca_gv.toml
 BUILD := build
 SIGNOFF_CORES ?= 8
+# --record after a change that moves the main figures, --release for a release
+SIGNOFF_FLAGS ?=
 
 include tools/synth.mk
 include tools/flow.mk
 include tools/handoff.mk
 include tools/scan.mk
 include tools/sim.mk
+include tools/mutant_proofs.mk
 include tools/timing.mk
 
 PLACED_DEF = $(FLOW_RESULTS)/3_5_place_dp.def
@@ -18,8 +21,9 @@ PLACED_DEF = $(FLOW_RESULTS)/3_5_place_dp.def
 help:
 	@echo "make bench        lock, design and testbench checks"
 	@echo "make mutants      mutation run of the testbench"
+	@echo "make mutant-proofs  equivalence of each mutant in tests/mutants with the RTL"
 	@echo "make synth        synthesis (build/synth)"
-	@echo "make flow-place   floorplan, grid, scan and placement (build/flow)"
+	@echo "make flow-place   floorplan, grid, scan, spares and placement (build/flow)"
 	@echo "make early        constraints and taps on the placed layout"
 	@echo "make check-place  floorplan and chain targets on the placed layout"
 	@echo "make four-state   reset check in four states on the RTL (NETLIST=... for a netlist)"
@@ -59,10 +63,18 @@ ci: bench-ci
 FINAL_DEF = $(FLOW_FINAL)/arauca_gv.def
 FINAL_NETLIST = $(FLOW_FINAL)/arauca_gv.v
 
+# the committed bump sources must be the ones of the layout just built
+flow-bumps-check:
+	mkdir -p $(BUILD)/flow
+	python3 scripts/bump_sources.py $(FINAL_DEF) -o $(BUILD)/flow/power.toml
+	cmp $(BUILD)/flow/power.toml signoff/arauca_gv.power.toml \
+	  || { echo "signoff/arauca_gv.power.toml is not the layout's: run make flow-bumps"; exit 1; }
+
 signoff:
 	$(MAKE) synth
 	$(MAKE) flow-place
 	$(MAKE) flow-route
+	$(MAKE) flow-bumps-check
 	$(MAKE) flow-clocks
 	$(MAKE) flow-figures
 	$(MAKE) scan-check SCAN_DEF=$(FINAL_DEF)
@@ -70,6 +82,7 @@ signoff:
 	$(MAKE) four-state NETLIST=$(FINAL_NETLIST)
 	$(MAKE) netlist-bist NETLIST=$(FINAL_NETLIST)
 	$(MAKE) handoff
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/arauca_gv
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/arauca_gv
+	$(MAKE) timing-record TIMING_SIGNOFF_RUN=arauca_gv
 
-.PHONY: help bench mutants bench-ci early check-place ci signoff
+.PHONY: help bench mutants bench-ci early check-place ci signoff flow-bumps-check
