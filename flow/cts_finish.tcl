@@ -169,7 +169,9 @@ dict for {inst_name entry} $buffers {
 # The flow buffers no input that the constraints hold by case analysis, such
 # as trst_n in func. An input that reaches any cell other than a buffer gets
 # a buffer beside its pin that takes all of its loads. Later repairs take out
-# buffers that gain no time, so the new one is kept by dont-touch.
+# buffers that gain no time, which once left core_rst_n on an inverter, so
+# the new buffers and those that the flow put on the ports are kept by
+# dont-touch.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach port [get_property $clock sources] {
@@ -190,6 +192,9 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$logic == 0} {
+    foreach iterm $loads {
+      [$iterm getInst] setDoNotTouch 1
+    }
     continue
   }
   set name "port_buffer_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]"
