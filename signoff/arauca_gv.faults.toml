@@ -1,0 +1,62 @@
+# BIST and TAP
+[[fault]]
+patch = "tests/faults/bist_compare_never_fails.patch"
+fails = "bench:run/test=bist_faults"
+
+[[fault]]
+patch = "tests/faults/tap_codes_swapped.patch"
+fails = "bench:run/test=bist_tap"
+
+# scan chains of the routed layout
+# Each build edits the fault copy's routed DEF in place, so the command reads
+# the same file as on the clean copy.
+[[fault]]
+name = "lockup_left_out"
+build = "python3 tests/faults/plant_def.py drop_lockup build/flow/final/arauca_gv.def build/flow/final/arauca_gv.def"
+needs = ["build/flow/final/arauca_gv.def"]
+command = "python3 scripts/check_chains.py build/flow/final/arauca_gv.def"
+says = "0 lockup latches between"
+
+[[fault]]
+name = "chain_long_hop"
+build = "python3 tests/faults/plant_def.py long_hop build/flow/final/arauca_gv.def build/flow/final/arauca_gv.def"
+needs = ["build/flow/final/arauca_gv.def"]
+command = "python3 scripts/check_chains.py build/flow/final/arauca_gv.def"
+says = "FAIL chain 0: hop of"
+
+[[fault]]
+name = "chains_unbalanced"
+build = "python3 tests/faults/plant_def.py unbalanced_chains build/flow/final/arauca_gv.def build/flow/final/arauca_gv.def"
+needs = ["build/flow/final/arauca_gv.def"]
+command = "python3 scripts/check_chains.py build/flow/final/arauca_gv.def"
+says = "differ by more than 2%"
+
+# floorplan
+[[fault]]
+name = "macro_turned"
+build = "python3 tests/faults/plant_def.py turned_macro build/flow/final/arauca_gv.def build/flow/final/arauca_gv.def"
+needs = ["build/flow/final/arauca_gv.def"]
+command = "python3 scripts/check_floorplan.py build/flow/final/arauca_gv.def"
+says = "macro u_bank_5.u_ram is turned (R90)"
+
+[[fault]]
+name = "bank_off_slot"
+build = "python3 tests/faults/plant_def.py bank_off_slot build/flow/final/arauca_gv.def build/flow/final/arauca_gv.def"
+needs = ["build/flow/final/arauca_gv.def"]
+command = "python3 scripts/check_floorplan.py build/flow/final/arauca_gv.def"
+says = "bank u_bank_2.u_ram at (59.00, 14.04) um is off its lane slot"
+
+[[fault]]
+name = "bus_pin_edge"
+build = "python3 tests/faults/plant_def.py bus_pin_edge build/flow/final/arauca_gv.def build/flow/final/arauca_gv.def"
+needs = ["build/flow/final/arauca_gv.def"]
+command = "python3 scripts/check_floorplan.py build/flow/final/arauca_gv.def"
+says = "pin fwb_in_data[100] is on the east edge, not the west"
+
+# threshold mix
+[[fault]]
+name = "slvt_share"
+build = "python3 tests/faults/plant_def.py slvt_share build/flow/final/arauca_gv.def build/flow/final/arauca_gv.def"
+needs = ["build/flow/final/arauca_gv.def"]
+command = "python3 scripts/layout_figures.py build/flow/final/arauca_gv.def"
+says = "FAIL SLVT share 30.0% is over 25.0%"
