@@ -34,19 +34,23 @@ four-state:
 	grep -v 'warning' $(FOUR_STATE_DIR)/run.log
 	cat $(FOUR_STATE_DIR)/time.txt
 
-# the bench's BIST and TAP run on a netlist, the routed one unless NETLIST is given
+# the bench's BIST runs on a netlist, the routed one unless NETLIST is given
 BIST_NETLIST = $(or $(NETLIST),build/flow/final/arauca_gv.v)
 BIST_DIR = $(SIM_DIR)/netlist_bist
+BIST_TESTS = bist_tap bist_faults
 
 netlist-bist:
 	FLOW_HOME=$(FLOW_HOME) scripts/four_state.sh $(BIST_DIR) $(BIST_NETLIST)
-	/usr/bin/time -f '%e s' -o $(BIST_DIR)/time.txt \
-	  timeout $(SIM_TIMEOUT) $(SIM_POPPY) -f $(BIST_DIR)/design.f $(SIM_BENCH) --top arauca_gv_tb +test=bist_tap \
-	  > $(BIST_DIR)/run.log 2>&1 \
-	  || { grep -v 'warning' $(BIST_DIR)/run.log | tail -30; cat $(BIST_DIR)/time.txt; exit 1; }
-	grep -q '^BENCH PASS' $(BIST_DIR)/run.log && ! grep -q 'BENCH FAIL' $(BIST_DIR)/run.log \
-	  || { grep -v 'warning' $(BIST_DIR)/run.log | tail -30; exit 1; }
-	grep -E '^\[|^FIGURE|^BENCH' $(BIST_DIR)/run.log
-	cat $(BIST_DIR)/time.txt
+	for test in $(BIST_TESTS); do \
+	  log=$(BIST_DIR)/$$test.log; \
+	  /usr/bin/time -f '%e s' -o $(BIST_DIR)/$$test.time \
+	    timeout $(SIM_TIMEOUT) $(SIM_POPPY) -f $(BIST_DIR)/design.f $(SIM_BENCH) --top arauca_gv_tb +test=$$test \
+	    > $$log 2>&1 \
+	    || { grep -v 'warning' $$log | tail -30; cat $(BIST_DIR)/$$test.time; exit 1; }; \
+	  grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+	    || { grep -v 'warning' $$log | tail -30; exit 1; }; \
+	  grep -E '^\[|^FIGURE|^BENCH' $$log; \
+	  echo "$$test: $$(cat $(BIST_DIR)/$$test.time)"; \
+	done
 
 .PHONY: four-state netlist-bist
