@@ -76,7 +76,8 @@
       "+test=resets",
       "+test=ahb",
       "+test=bist_tap",
-      "+test=degenerate"
+      "+test=degenerate",
+      "+test=bist_faults"
     ]
   },
   "spec": "doc/interface.rst",

@@ -20,17 +20,6 @@ stdcell=$platform/verilog/stdcell
 mkdir -p "$out_dir"
 out_dir=$(cd "$out_dir" && pwd)
 
-# The kit's RAM models OR each write into the old word. The copies write the
-# word, as the macros do, so that a word written from X becomes known.
-for macro in fakeram_256x64 fakeram7_256x32; do
-    sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
-        "$platform/verilog/$macro.v" > "$out_dir/$macro.v"
-    if ! grep -q 'mem\[addr_in\] <= wd_in;' "$out_dir/$macro.v"; then
-        echo "four_state.sh: write statement of $macro not found in the kit's model" >&2
-        exit 1
-    fi
-done
-
 {
     if [ -z "$netlist" ]; then
         # clock gates and buffers instantiated in the RTL
@@ -39,8 +28,10 @@ done
     else
         echo "$out_dir/cells.v"
     fi
-    echo "$out_dir/fakeram_256x64.v"
-    echo "$out_dir/fakeram7_256x32.v"
+    # the project's RAM models, which include their fault package from the root
+    echo "+incdir+$project"
+    echo "$project/tb/models/fakeram_256x64.sv"
+    echo "$project/tb/models/fakeram7_256x32.sv"
     echo "$project/tb/models/fakeregfile_64x64.sv"
     if [ -z "$netlist" ]; then
         # design.json names the RTL files under rtl/

@@ -1,4 +1,4 @@
-include = ["signoff/arauca_gv.limits.toml", "signoff/arauca_gv.power.toml"]
+include = ["signoff/arauca_gv.limits.toml", "signoff/arauca_gv.power.toml", "signoff/arauca_gv.faults.toml", "signoff/arauca_gv.views.toml"]
 design = "design.json"
 
 # a copy of the flow's final layout can be judged with -D final=FOLDER
@@ -139,9 +139,12 @@ reason = "the fail flags stand still once BIST is done, and the TAP masks them w
 
 [[macro]]
 name = "fakeram_256x64"
+# the project's models write whole words and take the faults that the bench plants
+model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -31,6 +31,7 @@ package agv_model_pkg;
   } agv_hyp_t;
 
   agv_hyp_t  agv_trace [$];
+  agv_hyp_t  agv_drained [$];
   bit [31:0] agv_count_log [256];
 
   localparam bit [7:0]  STATUS_OK       = 8'h00;
@@ -849,6 +850,7 @@ package agv_model_pkg;
     int                    size;
 
     agv_trace.delete();
+    agv_drained.delete();
     agv_count_log = '{default: 32'h0};
     job = '{default: 0};
     job.model = '{default: FP_ZERO};
@@ -872,9 +874,11 @@ package agv_model_pkg;
     job.shift = norm.shift;
     agv_lane_points(norm, load, points);
 
-    // hypothesis loop
+    // hypothesis loop. The solver may have taken the next one or two samples
+    // when the job stops. It finishes them in the drain and drops them, and
+    // PERF_SOLVE counts their solves, so they are drawn and solved too.
     state = cfg.seed == 0 ? SEED_DEFAULT : cfg.seed;
-    for (int j = 0; ; j++) begin
+    for (int j = 0; j < (cfg.max_hyp == 0 ? 1 : cfg.max_hyp); j++) begin
       agv_draw_sample(state, load.n, size, hyp.index);
       sample = '{default: 64'h0};
       for (int i = 0; i < size; i++)
@@ -882,6 +886,13 @@ package agv_model_pkg;
       agv_solve(cfg.model_h, norm, sample, hyp.degenerate, hyp.fp, hyp.bfp);
 
       hyp.count = 0;
+      if (job.hypotheses > 0) begin
+        agv_drained.push_back(hyp);
+        if (agv_drained.size() == 2)
+          break;
+        continue;
+      end
+
       mask = '0;
       if (!hyp.degenerate)
         hyp.count = agv_score(cfg.model_h, norm, hyp.bfp, load.n, points, mask);
@@ -900,10 +911,8 @@ package agv_model_pkg;
         best_fp = hyp.fp;
       end
 
-      if (agv_stop(cfg.model_h, j, job.best_count, load.n, cfg.max_hyp)) begin
+      if (agv_stop(cfg.model_h, j, job.best_count, load.n, cfg.max_hyp))
         job.hypotheses = j + 1;
-        break;
-      end
     end
 
     // finish

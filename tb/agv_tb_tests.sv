@@ -727,6 +727,7 @@
     // a write then a fabric reset, and a core reset in the drain of a loop
     test_write_then_fab_reset();
     test_reset_in_drain();
+    test_release_latency();
 
     // trst_n during a TAP data shift, and a BIST run that survives it
     trst_n = 1;
@@ -786,8 +787,9 @@
   // every sample of an exact scene has a free column before column 8 and
   // finishes sooner than a general sample
   function automatic void check_free_column_solve(string scene);
-    if (last_done_log.general != 0)
-      fail($sformatf("bench error: %s gave %0d samples with no failed column", scene, last_done_log.general));
+    if (last_done_log.general != 0 || last_done_log.drained_general != 0)
+      fail($sformatf("bench error: %s gave %0d samples with no failed column", scene,
+                     last_done_log.general + last_done_log.drained_general));
     if (perf_solve == 0 || perf_solve >= SOLVE_CYCLES_F)
       fail($sformatf("%s: PERF_SOLVE %0d, expected below %0d", scene, perf_solve, SOLVE_CYCLES_F));
   endfunction
@@ -836,6 +838,63 @@
     scene_shift(beats, 40, 0, -17);
     run_job(beats);
     check_model_returned("H shift along y");
+
+    test_drained_solve();
+  endtask
+
+  // An exact forward scene whose counted samples all take a free column, with
+  // one sample drawn after the stop that has none. Every match is an inlier, so
+  // the stopping rule ends the job at a known count, and MAX_HYP leaves one
+  // more sample. The pass of 2,048 matches is longer than a solve, so the
+  // solver has taken that sample when the job stops, and PERF_SOLVE must be
+  // the longest solve.
+  task automatic test_drained_solve();
+    bit [63:0] beats[$];
+    bit [31:0] state;
+    int        index [8];
+    int        hypotheses;
+    bit        used [2048];
+    int        moved;
+    int        partner;
+
+    hypotheses = 1;
+    while (!agv_stop(0, hypotheses - 1, 2048, 2048, 16'd16))
+      hypotheses++;
+    scene_forward(beats, 2048, 61, -33);
+
+    // one match of the drained sample moves by a pixel, and another that no
+    // sample uses moves back, so the truncated centroids stay the focus
+    used = '{default: 0};
+    state = 32'h0000_0E04;
+    for (int j = 0; j < hypotheses; j++) begin
+      agv_draw_sample(state, 2048, 8, index);
+      foreach (index[i])
+        used[index[i]] = 1;
+    end
+    agv_draw_sample(state, 2048, 8, index);
+    moved = -1;
+    foreach (index[i])
+      if (moved < 0 && !used[index[i]])
+        moved = index[i];
+    foreach (index[i])
+      used[index[i]] = 1;
+    partner = 0;
+    while (used[partner])
+      partner++;
+    if (moved < 0) begin
+      fail("bench error: every match of the drained sample is used by a counted one");
+      return;
+    end
+    beats[moved][47:32] = beats[moved][47:32] + 16'd1;
+    beats[partner][47:32] = beats[partner][47:32] - 16'd1;
+
+    configure(0, 24'h000400, 16'(hypotheses + 1), 32'h0000_0E04);
+    run_job(beats);
+    if (last_done_job.hypotheses != hypotheses || last_done_log.general != 0 || last_done_log.drained_general != 1)
+      fail($sformatf("bench error: drained scene with %0d hypotheses, expected %0d, %0d general and %0d general drained",
+                     last_done_job.hypotheses, hypotheses, last_done_log.general, last_done_log.drained_general));
+    else if (perf_solve != SOLVE_CYCLES_F)
+      fail($sformatf("PERF_SOLVE %0d, expected %0d from the sample solved in the drain", perf_solve, SOLVE_CYCLES_F));
   endtask
 
   // the result port stalled for a listed number of cycles after every beat,
@@ -868,8 +927,10 @@
     check_job_registers();
   endtask
 
-  // a write followed by a first beat exactly 40 core cycles after its data
-  // phase, then writes during a job, which change only the next job
+  // writes each followed by a first beat at the settle time that the rules
+  // give, quiet ones at 7 core cycles after the data phase and those after a
+  // core reset at 16 after the release, then writes during a job, which
+  // change only the next job
   task automatic test_config_margin();
     bit [63:0] beats[$];
     bit [63:0] single[$];
@@ -881,6 +942,35 @@
       single.delete();
       single.push_back(pack_exact(trial, -trial, 2 * trial, 5));
       ahb_write(REG_CONFIG, {31'h0, !shadow_model_h});
+      send_set_at_settle(single);
+      wait_results();
+    end
+
+    // writes after a quiet interval, which reach the core within 7 cycles
+    for (int trial = 0; trial < 8; trial++) begin
+      wait_match_ready();
+      core_tick(CONFIG_CYCLES + 4 + trial);
+      single.delete();
+      single.push_back(pack_exact(-trial, trial, 7, 2 * trial));
+      ahb_write(REG_CONFIG, {31'h0, !shadow_model_h});
+      send_set_at_settle(single);
+      wait_results();
+    end
+
+    // after a core reset the configuration comes back by itself within 16 cycles
+    configure(1, 24'h000A00, 16'd3, 32'h0000_4D06);
+    for (int trial = 0; trial < 4; trial++) begin
+      wait_match_ready();
+      core_tick(CONFIG_CYCLES + 4);
+      fab_tick(trial % 2);
+      #(core_period * (0.3 + 0.15 * trial));
+      set_core_reset(0);
+      core_tick(10);
+      #(core_period * 0.5);
+      set_core_reset(1);
+      single.delete();
+      single.push_back(pack_exact(trial, 9, -trial, 4));
+      wait_match_ready();
       send_set_at_settle(single);
       wait_results();
     end
@@ -1018,6 +1108,31 @@
           fail($sformatf("offset %0d: STATUS %h after a BIST start following a core reset in the drain", offsets[k], value));
       end
       run_job(follow);
+    end
+  endtask
+
+  // a release clear of the core_clk edges, at several points of the cycle,
+  // each followed by a set of one match
+  task automatic test_release_latency();
+    real       fractions [5] = '{0.2, 0.35, 0.5, 0.65, 0.8};
+    bit [63:0] single[$];
+    foreach (fractions[k]) begin
+      wait_match_ready();
+      core_tick();
+      #(core_period * 0.4);
+      set_core_reset(0);
+      core_tick(10);
+      #(core_period * fractions[k] - drive_skew);
+      set_core_reset(1);
+      for (int count = 1; count <= 6; count++) begin
+        core_tick();
+        if (match_ready !== (count == 6))
+          fail($sformatf("release %0.2f of a cycle after an edge: match_ready %b after edge %0d, expected a rise on the sixth",
+                         fractions[k], match_ready, count));
+      end
+      single.delete();
+      single.push_back(pack_exact(k, 1, k, 2));
+      run_job(single);
     end
   endtask
 

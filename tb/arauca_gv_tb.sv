@@ -235,16 +235,24 @@ module arauca_gv_tb;
            shadow_max_hyp == MAX_HYP_RESET && shadow_seed == SEED_RESET;
   endfunction
 
-  // a configuration change reaches the core within 40 core cycles
+  // a configuration change reaches the core within 40 core cycles, within 7
+  // when no copy was under way, and within 16 after a core reset
   localparam int CONFIG_CYCLES = 40;
+  localparam int CONFIG_QUIET_CYCLES = 7;
+  localparam int RESEND_CYCLES = 16;
+  realtime config_copy_at = -1.0e6;
 
   function automatic void config_changed();
     config_settled_at = $realtime + 44 * core_period;
   endfunction
 
-  function automatic void config_written(realtime phase_end);
-    if (phase_end + CONFIG_CYCLES * core_period > config_settled_at)
-      config_settled_at = phase_end + CONFIG_CYCLES * core_period;
+  function automatic void config_written(realtime phase_end, bit changed = 1);
+    int cycles;
+    cycles = phase_end - config_copy_at >= CONFIG_CYCLES * core_period ? CONFIG_QUIET_CYCLES : CONFIG_CYCLES;
+    if (phase_end > config_copy_at)
+      config_copy_at = phase_end;
+    if (changed && phase_end + cycles * core_period > config_settled_at)
+      config_settled_at = phase_end + cycles * core_period;
   endfunction
 
   function automatic void shadow_reset_fabric();
@@ -265,8 +273,7 @@ module arauca_gv_tb;
   bit      fab_reset_seen  = 0;
 
   // resets are driven only through these, so that the history is current
-  // after a core reset the fabric sends the configuration again once it sees
-  // the release, about four fab_clk cycles later, so eight are allowed
+  // after a core reset the fabric sends the configuration again by itself
   task automatic set_core_reset(bit level);
     core_rst_n = level;
     core_reset_changed_at = $realtime;
@@ -274,17 +281,20 @@ module arauca_gv_tb;
       core_reset_count++;
       if (!shadow_is_reset())
         config_changed();
-    end else if (!shadow_is_reset()) begin
-      config_written($realtime + 8 * fab_period);
+    end else begin
+      config_copy_at = $realtime + RESEND_CYCLES * core_period;
+      if (!shadow_is_reset() && config_copy_at > config_settled_at)
+        config_settled_at = config_copy_at;
     end
   endtask
 
   // the core may keep the old configuration until 40 core cycles after the release
   task automatic set_fab_reset(bit level);
     fab_rst_n = level;
-    if (!level)
+    if (!level) begin
       shadow_reset_fabric();
-    else
+      config_copy_at = $realtime;
+    end else
       config_written($realtime);
   endtask
 
@@ -369,6 +379,7 @@ module arauca_gv_tb;
     int scored;
     int general;
     int free_column;
+    int drained_general;
     bit model_h;
     int first;
     int number;
@@ -393,10 +404,11 @@ module arauca_gv_tb;
   endfunction
 
   // counts the samples of the last model run whose elimination found eight
-  // pivots before column 8, and those that took an earlier free column. The
-  // free column is the last nonzero entry of the null vector.
+  // pivots before column 8, and those that took an earlier free column, then
+  // apart the samples drawn after the stop that found eight. The free column
+  // is the last nonzero entry of the null vector.
   function automatic void classify_samples(agv_cfg_t cfg, bit [63:0] beats[$],
-                                           output int general, output int free_column);
+                                           output int general, output int free_column, output int drained_general);
     agv_load_t   load;
     agv_norm_t   norm;
     agv_system_t system;
@@ -405,17 +417,20 @@ module arauca_gv_tb;
     bit          degenerate;
     int          size;
     int          last;
+    agv_hyp_t    samples[$];
     general = 0;
     free_column = 0;
+    drained_general = 0;
+    samples = {agv_trace, agv_drained};
     size = cfg.model_h ? 4 : 8;
     agv_load(beats, load);
     if (load.n < size)
       return;
     agv_normalize(load, cfg, norm);
-    foreach (agv_trace[j]) begin
+    foreach (samples[j]) begin
       sample = '{default: 64'h0};
       for (int i = 0; i < size; i++)
-        sample[i] = load.match[agv_trace[j].index[i]];
+        sample[i] = load.match[samples[j].index[i]];
       system = '{default: '{default: FP_ZERO}};
       agv_build_system(cfg.model_h, norm, sample, system);
       agv_eliminate(system, degenerate, x);
@@ -425,7 +440,9 @@ module arauca_gv_tb;
       foreach (x[c])
         if (x[c][30:0] != 0)
           last = c;
-      if (last == 8)
+      if (j >= agv_trace.size())
+        drained_general += last == 8;
+      else if (last == 8)
         general++;
       else
         free_column++;
@@ -452,7 +469,7 @@ module arauca_gv_tb;
     foreach (agv_trace[i])
       if (!agv_trace[i].degenerate)
         tail.scored++;
-    classify_samples(set_config, set_beats, tail.general, tail.free_column);
+    classify_samples(set_config, set_beats, tail.general, tail.free_column, tail.drained_general);
     tail.model_h = set_config.model_h;
     tail.number = agv_trace.size() < LOG_CHECKED ? agv_trace.size() : LOG_CHECKED;
     tail.first = agv_trace.size() - tail.number;
@@ -864,19 +881,19 @@ module arauca_gv_tb;
       if (op.write) begin
         case (word)
           REG_CONFIG: begin
-            if (shadow_model_h != op.wdata[0]) config_written($realtime - drive_skew);
+            config_written($realtime - drive_skew, shadow_model_h != op.wdata[0]);
             shadow_model_h = op.wdata[0];
           end
           REG_THRESHOLD: begin
-            if (shadow_threshold != op.wdata[23:0]) config_written($realtime - drive_skew);
+            config_written($realtime - drive_skew, shadow_threshold != op.wdata[23:0]);
             shadow_threshold = op.wdata[23:0];
           end
           REG_MAX_HYP: begin
-            if (shadow_max_hyp != op.wdata[15:0]) config_written($realtime - drive_skew);
+            config_written($realtime - drive_skew, shadow_max_hyp != op.wdata[15:0]);
             shadow_max_hyp = op.wdata[15:0];
           end
           REG_SEED: begin
-            if (shadow_seed != op.wdata) config_written($realtime - drive_skew);
+            config_written($realtime - drive_skew, shadow_seed != op.wdata);
             shadow_seed = op.wdata;
           end
           REG_IRQ_ENABLE: begin
@@ -1478,6 +1495,7 @@ module arauca_gv_tb;
   endfunction
 
   `include "agv_tb_tests.sv"
+  `include "agv_tb_bist_faults.sv"
 
   // watchdog, in simulated time
   realtime watchdog_ns = 1000000;
@@ -1509,6 +1527,7 @@ module arauca_gv_tb;
       "ahb":        test_ahb();
       "bist_tap":   test_bist_tap();
       "degenerate": test_degenerate();
+      "bist_faults": test_bist_faults();
       default:      fail({"unknown test ", test_name});
     endcase
     core_tick(20);

@@ -1,3 +1,5 @@
+`include "tb/models/agv_fault_pkg.svh"
+
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        wclk,
@@ -11,11 +13,15 @@ module fakeregfile_64x64 (
 );
 
   logic [63:0] mem [64];
+  int          model;
+
+  initial model = agv_fault_pkg::attach($sformatf("%m"));
 
   // a bit is written where its mask bit is 1
   always_ff @(posedge wclk) begin
     if (wen_in) begin
-      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      mem[waddr_in] <= agv_fault_pkg::written(model, 8'(waddr_in), mem[waddr_in],
+                                              (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in));
     end
   end
 
@@ -23,7 +29,7 @@ module fakeregfile_64x64 (
   // output is undefined as in the kit's other RAM models
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      rdata_out <= agv_fault_pkg::sensed(model, 8'(raddr_in), mem[raddr_in]);
     end else begin
       rdata_out <= 'x;
     end
