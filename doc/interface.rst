@@ -79,10 +79,12 @@ before the stated first cycle.
        and ``test_mode`` to 0. A BIST run already started continues.
 
 A transfer on a port in the first cycle after its domain's reset ends is
-accepted normally: ``match_ready`` rises at the earliest on the fourth
-``core_clk`` edge after ``core_rst_n`` rises and is then a normal ready, and
-the AHB slave answers a transfer whose address phase is the first cycle after
-``fab_rst_n`` rises.
+accepted normally, and the AHB slave answers a transfer whose address phase is
+the first cycle after ``fab_rst_n`` rises. When ``core_rst_n`` rises at least
+0.2 ns away from every ``core_clk`` edge, ``match_ready`` rises on exactly the
+sixth ``core_clk`` edge after the release (four synchronizer flops, the unit's
+registered copy of the reset, then the port register) and is then a normal
+ready. A release closer to an edge can add one cycle.
 
 Ports
 -----
@@ -335,8 +337,18 @@ Configuration (CONFIG, THRESHOLD, MAX_HYP, SEED) is copied to the core after
 every write and after each reset. A job uses the copy that the core holds
 when its first beat is taken. A write reaches the core within 40
 ``core_clk`` cycles after its data phase, so software that waits that long
-before the first beat of a set knows which values the set uses. A write during
-a job affects only later jobs.
+before the first beat of a set knows which values the set uses. A write
+that follows no other configuration write and no reset release within 40
+``core_clk`` cycles finds no copy under way and reaches the core within 7
+``core_clk`` cycles after its data phase. A write during a job affects only
+later jobs.
+
+After a core reset the slave sends the configuration it holds again by
+itself, so software need not write it again. The copy reaches the core within
+16 ``core_clk`` cycles after ``core_rst_n`` rises, which is later than the rise
+of ``match_ready``. A set whose first beat is taken before then uses the reset
+values, so software that needs its own configuration offers the first beat no
+earlier than 16 cycles after the release.
 
 Core-side registers
 ~~~~~~~~~~~~~~~~~~~
@@ -398,7 +410,8 @@ Core-side registers
      - RO
      - [15:0] longest solve of the last job, in ``core_clk`` cycles from the
        solver taking the first beat of a sample to its model being valid for
-       the lanes
+       the lanes. Samples that the solver takes before the job stops and
+       finishes in the drain count, although their models are dropped
    * - 0x04C
      - PERF_PASS
      - RO
@@ -469,7 +482,9 @@ at ``core_clk``, about 2,600 cycles. Each macro is tested over its own depth
 the banks ``u_bank_0`` to ``u_bank_7``, 8 ``u_scratch``, 9 ``u_count_log``,
 10 ``u_mask_store``. A macro fails when any read differs from the expected
 word, and its first failing address is the address of its first such read in
-test order.
+test order. The scratch macro takes only the addresses below 64, so its
+descending elements start at 63. The first failing address of a macro that
+passes reads 0, and so do the bits of BIST_FAIL and BIST_ADDR2 above macro 10.
 
 BIST is started by a write of BIST_CTRL or by the TAP's BIST instruction. The
 start is granted only when the engine is idle: no set loading, no job running

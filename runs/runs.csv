@@ -34,3 +34,4 @@ rebuild_content_grt_change,71aad3e,rebuild,,,,,,,,M6-M7 adjustment 0.1 to 0.15; 
 rebuild_content_grt_revert,71aad3e,gds,0.0688,0.0,-0.0019,1,0,16193,67532,change reverted; the same five stages ran again (2:33) and gave the databases of rebuild_content_spare_hook
 rebuild_content_no_spares,71aad3e,gds,0.0413,0.0,0.0143,3,0,16206,67792,same flow with the stitch alone after global placement; reproduces route_07_electrical
 rebuild_content_hold_margin,71aad3e,gds,0.0447,0.0,0.0108,1,0,16352,69401,spares with HOLD_SLACK_MARGIN 20 through FLOW_ARGS; hold met in every mode with 1817 more hold buffers
+mutants_02,fa0835f,mutants,,,,,,,,working tree; 28 of 30 and 18 of 20 in control caught; copy_dirty and u_core_rst.meta killed by new ahb and resets checks; four survivors left with their proofs inconclusive or not run
