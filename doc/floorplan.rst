@@ -305,7 +305,8 @@ has. SE is on ``scan_en`` and SI is looped back from the flop's own QN until
 the chains are stitched in placement order. On the two-lane netlist the taps
 and the swap add 880 um2, 11% of the cell area, which raises utilization
 from 54% to 57%. Repair during placement brings it to 59%, and the clock
-trees, the chains and the repairs after them to 61.2% on the routed layout.
+trees, the chains, the spare cells and the repairs after them to 62.0% on the
+routed layout of signoff_03 (``scripts/layout_figures.py``).
 
 Spare cells
 -----------
@@ -411,7 +412,9 @@ The flow stops with an error on:
 - a supply pin on no net, or a supply shape cut off from the grid
 - a register outside the TAP and the reset synchronizers left without scan
 
-``scripts/check_floorplan.py`` reads a placed DEF and holds it to the
-floorplan: the settings above, aspect ratio, utilization from 54% to 72%,
-the halos, the pin edges and the paired bus pins, bank orientation, pin
-layers up to M7, and ``scan_en`` on every SE pin through its buffer tree.
+``scripts/check_floorplan.py`` reads a placed or routed DEF and holds it to
+the floorplan: the settings above, aspect ratio, utilization from 54% to
+72% (fill and decap cells left out), the halos, the pin edges and the
+paired bus pins, bank orientation, each bank at its lane slot, pin layers
+up to M7, and ``scan_en`` on every SE pin through its buffer tree. It exits
+non-zero on a miss and on a missing or unreadable DEF, LEF or settings file.
