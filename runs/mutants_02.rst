@@ -40,13 +40,13 @@ Survivors
        ``J_DRAIN`` and on the tracker's buffers, which are empty after a
        reset, and the unchanged design holds it at 1 between any two jobs
        anyway. The next ``job_start`` clears it in both designs.
-     - survives; proof not run
+     - survives; proof inconclusive
    * - ``u_ctrl.model_shown`` stuck at 0
      - No port behaviour found. The solver keeps ``smp_ready`` low while its
        model waits for the tracker, so no sample start is pushed between the
        rise of ``sol_valid`` and the transfer. The extra pops of the mutant
        therefore find the start-time queue empty.
-     - survives; proof not run
+     - survives; proof inconclusive
    * - ``S_LOAD`` case match stuck at 1 in ``u_solver.free_valid``
      - No port behaviour found. In the mutated netlist the ``S_DECIDE`` arm
        keeps its priority, and the ``S_LOAD`` arm only clears the flag when
@@ -54,7 +54,7 @@ Survivors
        repeated set of the ``degenerate`` run gave the same packets, count
        log and PERF_SOLVE (117 cycles) with and without the mutant in the
        mutated bench of the earlier check.
-     - survives; proof not run
+     - survives; proof inconclusive
    * - ``u_mask_store.held_data[28]`` stuck at 0
      - No port behaviour found. The streamer samples the mask store only in
        the cycle after its own read, where ``read_done`` selects the macro
@@ -76,7 +76,18 @@ relation between the registers, and no trace that shows a difference at a
 port (3,542 registers of the reference stayed unknown).
 
 No counterexample was found, and no proof either, so the mutant is not
-retired. The other three patches were not run. Each of the four rests on an
+retired. The other three patches were then run at commit ``4b6a54f`` with
+one thread and a budget of 3,600 s each
+(``make mutant-proof-NAME MUTANT_THREADS=1 MUTANT_WALL_S=3600``). Each
+ended without a verdict (exit 2) after about 2,550 s, with the same
+diagnosis: no relation between the registers was found, no trace showed a
+difference at a port, and 5,100 to 6,400 registers of the reference stayed
+unknown::
+
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 2522 s; no-proof no relation between the registers was found
+
+So none of the four survivors is proved equivalent, and none has a test that
+kills it. Each of the four rests on an
 invariant of the control logic around it (no packer write during a packet,
 no sample start while a model waits, ``beat_full`` only in ``S_LOAD``, the
 flag idle outside a loop), which a proof has to find or be given as a hint.

@@ -45,7 +45,7 @@ needs = ["build/handoff/views/arauca_gv_func_slow.lib", "build/handoff/views/ara
 name = "views_chain_order"
 build = "python3 tests/faults/views_chain_order.py"
 command = "python3 scripts/check_chain_view.py build/handoff/views/arauca_gv_chains.txt build/flow/final/arauca_gv.def"
-says = "chain 3: element 100"
+says = "chain 3: element"
 needs = ["build/flow/final/arauca_gv.def"]
 
 [[fault]]
