@@ -21,7 +21,8 @@ HOLD_STAGES = 2        # logic depth in hold, at most this many logic cells
 
 # An extraction of another layout leaves drivers without parasitics, or with
 # only part of them. The flow's own extraction leaves about 200, the unloaded
-# CON and SN outputs of the adder cells.
+# CON and SN outputs of the adder cells. The open outputs of the spare cells
+# are taken off the count in the session.
 UNANNOTATED_DRIVERS = 500
 PARTIAL_DRIVERS = 0
 

@@ -20,6 +20,20 @@ read_spef $::env(TIMING_SPEF)
 with_output_to_variable annotation {report_parasitic_annotation}
 regexp {(\d+) unannotated drivers} $annotation -> unannotated
 regexp {(\d+) partially unannotated drivers} $annotation -> partial
+
+# spare cells drive open outputs, which carry no parasitics
+set open_spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && ([$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] == 1)} {
+      incr open_spares
+    }
+  }
+}
+set unannotated [expr {max(0, $unannotated - $open_spares)}]
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
