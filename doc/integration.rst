@@ -237,8 +237,8 @@ gives under Power grid. Over one instance that places the bumps below.
 
 The specification limits the static drop to 3% per rail at 1.25 times peak
 load, held as 2.4% at the peak workload. The drops of the block and of the
-chip add. With the bumps above, sign-off's analysis of route_07_electrical
-reads a worst drop of 1.06% (7.44 mV on ``VSS`` at 66.1 mW), from the bumps
+chip add. With the bumps above, sign-off's analysis of signoff_03 reads a
+worst drop of 1.06% (7.44 mV at 65.9 mW on the workload run), from the bumps
 down to the cells, so the chip's grid, bumps and package must hold their own
 drop at the bumps within the remaining 1.34% at that workload. A different
 bump array or pad size needs the block's analysis again, and the chip's

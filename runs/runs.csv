@@ -34,4 +34,7 @@ rebuild_content_grt_change,71aad3e,rebuild,,,,,,,,M6-M7 adjustment 0.1 to 0.15; 
 rebuild_content_grt_revert,71aad3e,gds,0.0688,0.0,-0.0019,1,0,16193,67532,change reverted; the same five stages ran again (2:33) and gave the databases of rebuild_content_spare_hook
 rebuild_content_no_spares,71aad3e,gds,0.0413,0.0,0.0143,3,0,16206,67792,same flow with the stitch alone after global placement; reproduces route_07_electrical
 rebuild_content_hold_margin,71aad3e,gds,0.0447,0.0,0.0108,1,0,16352,69401,spares with HOLD_SLACK_MARGIN 20 through FLOW_ARGS; hold met in every mode with 1817 more hold buffers
-mutants_02,fa0835f,mutants,,,,,,,,working tree; 28 of 30 and 18 of 20 in control caught; copy_dirty and u_core_rst.meta killed by new ahb and resets checks; four survivors left with their proofs inconclusive or not run
+mutants_02,fa0835f,mutants,,,,,,,,working tree; 28 of 30 and 18 of 20 in control caught; copy_dirty and u_core_rst.meta killed by new ahb and resets checks; four survivors left whose equivalence proofs ended inconclusive
+route_08_spares_hold,fa0835f,gds,0.0412,0.0,0.0057,,0,9773.7,71396,spares; SLVT flops and latches barred; hold repaired to 25 ps after global routing; input buffers kept by dont-touch after a first try left core_rst_n on an inverter; sign-off slack and electrical pass on it
+signoff_03_first,4b6a54f,sign-off,,,,,,,71396,make signoff in a fresh clone stopped 25 min into the sign-off run after crossings failed on chain 3 ending on a fab_clk flop at scan_out[3]; listed as a crossing of scheme other
+signoff_03,0d95481,sign-off,0.0412,0.0,0.0057,,0,9773.7,71396,make signoff in a fresh clone with an empty build folder; 29 checks passed and faults failed on one entry whose expected message named the old layout's element index; figures recorded in runs/signoff.csv
