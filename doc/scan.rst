@@ -230,6 +230,18 @@ of these rules is broken.
      - followed by a flop, never by a lockup latch or the port, and at
        least one scan flop matched by the name rule
 
+The check, like ``scripts/write_chains.py``, exits non-zero on a missing or
+unreadable DEF or LEF, an unparsed line, a master without a LEF or a layout
+with no chain.
+
+A chain may end on a ``fab_clk`` flop, since ``scan_out`` takes no lockup
+latch. Its path to ``scan_out``, whose budget is taken against
+``core_clk``, is then a crossing, and the sign-off configuration lists it
+with its reason: in shift the tester drives both clocks from one source and
+the SDC times the path with the chain, and outside shift ``scan_out``
+carries no data. On the layout of signoff_03 this is chain 3, which ends on
+``u_fwb_east.out_data[28]``.
+
 The scan shift simulation (``tests/scan_shift_tb.sv``) runs on the layout's
 netlist with the kit's cell models. ``scripts/scan_shift_sim.py`` gives every
 cell model the low-, regular- and super-low-threshold names, and gives the
@@ -405,6 +417,10 @@ check failed. The chosen cuts give 16 chains of 628 to 632 flops there, with
 a longest hop of 25.8 um, 12 lockup latches and no chain with more than two
 changes. The chain check, the shift simulation, the equivalence proof and
 the early sign-off run pass on that placement too.
+
+On the layout of signoff_03, with the spare cells placed and the flops
+kept off SLVT, the stitch gives 16 chains of 623 to 634 flops (1.8% apart)
+with 6 lockup latches, and the routed layout has a longest hop of 26.4 um.
 
 The chain check was also run on altered copies of stitched placements, and
 failed on each as it should: with one flop moved 40 um east (hops of 41.4
