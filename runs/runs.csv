@@ -38,3 +38,5 @@ mutants_02,fa0835f,mutants,,,,,,,,working tree; 28 of 30 and 18 of 20 in control
 route_08_spares_hold,fa0835f,gds,0.0412,0.0,0.0057,,0,9773.7,71396,spares; SLVT flops and latches barred; hold repaired to 25 ps after global routing; input buffers kept by dont-touch after a first try left core_rst_n on an inverter; sign-off slack and electrical pass on it
 signoff_03_first,4b6a54f,sign-off,,,,,,,71396,make signoff in a fresh clone stopped 25 min into the sign-off run after crossings failed on chain 3 ending on a fab_clk flop at scan_out[3]; listed as a crossing of scheme other
 signoff_03,0d95481,sign-off,0.0412,0.0,0.0057,,0,9773.7,71396,make signoff in a fresh clone with an empty build folder; 29 checks passed and faults failed on one entry whose expected message named the old layout's element index; figures recorded in runs/signoff.csv
+signoff_04_partial,4431ac2,sign-off,,,,,,,71396,release run in the clone of signoff_03 with every flow stage kept by its stamp; stopped after 33 min and 16 passed checks to free memory for signoff_05
+signoff_05,61895ea,sign-off,0.0412,0.0,0.0057,,0,9773.7,71396,make signoff with --release in a fresh clone with an empty build folder; same layout as signoff_03 by hash; SIGNOFF PASS with 31 checks; release 1.0
