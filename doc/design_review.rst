@@ -171,3 +171,33 @@ them.
      - ``bist_mode`` has no case analysis in the ``bist`` mode, so the path
        from the busy register through the collar selects is timed at 1.25 ns.
      - sign-off: slack in ``bist``
+
+Changes after the RTL freeze
+----------------------------
+
+The RTL was frozen at ``3dbef1b``. One change has been made since, for the
+reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - A BIST start that reaches the controller in the cycle in which it
+       issues a result packet is granted, because the packet streamer leaves
+       idle only at the next edge. BIST then owns the macros while the packet
+       is streamed, so the mask beats carry BIST data and the mask store is
+       overwritten. The invariant proof of the mask-store mutant found it
+       (the proof on the frozen RTL failed at step 36 with a BIST grant in
+       the cycle of a short set's packet start; see the mutants_03 run
+       record).
+     - serious
+     - ``result_start`` counts as a pending packet in the controller's idle
+       term, so such a start is refused, as the interface chapter asks.
+     - ``test=ahb`` (BIST start swept across the end of a job) and the
+       mask-store invariant proof

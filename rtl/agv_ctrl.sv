@@ -506,7 +506,9 @@ module agv_ctrl #(
   assign bist_ack = tap_request;
   assign ahb_start = creg_req && creg_write && creg_addr == 6'd11 && creg_wdata[0];
   assign start_request = tap_edge || ahb_start;
-  assign engine_idle = !set_loading && !set_held && job_state == J_IDLE && !streaming && !bist_hold && !bist_busy;
+  // result_start counts as a pending packet: in its cycle the tracker has not yet left ST_IDLE
+  assign engine_idle = !set_loading && !set_held && job_state == J_IDLE && !result_start && !streaming
+                       && !bist_hold && !bist_busy;
   assign grant = start_request && engine_idle && !first_beat;
   assign bist_block = grant || bist_hold;
 
