@@ -13,7 +13,7 @@ everything else is kept by hand.
 
 .. generated: run
 
-The figures in this chapter come from the routed layout of run signoff_03 (commit ``fa0835f``) and from the views written from it.
+The figures in this chapter come from the routed layout of run signoff_06 (commit ``6238e46``) and from the views written from it.
 
 .. end generated
 
@@ -63,13 +63,13 @@ the parasitics are large and are built, not committed.
      - 129.5
    * - ``arauca_gv_<mode>_<corner>.lib``
      - 10
-     - 1,495.3 to 1,669.7
+     - 1,476.7 to 1,650.8
    * - ``arauca_gv_<mode>.sdc``
      - 5
      - 2.8 to 3.1
    * - ``arauca_gv_chains.txt``
      - 1
-     - 371.6
+     - 371.7
    * - ``arauca_gv_tap.txt``
      - 1
      - 1.0
@@ -119,9 +119,9 @@ Outline and pins
    * - Quantity
      - Value
    * - width by height
-     - 197.134 um by 142.047 um
+     - 197.183 um by 142.082 um
    * - area
-     - 28,002 um2
+     - 28,016 um2
    * - signal pins
      - 786
    * - supply pins
@@ -264,19 +264,19 @@ registers, as the ``func`` models state them for a clock transition of 0 ps.
      - Tree, fast (ps)
    * - ``core_clk``
      - south
-     - 10.15
-     - 170.1 to 231.6
-     - 112.5 to 142.9
+     - 12.79
+     - 169.6 to 242.4
+     - 119.4 to 145.6
    * - ``fab_clk``
      - north
-     - 6.00
-     - 198.2 to 231.8
-     - 123.6 to 144.6
+     - 5.69
+     - 216.3 to 247.8
+     - 129.9 to 151.0
    * - ``tck``
      - north
-     - 8.06
-     - 66.8 to 72.1
-     - 41.5 to 45.1
+     - 9.73
+     - 57.5 to 63.9
+     - 37.6 to 41.3
 
 .. end generated
 
@@ -294,25 +294,25 @@ given in the specification under Clocks and modes.
      - ``fab_clk``, slow / fast (ps)
      - ``tck``, slow / fast (ps)
    * - ``func``
-     - 1,159.0 / 664.4
-     - 708.3 / 392.6
-     - 640.7 / 372.4
+     - 1,142.3 / 691.7
+     - 652.1 / 365.1
+     - 686.8 / 435.6
    * - ``shift``
-     - 1,291.7 / 664.4
-     - 708.3 / 392.6
-     - 640.7 / 372.4
+     - 1,293.9 / 647.8
+     - 652.1 / 365.1
+     - 686.8 / 435.6
    * - ``capture``
-     - 1,159.0 / 664.4
-     - 708.3 / 392.6
-     - 640.7 / 372.4
+     - 1,142.3 / 647.8
+     - 652.1 / 365.1
+     - 686.8 / 435.6
    * - ``bist``
-     - 1,159.0 / 664.4
-     - 708.3 / 392.6
-     - 640.7 / 372.4
+     - 1,142.3 / 691.7
+     - 652.1 / 365.1
+     - 686.8 / 435.6
    * - ``jtag``
-     - 1,159.0 / 664.4
-     - 708.3 / 392.6
-     - 640.7 / 372.4
+     - 1,142.3 / 691.7
+     - 652.1 / 365.1
+     - 686.8 / 435.6
 
 .. end generated
 
@@ -489,79 +489,79 @@ is clocked like the flop before it and adds no shift cycle.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 628
+     - 623
      - 0
      - ``core_clk``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 628
-     - 0
-     - ``core_clk``
+     - 634
+     - 1
+     - ``fab_clk`` then ``core_clk``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 623
+     - 626
      - 0
      - ``core_clk``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - 634
-     - 2
-     - ``fab_clk`` then ``core_clk`` then ``fab_clk``
+     - 0
+     - ``core_clk``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 634
+     - 628
      - 0
      - ``core_clk``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 634
+     - 631
      - 0
      - ``core_clk``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 628
-     - 0
-     - ``core_clk``
+     - 634
+     - 2
+     - ``core_clk`` then ``fab_clk`` then ``core_clk``
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - 628
-     - 0
-     - ``core_clk``
+     - 2
+     - ``core_clk`` then ``fab_clk`` then ``core_clk``
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
      - 623
-     - 1
-     - ``fab_clk`` then ``core_clk``
+     - 0
+     - ``core_clk``
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
-     - 634
-     - 2
-     - ``core_clk`` then ``fab_clk`` then ``core_clk``
+     - 623
+     - 0
+     - ``core_clk``
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
-     - 628
+     - 623
      - 0
      - ``core_clk``
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
-     - 628
-     - 0
-     - ``core_clk``
+     - 634
+     - 2
+     - ``core_clk`` then ``fab_clk`` then ``core_clk``
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
-     - 623
+     - 628
      - 0
      - ``core_clk``
    * - 13
@@ -573,13 +573,13 @@ is clocked like the flop before it and adds no shift cycle.
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
-     - 634
+     - 628
      - 1
      - ``fab_clk`` then ``core_clk``
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
-     - 624
+     - 634
      - 0
      - ``core_clk``
 

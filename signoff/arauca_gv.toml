@@ -134,12 +134,6 @@ reason = "core registers held while the fabric takes them under the synchronized
 
 [[crossing]]
 scheme = "other"
-from = ["u_fwb_east.out_data[28]"]
-to = ["scan_out"]
-reason = "the stitch ends chain 3 on this fabric-bus flop; in shift the tester drives core_clk and fab_clk from one source and the SDC times the path with the chain, and outside shift scan_out carries no data"
-
-[[crossing]]
-scheme = "other"
 from = ["u_bist.fail"]
 reason = "the fail flags stand still once BIST is done, and the TAP masks them with its synchronized done flag, so a capture sees either zeros or the final flags"
 
