@@ -280,6 +280,9 @@
     // BIST start against the first beat of a set
     test_bist_against_first_beat();
 
+    // BIST start against the end of a packet
+    test_bist_against_packet();
+
     // core-side registers answer ERROR during a core reset
     core_tick();
     #(core_period * 0.43);
@@ -413,6 +416,208 @@
     note($sformatf("BIST start against a first beat: %0d refused, %0d granted", refused_count, granted_count));
     if (refused_count == 0 || granted_count == 0)
       fail("the sweep did not reach both outcomes of a BIST start against a first beat");
+  endtask
+
+  // port times and outcome of one job of the packet sweep
+  realtime trial_drive_at;
+  realtime trial_start_at;
+  realtime trial_header_at;
+  realtime trial_end_at;
+  realtime trial_fall_at;
+  bit      trial_granted;
+  bit      trial_done_flag;
+
+  // Runs one job and, with write set, a BIST_CTRL write whose address phase
+  // falls in the middle of core cycle offset, counted from the header edge.
+  // The set is driven from a chosen fab_clk edge, so that the clocks meet in
+  // the same phase in every trial and the start takes the same number of
+  // cycles to cross.
+  task automatic packet_trial(bit [63:0] beats[$], bit write, int header_cycles, int offset);
+    realtime   band;
+    realtime   target;
+    int        delay = 1;
+    int        steps = 0;
+    int        tries = 0;
+    bit        placed = 0;
+    bit        written = 0;
+    bit [31:0] value;
+
+    band = 0.1 * core_period;
+    wait_match_ready();
+    while (!placed && tries < 1000) begin
+      fab_tick();
+      tries++;
+      for (int p = 1; p <= 2 && !placed; p++) begin
+        trial_drive_at = core_edge_at + p * core_period;
+        target = trial_drive_at + (header_cycles + offset + 0.5) * core_period;
+        steps = int'($ceil((target - band - fab_edge_at) / fab_period));
+        trial_start_at = fab_edge_at + steps * fab_period;
+        delay = p;
+        placed = !write || (steps >= 1 && trial_start_at <= target + band);
+      end
+    end
+    if (!placed) begin
+      fail($sformatf("bench error: no fab_clk edge in the middle of core cycle %0d relative to the header", offset));
+      return;
+    end
+
+    trial_header_at = -1;
+    trial_end_at = -1;
+    trial_fall_at = -1;
+    fork
+      begin
+        core_tick(delay);
+        send_set(beats);
+      end
+      begin
+        if (write) begin
+          fab_tick(steps - 1);
+          ahb_write(REG_BIST_CTRL, 32'h1);
+        end
+        written = 1;
+      end
+      begin
+        int sets_before;
+        int settle = 0;
+        bit armed = 0;
+        bit last_taken = 0;
+        sets_before = sets_taken;
+        for (int cycle = 0; cycle < 400000 && settle < 4; cycle++) begin
+          core_tick();
+          if (last_taken && trial_end_at < 0)
+            trial_end_at = core_edge_at;
+          if (result_valid === 1'b1 && trial_header_at < 0)
+            trial_header_at = core_edge_at;
+          if (armed && match_ready !== 1'b1 && trial_fall_at < 0)
+            trial_fall_at = core_edge_at;
+          armed |= sets_taken != sets_before && match_ready === 1'b1;
+          last_taken = result_valid === 1'b1 && result_ready && result_last === 1'b1;
+          if (trial_end_at >= 0 && written)
+            settle++;
+        end
+      end
+    join
+    if (trial_end_at < 0) begin
+      fail("result packet of the sweep job not complete");
+      return;
+    end
+    if (!write)
+      return;
+    if (int'((trial_header_at - trial_drive_at) / core_period) != header_cycles)
+      fail($sformatf("bench error: header %0.3f ns after the set was driven, %0d core cycles in the reference job",
+                     trial_header_at - trial_drive_at, header_cycles));
+
+    // a refused start changes nothing but the refused flag
+    core_read(REG_STATUS, value);
+    trial_granted = !value[5];
+    if (trial_granted) begin
+      if (trial_fall_at < 0)
+        fail($sformatf("offset %0d: BIST start granted, but match_ready did not fall", offset));
+      while (value[3]) begin
+        fab_tick(50);
+        core_read(REG_STATUS, value);
+      end
+      if (value[5:4] !== 2'b01)
+        fail($sformatf("offset %0d: STATUS %h after the BIST run, expected done", offset, value));
+      core_read(REG_BIST_FAIL, value);
+      if (value[10:0] !== 0)
+        fail($sformatf("offset %0d: BIST_FAIL %h on good macros", offset, value));
+      trial_done_flag = 1;
+    end else begin
+      if (trial_fall_at >= 0)
+        fail($sformatf("offset %0d: BIST start refused, yet match_ready fell %0.3f ns after the header",
+                       offset, trial_fall_at - trial_header_at));
+      if (value[4:0] !== {trial_done_flag, 4'b0000} || value[15:8] !== last_done_job.status ||
+          value[31:16] !== 16'(finished_jobs))
+        fail($sformatf("offset %0d: STATUS %h after a refused start, expected done %b, status %0d and %0d jobs",
+                       offset, value, trial_done_flag, last_done_job.status, finished_jobs));
+    end
+  endtask
+
+  // A BIST start swept across the end of a job, one core cycle later in each
+  // trial. The packet is issued two cycles before its header leaves the port,
+  // so the sweep begins with starts that reach the controller four cycles
+  // before the header, and it ends at the first start granted after the packet.
+  task automatic test_bist_against_packet();
+    bit [63:0] beats[$];
+    bit [31:0] value;
+    int        ready_before;
+    int        header_cycles;
+    int        end_cycle;
+    int        latency;
+    int        grant;
+    int        arrival;
+    int        first_offset;
+    int        refused_count = 0;
+    int        granted_count = 0;
+    bit        complete = 0;
+
+    // every fifth match an outlier, so that the mask beat holds ones and zeros
+    for (int i = 0; i < 40; i++) begin
+      int x, y;
+      x = (i * 211) % 1151 - 575;
+      y = (i * 97) % 661 - 330;
+      if (i % 5 == 2)
+        beats.push_back(pack_exact(x, y, 300 - x / 2, y / 3 - 90));
+      else
+        beats.push_back(pack_exact(x, y, x + 9, y - 4));
+    end
+    ready_before = ready_percent;
+    ready_percent = 100;
+    configure(1, 24'h000400, 16'd1, 32'h0000_B157);
+    while ($realtime < config_settled_at)
+      core_tick();
+    core_read(REG_BIST_CTRL, value);
+    trial_done_flag = value[1];
+
+    // reference job
+    packet_trial(beats, 0, 0, 0);
+    header_cycles = int'((trial_header_at - trial_drive_at) / core_period);
+    end_cycle = int'((trial_end_at - trial_header_at) / core_period);
+    if (last_done_job.status != STATUS_OK || last_packet.size() != 7 || last_packet[6] == 0 ||
+        last_packet[6] == 64'hFF_FFFF_FFFF)
+      fail($sformatf("bench error: sweep job gave status %0d and %0d beats, mask %h",
+                     last_done_job.status, last_packet.size(), last_packet.size() > 6 ? last_packet[6] : 64'h0));
+    note($sformatf("packet sweep: header %0d core cycles after the set is driven, last beat %0d after the header",
+                   header_cycles, end_cycle));
+
+    // a start well after the packet gives the cycles that it takes to cross
+    packet_trial(beats, 1, header_cycles, end_cycle + 20);
+    if (!trial_granted || trial_fall_at < 0) begin
+      fail("BIST start after the packet was not granted");
+      ready_percent = ready_before;
+      return;
+    end
+    latency = int'((trial_fall_at - trial_header_at) / core_period) - 1 - (end_cycle + 20);
+
+    first_offset = -4 - latency;
+    for (int offset = first_offset; !complete; offset++) begin
+      if (offset > end_cycle - latency + 4) begin
+        fail("no BIST start was granted in the four cycles after the packet");
+        break;
+      end
+      packet_trial(beats, 1, header_cycles, offset);
+      arrival = offset + latency;
+      if (trial_granted) begin
+        granted_count++;
+        grant = int'((trial_fall_at - trial_header_at) / core_period) - 1;
+        complete = grant >= end_cycle;
+        if (grant < end_cycle)
+          fail($sformatf("BIST granted in core cycle %0d relative to the header, %s %0d",
+                         grant, "before the last beat of the packet was taken in cycle", end_cycle));
+        else if (grant != arrival)
+          fail($sformatf("bench error: start granted in cycle %0d relative to the header, the crossing gave cycle %0d",
+                         grant, arrival));
+      end else begin
+        refused_count++;
+        if (arrival >= end_cycle)
+          fail($sformatf("BIST start reaching the core in cycle %0d relative to the header refused, %s %0d",
+                         arrival, "after the packet ended in cycle", end_cycle));
+      end
+    end
+    note($sformatf("BIST start against the end of a packet: %0d refused, %0d granted, %s %0d relative to the header",
+                   refused_count, granted_count, "the first reaching the core in cycle", first_offset + latency));
+    ready_percent = ready_before;
   endtask
 
   // BIST over AHB and over the TAP, and the TAP instructions
