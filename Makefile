@@ -22,6 +22,7 @@ help:
 	@echo "make bench        lock, design and testbench checks"
 	@echo "make mutants      mutation run of the testbench"
 	@echo "make mutant-proofs  equivalence of each mutant in tests/mutants with the RTL"
+	@echo "make mutant-invariants  the invariant of each surviving mutant (formal/) proved on the RTL"
 	@echo "make synth        synthesis (build/synth)"
 	@echo "make flow-place   floorplan, grid, scan, spares and placement (build/flow)"
 	@echo "make early        constraints and taps on the placed layout"
@@ -41,6 +42,24 @@ mutants:
 
 bench-ci:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench_ci
+
+# Surviving mutants: the invariant that keeps each one equal to the RTL,
+# proved on the RTL, and a two-design miter of a mutant with the RTL. The
+# fault run plants the BIST race of R19 back and must fail.
+MUTANT_INVARIANTS := $(basename $(notdir $(wildcard formal/*.sv)))
+MUTANT_PROOF_S ?= 1800
+
+mutant-invariant-%:
+	scripts/mutant_invariant.sh $* $(BUILD)/formal/$* $(MUTANT_PROOF_S)
+
+mutant-invariants: $(addprefix mutant-invariant-,$(MUTANT_INVARIANTS))
+
+mutant-invariant-fault:
+	scripts/mutant_invariant.sh held_data $(BUILD)/formal/fault_bist_race $(MUTANT_PROOF_S) \
+	  tests/faults/bist_race.patch; test $$? -eq 1
+
+mutant-miter-%:
+	scripts/mutant_miter.sh tests/mutants/$*.patch $(BUILD)/formal/miter_$* $(MUTANT_PROOF_S)
 
 # layout checks before routing
 early:
@@ -85,4 +104,5 @@ signoff:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/arauca_gv
 	$(MAKE) timing-record TIMING_SIGNOFF_RUN=arauca_gv
 
-.PHONY: help bench mutants bench-ci early check-place ci signoff flow-bumps-check
+.PHONY: help bench mutants bench-ci early check-place ci signoff flow-bumps-check mutant-invariants \
+	mutant-invariant-fault

@@ -236,11 +236,13 @@ with no chain.
 
 A chain may end on a ``fab_clk`` flop, since ``scan_out`` takes no lockup
 latch. Its path to ``scan_out``, whose budget is taken against
-``core_clk``, is then a crossing, and the sign-off configuration lists it
-with its reason: in shift the tester drives both clocks from one source and
-the SDC times the path with the chain, and outside shift ``scan_out``
-carries no data. On the layout of signoff_03 this is chain 3, which ends on
-``u_fwb_east.out_data[28]``.
+``core_clk``, is then a crossing, and the sign-off configuration must list
+it with its reason: in shift the tester drives both clocks from one source
+and the SDC times the path with the chain, and outside shift ``scan_out``
+carries no data. The stitch does not steer chain ends, so the entry follows
+the layout. On the layout of signoff_03 chain 3 ended on
+``u_fwb_east.out_data[28]`` and was listed. On the layout of signoff_06
+every chain ends on a ``core_clk`` flop and no entry is needed.
 
 The scan shift simulation (``tests/scan_shift_tb.sv``) runs on the layout's
 netlist with the kit's cell models. ``scripts/scan_shift_sim.py`` gives every
