@@ -23,6 +23,7 @@ help:
 	@echo "make mutants      mutation run of the testbench"
 	@echo "make mutant-proofs  equivalence of each mutant in tests/mutants with the RTL"
 	@echo "make mutant-invariants  the invariant of each surviving mutant (formal/) proved on the RTL"
+	@echo "make mutant-miters  each surviving mutant against the RTL in a two-design miter"
 	@echo "make synth        synthesis (build/synth)"
 	@echo "make flow-place   floorplan, grid, scan, spares and placement (build/flow)"
 	@echo "make early        constraints and taps on the placed layout"
@@ -45,21 +46,33 @@ bench-ci:
 
 # Surviving mutants: the invariant that keeps each one equal to the RTL,
 # proved on the RTL, and a two-design miter of a mutant with the RTL. The
-# fault run plants the BIST race of R19 back and must fail.
+# fault runs plant the BIST race of R19 back and a reading flag without reset
+# under the invariants, and an inverted job-done event into the miter, and
+# each must fail.
 MUTANT_INVARIANTS := $(basename $(notdir $(wildcard formal/*.sv)))
 MUTANT_PROOF_S ?= 1800
 
 mutant-invariant-%:
-	scripts/mutant_invariant.sh $* $(BUILD)/formal/$* $(MUTANT_PROOF_S)
+	MUTANT_CUT_DATA=1 MUTANT_ENGINE="smtbmc yices" MUTANT_DEPTH=3 \
+	  scripts/mutant_invariant.sh $* $(BUILD)/formal/$* $(MUTANT_PROOF_S)
 
 mutant-invariants: $(addprefix mutant-invariant-,$(MUTANT_INVARIANTS))
 
+# the property-directed search finds a trace from reset for each planted fault
 mutant-invariant-fault:
-	scripts/mutant_invariant.sh held_data $(BUILD)/formal/fault_bist_race $(MUTANT_PROOF_S) \
-	  tests/faults/bist_race.patch; test $$? -eq 1
+	if MUTANT_CUT_DATA=1 scripts/mutant_invariant.sh held_data $(BUILD)/formal/fault_bist_race \
+	  $(MUTANT_PROOF_S) tests/faults/bist_race.patch; then exit 1; else test $$? -eq 1; fi
+	if MUTANT_CUT_DATA=1 scripts/mutant_invariant.sh discard_reset $(BUILD)/formal/fault_reading \
+	  $(MUTANT_PROOF_S) tests/faults/reading_reset.patch; then exit 1; else test $$? -eq 1; fi
 
 mutant-miter-%:
-	scripts/mutant_miter.sh tests/mutants/$*.patch $(BUILD)/formal/miter_$* $(MUTANT_PROOF_S)
+	MUTANT_CUT_DATA=1 scripts/mutant_miter.sh tests/mutants/$*.patch $(BUILD)/formal/miter_$* $(MUTANT_PROOF_S)
+
+mutant-miters: $(addprefix mutant-miter-,$(MUTANT_NAMES))
+
+mutant-miter-fault:
+	if MUTANT_CUT_DATA=1 scripts/mutant_miter.sh tests/faults/miter_event.patch $(BUILD)/formal/miter_fault \
+	  $(MUTANT_PROOF_S); then exit 1; else test $$? -eq 1; fi
 
 # layout checks before routing
 early:
@@ -105,4 +118,4 @@ signoff:
 	$(MAKE) timing-record TIMING_SIGNOFF_RUN=arauca_gv
 
 .PHONY: help bench mutants bench-ci early check-place ci signoff flow-bumps-check mutant-invariants \
-	mutant-invariant-fault
+	mutant-invariant-fault mutant-miters mutant-miter-fault

@@ -48,7 +48,7 @@ fi
 ffs='t:$dff t:$dffe t:$aldff t:$adff t:$adffe t:$dffsr %u %u %u %u %u'
 # MUTANT_CUT_DATA=1 also cuts the data registers, every flop of 16 bits or
 # more in the solver, the lanes, the load unit, the sampler and the tracker,
-# with the register arrays, so that their values are free in every cycle.
+# register-array words included, so that their values are free in every cycle.
 data_cut=
 if [ "${MUTANT_CUT_DATA:-0}" = 1 ]; then
   data_cut="select -set data_ffs c:*u_solver* c:*g_lane* c:*u_load* c:*u_sampler* c:*u_tracker* %u %u %u %u $ffs %i r:WIDTH>=16 %i
@@ -92,6 +92,7 @@ yosys -q -l "$out_dir/design.log" "$out_dir/design.ys" > /dev/null 2>&1 \
 cat > "$out_dir/$name.sby" <<SBY
 [options]
 mode prove
+depth ${MUTANT_DEPTH:-20}
 
 [engines]
 $engine

@@ -53,7 +53,7 @@ files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["
 ffs='t:$dff t:$dffe t:$aldff t:$adff t:$adffe t:$dffsr %u %u %u %u %u'
 # MUTANT_CUT_DATA=1 cuts the data registers too, every flop of 16 bits or
 # more in the solver, the lanes, the load unit, the sampler and the tracker,
-# with the register arrays: both designs then take the same free value from
+# register-array words included: both designs then take the same free value from
 # each, and the miter compares what each design writes into them.
 data_select=
 data_set=
