@@ -44,7 +44,7 @@ name = "bank_off_slot"
 build = "python3 tests/faults/plant_def.py bank_off_slot build/flow/final/arauca_gv.def build/flow/final/arauca_gv.def"
 needs = ["build/flow/final/arauca_gv.def"]
 command = "python3 scripts/check_floorplan.py build/flow/final/arauca_gv.def"
-says = "bank u_bank_2.u_ram at (59.00, 14.04) um is off its lane slot"
+says = "is off its lane slot, its place for lane 0 is"
 
 [[fault]]
 name = "bus_pin_edge"
