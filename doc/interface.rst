@@ -488,7 +488,8 @@ passes reads 0, and so do the bits of BIST_FAIL and BIST_ADDR2 above macro 10.
 
 BIST is started by a write of BIST_CTRL or by the TAP's BIST instruction. The
 start is granted only when the engine is idle: no set loading, no job running
-and no result packet pending. A start at any other time is refused, which sets
+and no result packet pending, from the cycle in which the controller issues
+the packet to its last beat. A start at any other time is refused, which sets
 the refused flag, and nothing else changes. A first match beat taken in the
 same cycle as a start request wins, and the start is refused. From the cycle
 after the grant until BIST ends, ``match_ready`` is 0 and the macros are
