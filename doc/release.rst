@@ -1,7 +1,7 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of ``arauca_gv`` is the two-lane block at 800 MHz in ASAP7 with
+Release 1.1 of ``arauca_gv`` is the two-lane block at 800 MHz in ASAP7 with
 11 SRAM macros, full scan in 16 chains, March C- memory BIST and an IEEE
 1149.1 TAP, as the chapters of this folder describe it. It is handed to chip
 integration as a hard block, and the camera processor places two instances.
@@ -14,10 +14,12 @@ Contents
 
    * - Item
      - Where
-   * - RTL, frozen from commit ``3dbef1b``
+   * - RTL, frozen from commit ``3dbef1b`` and changed once for R19
      - ``rtl/``, file list in ``design.json``
    * - testbench, reference model and benches of the project's own checks
      - ``tb/``, ``tests/``
+   * - invariant checkers of the surviving mutants
+     - ``formal/``
    * - constraints of the five modes
      - ``constraints/arauca_gv.sdc``
    * - flow settings and hooks
@@ -49,14 +51,26 @@ thread count (``FLOW_CORES=4``), and every stage reruns only when the
 content of what it reads changes. The sign-off run compares the committed
 views in ``views/`` with the ones just built.
 
+Changes from release 1.0
+------------------------
+
+Release 1.0 (commit ``61895ea``, run signoff_05) granted a BIST start that
+reached the controller in the cycle in which it issued a result packet, so
+BIST could own the macros while the packet was streamed and its mask beats
+carried BIST data. Release 1.1 refuses such a start, as the interface
+chapter always required (R19 in the design review). The ``ahb`` run sweeps
+a BIST start across the end of a job, and the four surviving mutants are
+proved equivalent to the RTL (``runs/mutants_03.rst``). The netlist changed,
+so the layout and the views were rebuilt.
+
 Sign-off
 --------
 
-Release 1.0 is commit ``61895ea``. ``make signoff SIGNOFF_FLAGS=--release``
+Release 1.1 is commit ``9dbc282``. ``make signoff SIGNOFF_FLAGS=--record``
 in a fresh clone of it, with an empty build folder, rebuilt the block and
-ended in SIGNOFF PASS at the release bars, with nothing pending (run
-signoff_05, ``runs/signoff_05.rst``). The main figures lie within 2% of
-those that signoff_03 recorded on the same layout in ``runs/signoff.csv``.
+ended in SIGNOFF PASS with nothing pending (run signoff_07,
+``runs/signoff_07.rst``), and recorded its figures in ``runs/signoff.csv``.
+The run at the release bars on this commit has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -64,15 +78,15 @@ those that signoff_03 recorded on the same layout in ``runs/signoff.csv``.
    * - Figure
      - Value
    * - cells after synthesis / placed and routed
-     - 56,898 / 71,396 (816 spare cells)
+     - 56,885 / 70,939 (816 spare cells)
    * - die
-     - 197.1 x 142.0 um (28,002 um2), 62.0% of the core used
+     - 197.2 x 142.1 um (28,016 um2), 62.0% of the core used
    * - worst setup at SS / hold at SS and FF
-     - +41.2 ps / +25.4 ps and +5.7 ps
+     - +55.9 ps / +41.3 ps and +10.4 ps
    * - power on the workload run / worst static drop
-     - 65.9 mW / 1.06%
+     - 66.1 mW / 1.07%
    * - scan
-     - 16 chains of 623 to 634 flops, 6 lockup latches, longest hop 26.4 um
+     - 16 chains of 623 to 634 flops, 8 lockup latches, longest hop 26.9 um
    * - BIST
      - 2,567 cycles for all 11 macros
 
@@ -89,24 +103,17 @@ Known weaknesses
 - The SRAM macros have typical-only timing views, derated by 10% at the slow
   and fast corners, so every timing and power figure that includes a macro
   is an estimate.
-- Four mutants still survive the testbench (``runs/mutants_02.rst``):
-  ``u_mask_store.held_data[28]`` stuck at 0, the lost reset of
-  ``u_ctrl.discard``, ``u_ctrl.model_shown`` stuck at 0 and the ``S_LOAD``
-  match in ``u_solver.free_valid``. No port behaviour was found that
-  separates them, and the equivalence proofs of each against the RTL ended
-  without a verdict after 1,300 to 2,570 s, so none is proved equivalent.
-  The mutation check passes its bars (28 of 30 and 18 of 20).
+- The four surviving mutants are proved equivalent by invariants of the RTL
+  (``runs/mutants_03.rst``). The proof for the lost reset of ``discard``
+  rests on a list of its readers that is argued from the RTL, and the direct
+  miters of three of them with the RTL are undecided.
 - The checks of the configuration resend within 16 cycles after a core
   reset and of the exact PERF_SOLVE with drained samples have not been seen
   to fail on a faulty design.
-- Hold at the fast corner has 5.7 ps of margin, on the fabric-bus input
-  ports. Setup has 41.2 ps at SS, on logic-depth paths of the solver, the
-  load unit and the sample slot into the lanes (``runs/signoff_03.rst``),
-  and the F and H pass intervals sit exactly on their bound of 4,096
-  cycles.
-- The stitch ends chain 3 on a ``fab_clk`` flop, whose path to
-  ``scan_out[3]`` is listed as a crossing of scheme other. The stitch does
-  not yet prefer ``core_clk`` flops at chain ends.
+- Hold at the fast corner has 10.4 ps of margin, and setup 55.9 ps at SS.
+  The F and H pass intervals sit exactly on their bound of 4,096 cycles.
+- The stitch does not steer chain ends. On this layout every chain ends on a
+  ``core_clk`` flop.
 - The hand-off Liberty models leave out the exceptions with ``-to`` or
   ``-through`` (``scan_out``, ``fab_rst_n``), which the top must restore. The
   Liberty check compares the worse of the rise and fall arcs of each path,
