@@ -306,7 +306,7 @@ the chains are stitched in placement order. On the two-lane netlist the taps
 and the swap add 880 um2, 11% of the cell area, which raises utilization
 from 54% to 57%. Repair during placement brings it to 59%, and the clock
 trees, the chains, the spare cells and the repairs after them to 62.0% on the
-routed layout of signoff_03 (``scripts/layout_figures.py``).
+routed layouts of signoff_03 and signoff_07 (``scripts/layout_figures.py``).
 
 Spare cells
 -----------

@@ -421,8 +421,10 @@ changes. The chain check, the shift simulation, the equivalence proof and
 the early sign-off run pass on that placement too.
 
 On the layout of signoff_03, with the spare cells placed and the flops
-kept off SLVT, the stitch gives 16 chains of 623 to 634 flops (1.8% apart)
-with 6 lockup latches, and the routed layout has a longest hop of 26.4 um.
+kept off SLVT, the stitch gave 16 chains of 623 to 634 flops (1.8% apart)
+with 6 lockup latches, and the routed layout a longest hop of 26.4 um. On
+the layout of signoff_07, after the R19 fix, it gives 623 to 634 flops with
+8 lockup latches and a longest hop of 26.9 um.
 
 The chain check was also run on altered copies of stitched placements, and
 failed on each as it should: with one flop moved 40 um east (hops of 41.4
