@@ -470,7 +470,11 @@ Result packet
 
 A job ends when the hypothesis count reaches the count that the stopping rule
 gives for the best inlier ratio so far, or MAX_HYP. The hypothesis count
-includes degenerate samples.
+includes degenerate samples. A homography sample with three collinear points
+in either image is degenerate (see Collinearity test in the solver chapter):
+its count-log entry has bit 12 set and a count of 0, PERF_SOLVE counts its
+cycles like those of any other sample, and no scoring pass is run for it. A
+scene in which every sample is degenerate ends with NO_MODEL.
 
 Memory BIST
 -----------

@@ -88,7 +88,9 @@ solve time of a sample never includes the wait for the lanes. The lanes hold
 a second model in their back buffer, so the next pass still follows the
 current one without a gap as long as a solve is shorter than a pass. A degenerate sample is reported with
 ``sol_degenerate`` high and all mantissas of ``sol_bfp`` and all words of
-``sol_fp`` zero.
+``sol_fp`` zero. An H sample is degenerate when three of its points are
+collinear in either image (see Collinearity test), when elimination fails
+on two columns, or when its model is zero.
 
 A denormalization is started by ``dn_start`` while no sample is in flight and
 ``sol_valid`` is low. A ``dn_start`` at any other time is ignored. The solver
@@ -229,6 +231,68 @@ For H, match i gives rows 2i and 2i+1:
 Each product a*b in these rows is FMA(a, b, +0.0). All other entries are
 exact.
 
+Collinearity test
+-----------------
+
+Three collinear points among the four of an H sample, in either image, make
+the homography singular. Such a sample still gives A of rank 8 when the
+points are collinear in one image only, so elimination would return a
+singular H that maps the image onto a line and scores the matches near that
+line as inliers. For H the solver therefore tests every triple of the
+sample's points in each image once the fourth beat is written, before
+elimination, and marks the sample degenerate if any triple is collinear. F
+samples are not tested.
+
+The test reads the normalized coordinates of the matches in the order taken,
+(u1, v1) for image 1 and (u2, v2) for image 2. Image 1 is tested first,
+then image 2. In each image the triples (a, b, c) are taken in the order
+(0, 1, 2), (0, 1, 3), (0, 2, 3) and (1, 2, 3), and for a triple, with
+(u, v) the coordinates in that image:
+
+#. pu = FMA(-u[a], 1.0, u[b]) and pv = FMA(-v[a], 1.0, v[b])
+#. qu = FMA(-u[a], 1.0, u[c]) and qv = FMA(-v[a], 1.0, v[c])
+#. t = FMA(pv, qu, +0.0)
+#. d = FMA(-pu, qv, t)
+
+The triple is collinear if the biased exponent field of d is 0, or if
+E(d) + 24 <= E(t), where E is the biased exponent field. The sample is
+degenerate if any of the eight triples is collinear. The verdict does not
+depend on the order in which the operations are issued.
+
+The bound follows from the exactness of the normalization and from the
+rounding of t. Each coordinate is an integer times 2^-k of magnitude below
+2^(16-k), so each difference is an integer times 2^-k of at most 18
+significant bits and is exact. The exact value of d is t - pu qv, and
+pu qv - pv qu is the cross product of the two sides, twice the signed area
+of the triangle.
+
+* Exactly collinear points give pu qv = pv qu, so d is the rounding error
+  of t, which the fused operation forms without a further rounding. Its
+  magnitude is at most half a unit in the last place of t, 2^(E(t) - 151), so
+  d is zero or E(d) <= E(t) - 24, and the triple is always marked. Two equal
+  points give pu = pv = 0 or qu = qv = 0, so t and d are +0.0 and the triple
+  is marked as well.
+* A marked triple has |d| below 2^-23 |t|. The rounding of t adds at most
+  2^-24 |t| and that of d at most 2^-24 |d|, so the cross product is below
+  2^-22 |pv qu|. Because |pv qu| is at most the product of the two sides'
+  lengths, a triple whose angle at point a has a sine of 2^-22 or more is
+  never marked. A sample whose triples all meet this (every sample with its
+  points more than about 2.4e-7 rad off a common line, seen from each
+  point) is never rejected.
+* Centring is exact and the scale 2^-k is a power of two, and no product
+  falls below 2^-126 (a nonzero product is at least 2^-2k, and k is at most
+  31) or reaches 2^128. Every quantity of the test is therefore its value in
+  pixel coordinates times an exact power of two, so the verdict does not
+  depend on the centroids or on k, and it is the same as the test would give
+  on the integer pixel coordinates.
+
+A rejected sample leaves the solver as a degenerate sample, with
+``sol_degenerate`` high and ``sol_bfp`` and ``sol_fp`` zero, like a sample
+that fails two columns of elimination. The control unit counts it as a
+degenerate hypothesis (see Hypothesis loop in the datapath chapter), so a
+scene whose every sample is rejected ends at the stopping rule or MAX_HYP
+with status NO_MODEL.
+
 Elimination
 -----------
 
@@ -272,12 +336,11 @@ columns in A (for example pure forward motion, x2 - cx2 = s (x1 - cx1) and
 y2 - cy2 = s (y1 - cy1) with a scale s of each match, which makes columns 1
 and 3 equal, or pure sideways motion,
 y2 - cy2 = y1 - cy1, which makes columns 5 and 7 equal) cost exactly one
-column, so eight general matches still give one model. A repeated match, or
-three collinear points of four in both images for H, leaves A with rank 7,
+column, so eight general matches still give one model. A repeated match leaves A with rank 7,
 and the second failure marks the sample degenerate before any reciprocal of
-a zero pivot is formed. Three collinear points in one image only leave A
-with rank 8, so such a sample gives a singular H and is not marked
-degenerate. For H the model is x.
+a zero pivot is formed. An H sample never reaches elimination with three
+collinear points in one image, because the collinearity test has rejected
+it. For H the model is x.
 
 Rank-two step
 -------------
@@ -397,11 +460,13 @@ cycle in which ``sol_valid`` rises, with ``smp_valid`` high whenever
 Model          Cycles       Budget
 ============== ============ ===========
 F (8 matches)  1,995        2,500
-H (4 matches)  734          1,500
+H (4 matches)  772          1,500
 ============== ============ ===========
 
 A sample with a free column before column 8, and a degenerate sample, finish
-sooner. Of the F count, 1,188 cycles are the twelve rotations. A
+sooner. Of the F count, 1,188 cycles are the twelve rotations. Of the H
+count, 38 cycles are the collinearity test, and an H sample that the test
+rejects takes 125 cycles. A
 denormalization takes 37 cycles or fewer from ``dn_start`` to ``dn_done``.
 
 Datapath and microcode
@@ -430,6 +495,12 @@ c          register, seed, scratch half or constant
 flags      capture the sign or zero flag of the result
 last       end of the sequence
 ========== =====================================================
+
+While the beats of an H sample are written, the entries -u1 and -v1 of row
+2i and u2 and v2 of rows 2i and 2i+1 also go to registers 4i to 4i+3, and
+the collinearity test reads the points there. Image 1 is thus held negated,
+which negates pu, pv, qu and qv and leaves t and d unchanged, so the verdict
+is the one defined above.
 
 Register numbers of the rotation are given relative to the pair (p, q) and
 mapped to G and V registers by the sequencer, so one rotation program serves
