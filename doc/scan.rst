@@ -76,20 +76,28 @@ The path is cut into 16 chains. A cut may lie up to five flops (1% of a
 chain, less one) off the even split, which keeps the lengths well inside the
 2% limit, so that it can fall on a domain change or a long hop. A change at a
 cut needs no lockup latch, and a long hop there becomes a port connection.
-The cuts are chosen together by dynamic programming, first for the fewest
-hops over 26 um inside a chain, then for the fewest domain changes beyond
-two in a chain, then for the fewest changes, and last for the most even
-lengths.
+The cuts are chosen together by dynamic programming, first so that every
+piece has a ``core_clk`` flop at one end at least, then for the fewest hops
+over 26 um inside a chain, then for the fewest domain changes beyond two in
+a chain, then for the fewest changes, and last for the most even lengths.
 
 The stitch builds the path for bands of 6 to 12 um in steps of 1 um, from
 each of the four corners, and for cluster reaches of 12, 16 and 20 um. It
-cuts each path as above and keeps the one with the fewest hops over 26 um,
-then the fewest domain changes beyond two in a chain, then the fewest
-lockup latches, then the least wire. The 26 um aim leaves 4 um for the cells
-that repair and legalization still move.
+cuts each path as above and keeps the one with the fewest pieces that have
+no ``core_clk`` end, then the fewest hops over 26 um, then the fewest domain
+changes beyond two in a chain, then the fewest lockup latches, then the
+least wire. The 26 um aim leaves 4 um for the cells that repair and
+legalization still move.
 
 Each chain is given the port pair, and the direction, that needs the least
-wire to the pins, chosen greedily from the cheapest match.
+wire to the pins, chosen greedily from the cheapest match. A piece with a
+``fab_clk`` flop at one end runs towards its ``core_clk`` end, so every
+chain ends on a ``core_clk`` flop. The budget of ``scan_out`` is taken
+against ``core_clk``, and a chain that ended on a ``fab_clk`` flop would make
+the path to the port a crossing. That crossing would need its own entry in
+the sign-off configuration, and the entry would follow wherever a layout
+happened to end the chain. The stitch prints a warning for a chain that it
+cannot end on ``core_clk``, and the chain check fails it.
 
 A synchronizer's first stage may feed only its second stage, so it must not
 launch a lockup latch or end a chain, where the latch input or the port
@@ -134,7 +142,7 @@ Stretches by edge
    * - west
      - ``u_fwb_west``, 257 on ``fab_clk``
      - pieces of the west strip, each taken as one stretch where a band
-       passes the strip, usually at the start or the end of a chain
+       passes the strip, usually at the start of a chain
    * - east
      - ``u_fwb_east``, 257 on ``fab_clk``
      - the same, on the east strip
@@ -229,20 +237,17 @@ of these rules is broken.
    * - synchronizer first stage
      - followed by a flop, never by a lockup latch or the port, and at
        least one scan flop matched by the name rule
+   * - chain end
+     - the flop that drives ``scan_out`` is on ``core_clk``
 
 The check, like ``scripts/write_chains.py``, exits non-zero on a missing or
 unreadable DEF or LEF, an unparsed line, a master without a LEF or a layout
 with no chain.
 
-A chain may end on a ``fab_clk`` flop, since ``scan_out`` takes no lockup
-latch. Its path to ``scan_out``, whose budget is taken against
-``core_clk``, is then a crossing, and the sign-off configuration must list
-it with its reason: in shift the tester drives both clocks from one source
-and the SDC times the path with the chain, and outside shift ``scan_out``
-carries no data. The stitch does not steer chain ends, so the entry follows
-the layout. On the layout of signoff_03 chain 3 ended on
-``u_fwb_east.out_data[28]`` and was listed. On the layout of signoff_06
-every chain ends on a ``core_clk`` flop and no entry is needed.
+Before the stitch steered chain ends, the layout of signoff_03 ended chain 3
+on ``u_fwb_east.out_data[28]``, and the sign-off configuration listed that
+path to ``scan_out`` as a crossing. With every chain ending on ``core_clk``,
+no crossing entry names a chain end.
 
 The scan shift simulation (``tests/scan_shift_tb.sv``) runs on the layout's
 netlist with the kit's cell models. ``scripts/scan_shift_sim.py`` gives every
@@ -425,16 +430,24 @@ kept off SLVT, the stitch gave 16 chains of 623 to 634 flops (1.8% apart)
 with 6 lockup latches, and the routed layout a longest hop of 26.4 um. On
 the layout of signoff_07, after the R19 fix, it gives 623 to 634 flops with
 8 lockup latches and a longest hop of 26.9 um.
+Every chain of that layout already ended on a ``core_clk`` flop, and with
+the chain end rule its placed DEF is the same, byte for byte. The stitch was
+also run on its global placement with every ``scan_in`` pin swapped with its
+``scan_out`` pin. Without the rule it ended chains 1 and 14 on ``fab_clk``
+flops, and with it every chain ended on ``core_clk``, with the same lengths
+(623 to 634), 8 lockup latches and a longest hop of 25.4 um.
 
 The chain check was also run on altered copies of stitched placements, and
 failed on each as it should: with one flop moved 40 um east (hops of 41.4
 and 42.7 um), with the last 15 flops of chain 5 moved to the end of chain 4
-(lengths 552 to 582), and with two flops renamed as synchronizer first
-stages, one ending a chain and one launching a lockup latch. The scan shift
-simulation failed on the chain whose length was raised by one in its
-package (131 of 261 bits wrong). A copy of the stitch whose name rule took
-every flop of bit 0 as a first stage moved one flop behind such a flop, and
-left none of them before a lockup latch or a port.
+(lengths 552 to 582), with two flops renamed as synchronizer first stages,
+one ending a chain and one launching a lockup latch, and with chain 1
+(``fab_clk`` then ``core_clk``) shifted the other way, so that it ended on
+``u_fwb_west.out_data[203]``. The scan shift simulation failed on the chain
+whose length was raised by one in its package (131 of 261 bits wrong). A
+copy of the stitch whose name rule took every flop of bit 0 as a first stage
+moved one flop behind such a flop, and left none of them before a lockup
+latch or a port.
 
 Not run on the stitched layout are the structure and crossing checks of
 sign-off, which read the routed DEF, and static timing in ``shift``. Placed

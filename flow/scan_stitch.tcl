@@ -91,6 +91,22 @@ if {$chain_count == 0 || [llength $elements] < $chain_count} {
   error "[llength $elements] scan flops for $chain_count scan_in ports"
 }
 
+# chain ends
+# scan_out is timed against core_clk, so every chain ends on a core_clk flop
+# and its path to the port is no crossing, wherever the layout ends it.
+set ::end_domain core_clk
+if {![dict exists $domain_count $::end_domain]} {
+  error "no scan flop is clocked from $::end_domain, on which every chain must end"
+}
+
+proc may_end {id} {
+  expr {$::scan_domain($id) eq $::end_domain}
+}
+
+proc ends_off_core {piece} {
+  expr {![may_end [lindex $piece 0]] && ![may_end [lindex $piece end]]}
+}
+
 # The domain with the most flops is laid out as one serpentine. Flops of every
 # other domain are grouped into clusters, and each cluster is spliced into it
 # whole, so that a chain meets a crossing only where it enters or leaves one.
@@ -370,14 +386,17 @@ proc reroute {path max_hop window} {
   return $path
 }
 
-# Candidate paths are ranked by long hops, then by domain changes past two
-# in a chain once it is cut, then by lockup latches, then by wire.
+# Candidate paths are ranked by chains that can end on no core_clk flop once
+# the path is cut, then by long hops, then by domain changes past two in a
+# chain, then by lockup latches, then by wire.
 proc path_cost {path max_hop chain_count} {
+  set off_core 0
   set long 0
   set excess 0
   set changes 0
   set total 0
   foreach piece [cut $path $chain_count $max_hop] {
+    incr off_core [ends_off_core $piece]
     for {set i 1} {$i < [llength $piece]} {incr i} {
       set hop [distance [lindex $piece $i-1] [lindex $piece $i]]
       incr total $hop
@@ -389,7 +408,7 @@ proc path_cost {path max_hop chain_count} {
     incr changes $piece_changes
     incr excess [expr {max(0, $piece_changes - 2)}]
   }
-  return [list $long $excess $changes $total]
+  return [list $off_core $long $excess $changes $total]
 }
 
 proc ranks_before {cost other} {
@@ -403,8 +422,9 @@ proc ranks_before {cost other} {
 
 # A cut may stray a few flops from the even split, well inside the 2%
 # balance limit, to fall on a long hop or a domain change. That hop then
-# leads to a port instead, and the change needs no lockup latch. The cuts
-# are chosen together by dynamic programming over the path.
+# leads to a port instead, and the change needs no lockup latch. A piece
+# must have a core_clk flop at one end at least, because the chain will end
+# there. The cuts are chosen together by dynamic programming over the path.
 proc cut {path chain_count max_hop} {
   set count [llength $path]
   set base [expr {$count / $chain_count}]
@@ -435,8 +455,9 @@ proc cut {path chain_count max_hop} {
         }
         set changes [expr {$changes_to([expr {$end - 1}]) - $changes_to($start)}]
         set long [expr {$long_to([expr {$end - 1}]) - $long_to($start)}]
-        set value [expr {$cost($key) + $long * 1000000000 + max(0, $changes - 2) * 1000000 \
-          + $changes * 1000 + abs($size - $base)}]
+        set off_core [expr {![may_end [lindex $path $start]] && ![may_end [lindex $path $end-1]]}]
+        set value [expr {$cost($key) + $off_core * 1000000000000 + $long * 1000000000 \
+          + max(0, $changes - 2) * 1000000 + $changes * 1000 + abs($size - $base)}]
         if {![info exists cost($k,$end)] || $value < $cost($k,$end)} {
           set cost($k,$end) $value
           set from($k,$end) $start
@@ -498,7 +519,8 @@ set lengths [lsort -integer [lmap piece $pieces {llength $piece}]]
 
 # ports
 # Each piece goes to the port pair, and runs in the direction, that needs the
-# least wire to the north edge, picked greedily from the cheapest match.
+# least wire to the north edge, picked greedily from the cheapest match. A
+# piece with one core_clk end runs towards it.
 proc port_point {block name} {
   set bterm [$block findBTerm $name]
   set box [$bterm getBBox]
@@ -514,9 +536,16 @@ for {set port 0} {$port < $chain_count} {incr port} {
   set out_point [port_point $block "scan_out\[$port\]"]
   for {set k 0} {$k < $chain_count} {incr k} {
     set piece [lindex $pieces $k]
-    set forward [expr {[point_distance $in_point [lindex $piece 0]] + [point_distance $out_point [lindex $piece end]]}]
-    set backward [expr {[point_distance $in_point [lindex $piece end]] + [point_distance $out_point [lindex $piece 0]]}]
-    lappend matches [list $forward $k $port 0] [list $backward $k $port 1]
+    set first [lindex $piece 0]
+    set last [lindex $piece end]
+    set forward [expr {[point_distance $in_point $first] + [point_distance $out_point $last]}]
+    set backward [expr {[point_distance $in_point $last] + [point_distance $out_point $first]}]
+    if {[may_end $last] || ![may_end $first]} {
+      lappend matches [list $forward $k $port 0]
+    }
+    if {[may_end $first] || ![may_end $last]} {
+      lappend matches [list $backward $k $port 1]
+    }
   }
 }
 set chains [dict create]
@@ -636,6 +665,9 @@ for {set port 0} {$port < $chain_count} {incr port} {
   set chain [dict get $chains $port]
   set first [lindex $elements [lindex $chain 0]]
   set last [lindex $elements [lindex $chain end]]
+  if {![may_end [lindex $chain end]]} {
+    puts "scan stitch: warning, chain $port ends on [$last getName] of $::scan_domain([lindex $chain end])"
+  }
 
   set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$port]
   place_next_to $buffer $first

@@ -12,6 +12,8 @@ MAX_HOP_UM = 30.0
 LOCKUP_REACH_UM = 15.0
 MAX_DOMAIN_CHANGES = 2
 CLOCKS = {"core_clk", "fab_clk"}
+# scan_out is timed against core_clk
+END_DOMAIN = "core_clk"
 
 
 def hop(a, b):
@@ -134,6 +136,9 @@ def check(args):
                 faults.append(f"chain {index}: synchronizer stage {element['name']} drives a {follower}")
         if elements[0]["kind"] != "flop" or elements[-1]["kind"] != "flop":
             faults.append(f"chain {index} begins or ends with a lockup latch")
+        if elements[-1]["domain"] != END_DOMAIN:
+            faults.append(f"chain {index} ends on {elements[-1]['name']}, clocked by {elements[-1]['domain']}, "
+                          f"not {END_DOMAIN}")
         if changes > MAX_DOMAIN_CHANGES:
             faults.append(f"chain {index} changes domain {changes} times")
 

@@ -31,6 +31,13 @@ needs = ["build/flow/final/arauca_gv.def"]
 command = "python3 scripts/check_chains.py build/flow/final/arauca_gv.def"
 says = "differ by more than 2%"
 
+[[fault]]
+name = "chain_end_fab_clk"
+build = "python3 tests/faults/plant_def.py fab_chain_end build/flow/final/arauca_gv.def build/flow/final/arauca_gv.def"
+needs = ["build/flow/final/arauca_gv.def"]
+command = "python3 scripts/check_chains.py build/flow/final/arauca_gv.def"
+says = "clocked by fab_clk, not core_clk"
+
 # floorplan
 [[fault]]
 name = "macro_turned"

@@ -8,13 +8,15 @@ where input and output are the same file. By hand, give an output of its own.
 import argparse
 import bisect
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
-from write_chains import Design, lef_paths, read_lefs, trace_chains  # noqa: E402
+from write_chains import BUFFERS, Design, lef_paths, next_elements, read_lefs, trace_chains  # noqa: E402
 
 SEQUENTIAL = ("SDF", "DFF", "DLL", "DHL", "ICG")
 NOT_CELLS = ("TAPCELL", "FILLER", "DECAP", "fake")
+TERM = re.compile(r"\( \S+ \S+ \)")
 
 
 def hop(a, b):
@@ -71,6 +73,29 @@ class Def:
             self.lines[index] = self.lines[index].rstrip("\n") + f" {token}\n"
         else:
             self.lines[index] = self.lines[index].replace(f"- {net} ", f"- {net} {token} ", 1)
+
+    def reconnect(self, moves):
+        """Move each (inst, pin) of moves onto its net, in one pass over the nets."""
+        tokens = {f"( {inst} {pin} )": net for (inst, pin), net in moves.items()}
+        start, end = self.ranges["NETS"]
+        found = set()
+        for index in range(start, end):
+            line = self.lines[index]
+            for token in TERM.findall(line):
+                if token in tokens and token not in found:
+                    line = line.replace(f" {token}", "", 1) if f" {token}" in line else line.replace(token, "", 1)
+                    found.add(token)
+            self.lines[index] = line
+        if len(found) != len(tokens):
+            sys.exit(f"no net holds {sorted(set(tokens) - found)[0]}")
+        self.statement_starts()
+        for token, net in tokens.items():
+            index = self.net_line[net]
+            words = self.lines[index].split()
+            if len(words) == 2:
+                self.lines[index] = self.lines[index].rstrip("\n") + f" {token}\n"
+            else:
+                self.lines[index] = self.lines[index].replace(f"- {net} ", f"- {net} {token} ", 1)
 
     def component_line(self, name):
         start, end = self.ranges["COMPONENTS"]
@@ -161,6 +186,61 @@ def unbalanced_chains(layout, arguments):
             f"lengths {source['length'] - count} and {target['length'] + count}, longest new hop {worst:.1f} um")
 
 
+def scan_input(element):
+    return (element["name"], "SI" if element["kind"] == "flop" else "D")
+
+
+def port_load(design, chain):
+    """Pin on the last element's output net that leads to scan_out."""
+    last = chain["elements"][-1]
+    net = design.net_of[(last["name"], "QN" if last["kind"] == "flop" else "Q")]
+    for inst, pin in design.nets[net]:
+        if inst == "PIN" and pin == chain["scan_out"]:
+            return inst, pin
+        if inst != "PIN" and pin == "A" and BUFFERS.match(design.master(inst)):
+            reached = next_elements(design, design.net_of.get((inst, "Y")))
+            if any(kind == "port" for kind, *_ in reached):
+                return inst, pin
+    sys.exit(f"chain {chain['index']}: no path from {last['name']} to {chain['scan_out']}")
+
+
+def fab_chain_end(layout, arguments):
+    design, chains = chains_of(arguments)
+    # A chain that starts in fab_clk and crosses once is shifted the other
+    # way, so that only its end breaks a rule. Its latch is clocked from the
+    # new launching flop and moved onto it.
+    for chain in chains:
+        elements = chain["elements"]
+        lockups = [i for i, element in enumerate(elements) if element["kind"] == "lockup"]
+        if elements[0]["domain"] != "fab_clk" or len(lockups) != 1:
+            continue
+        if any(design.first_stage(element["name"]) and (i == 0 or elements[i - 1]["kind"] != "flop")
+               for i, element in enumerate(elements)):
+            continue
+        break
+    else:
+        sys.exit("no chain starts on a fab_clk flop and crosses once")
+
+    feeds = [design.net_of[scan_input(element)] for element in elements]
+    tail = port_load(design, chain)
+    moves = {scan_input(elements[-1]): feeds[0], scan_input(elements[-2]): design.net_of[tail], tail: feeds[1]}
+    for position in range(len(elements) - 2):
+        moves[scan_input(elements[position])] = feeds[position + 2]
+
+    latch = elements[lockups[0]]
+    launch = elements[lockups[0] + 1]
+    moves[(latch["name"], "CLK")] = design.net_of[(launch["name"], "CLK")]
+    layout.reconnect(moves)
+    latch_line = layout.component_line(latch["name"])
+    launch_words = layout.lines[layout.component_line(launch["name"])].split()
+    words = layout.lines[latch_line].split()
+    at = words.index("(")
+    words[at + 1:at + 3] = launch_words[launch_words.index("(") + 1:launch_words.index("(") + 3]
+    layout.lines[latch_line] = "    " + " ".join(words) + "\n"
+    return (f"chain {chain['index']} shifts the other way and ends on {elements[0]['name']} (fab_clk); "
+            f"{latch['name']} is clocked and placed with {launch['name']}")
+
+
 def set_orientation(layout, name, orientation):
     index = layout.component_line(name)
     words = layout.lines[index].split()
@@ -212,7 +292,8 @@ def slvt_share(layout, arguments):
 
 
 FAULTS = {function.__name__: function for function in
-          (drop_lockup, long_hop, unbalanced_chains, turned_macro, bank_off_slot, bus_pin_edge, slvt_share)}
+          (drop_lockup, long_hop, unbalanced_chains, fab_chain_end, turned_macro, bank_off_slot, bus_pin_edge,
+           slvt_share)}
 
 
 def main():
