@@ -48,9 +48,45 @@ FLOW_PLACE_INPUTS = constraints/arauca_gv.sdc flow/floorplan_setup.tcl flow/chec
 FLOW_CTS_INPUTS = constraints/arauca_gv.sdc flow/cts_prepare.tcl flow/cts_finish.tcl flow/repair_modes.tcl
 FLOW_GRT_INPUTS = constraints/arauca_gv.sdc flow/grt_setup.tcl flow/repair_modes.tcl
 
-# make variables that every stage reads, the thread count left out
+# make variables that every stage reads
 ROUTER_VERSION = $(shell $(ROUTER) -version)
-FLOW_VARIABLES = FLOW_HOME ROUTER ROUTER_VERSION FLOW_DONT_USE TIMING_MODE FLOW_ARGS
+FLOW_VARIABLES = FLOW_HOME FLOW_PLATFORM FLOW_CORES ROUTER ROUTER_VERSION FLOW_DONT_USE TIMING_MODE FLOW_ARGS
+
+# platform files as the flow names them
+# The flow's Makefile takes about a second to read, so it is asked once a
+# call, and only by a target that checks a stamp.
+FLOW_QUERY_NAMES = PLATFORM PLATFORM_DIR LIB_FILES SLOW_LIB_FILES FAST_LIB_FILES \
+	TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES KLAYOUT_TECH_FILE RCX_RULES
+FLOW_QUERY = $(eval FLOW_QUERY := $(shell $(FLOW_MAKE) $(addprefix print-,$(FLOW_QUERY_NAMES)) \
+	| awk '{ for (i = 2; i <= NF; i++) print $$1 $$i }'))$(if $(filter PLATFORM_DIR:%,$(FLOW_QUERY)), \
+	$(FLOW_QUERY),$(error the flow under $(FLOW_HOME) names no platform folder))
+flow_query = $(patsubst $(1):%,%,$(filter $(1):%,$(FLOW_QUERY)))
+
+FLOW_PLATFORM = $(call flow_query,PLATFORM)
+FLOW_PLATFORM_DIR = $(call flow_query,PLATFORM_DIR)
+FLOW_PLATFORM_SCRIPTS = $(wildcard $(addprefix $(FLOW_PLATFORM_DIR)/,config.mk *.tcl openRoad/*.tcl openRoad/*/*.tcl))
+FLOW_PLATFORM_LIBERTY = $(foreach name,LIB_FILES SLOW_LIB_FILES FAST_LIB_FILES,$(call flow_query,$(name)))
+FLOW_PLATFORM_LEF = $(foreach name,TECH_LEF SC_LEF ADDITIONAL_LEFS,$(call flow_query,$(name)))
+FLOW_PLATFORM_RCX = $(call flow_query,RCX_RULES)
+FLOW_PLATFORM_GDS = $(foreach name,GDS_FILES KLAYOUT_TECH_FILE,$(call flow_query,$(name)))
+
+# flow scripts that each stage runs
+FLOW_SCRIPTS = $(addprefix $(FLOW_HOME)/,Makefile util/utils.mk util/genElapsedTime.py) \
+	$(addprefix $(FLOW_HOME)/scripts/,variables.mk variables.yaml defaults.py flow.sh escape.sh \
+	noop.tcl util.tcl load.tcl read_liberty.tcl report_metrics.tcl)
+flow_scripts = $(foreach script,$(1),$(FLOW_HOME)/scripts/$(script).tcl)
+FLOW_PLACE_SCRIPTS = $(call flow_scripts,synth_odb floorplan macro_place macro_place_util tapcell pdn \
+	global_place_skip_io io_placement global_place resize detail_place)
+FLOW_CTS_SCRIPTS = $(call flow_scripts,cts lec_check)
+FLOW_GRT_SCRIPTS = $(call flow_scripts,global_route write_ref_sdc)
+FLOW_ROUTE_SCRIPTS = $(call flow_scripts,detail_route)
+FLOW_FILL_SCRIPTS = $(call flow_scripts,fillcell)
+FLOW_FINAL_SCRIPTS = $(call flow_scripts,density_fill final_report deleteRoutingObstructions)
+FLOW_GDS_SCRIPTS = $(FLOW_HOME)/scripts/klayout.sh $(FLOW_HOME)/util/generate_klayout_tech.py \
+	$(FLOW_HOME)/util/def2stream.py
+
+# groups that every stage hashes
+FLOW_GROUPS = FLOW_SCRIPTS FLOW_PLATFORM_SCRIPTS FLOW_PLATFORM_LIBERTY
 
 # Stamps are written by content_stamp of tools/synth.mk. A stage is done
 # once its marker is newer than its stamp. The marker is written last, so a
@@ -63,7 +99,7 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps
 # go by date. The floorplan check and the copy of the placed netlist run on
 # every call.
 $(FLOW_STAMPS)/place: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(FLOW_SETTINGS) $(FLOW_PLACE_INPUTS),$(FLOW_VARIABLES) FLOW_TAPS,$(SYNTH_NETLIST))
+	$(call content_stamp,$(FLOW_SETTINGS) $(FLOW_PLACE_INPUTS),$(FLOW_VARIABLES) FLOW_TAPS,$(SYNTH_NETLIST),$(FLOW_GROUPS) FLOW_PLACE_SCRIPTS FLOW_PLATFORM_LEF)
 
 $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place
 	rm -rf $(addprefix $(FLOW_WORK)/,logs objects reports results) $(FLOW_STAMPS)/*.done
@@ -120,8 +156,9 @@ flow-modes:
 
 # Clock tree, routing, fill and GDS, from the placed database on. Each stage
 # runs again when its stamp changes, that is when the content of the
-# database before it, of its own hooks or of its make variables changes,
-# and leaves its database and a DEF.
+# database before it, of its own hooks, of the flow's and the platform's
+# files that it reads or of its make variables changes, and leaves its
+# database and a DEF.
 FLOW_FINAL ?= $(BUILD)/flow/final
 
 # laypnr's tree builder spends skew on timing unless its own bound holds it.
@@ -139,7 +176,7 @@ define flow_write_def
 endef
 
 $(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/place.done FORCE
-	$(call content_stamp,$(FLOW_SETTINGS) $(FLOW_CTS_INPUTS),$(FLOW_VARIABLES) FLOW_CTS_ARGS FLOW_REPAIR_MODES,$(FLOW_RESULTS)/3_place.odb)
+	$(call content_stamp,$(FLOW_SETTINGS) $(FLOW_CTS_INPUTS),$(FLOW_VARIABLES) FLOW_CTS_ARGS FLOW_REPAIR_MODES,$(FLOW_RESULTS)/3_place.odb,$(FLOW_GROUPS) FLOW_CTS_SCRIPTS)
 
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts
 	$(FLOW_ROUTE_MAKE) do-4_1_cts do-4_cts
@@ -151,7 +188,7 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts
 	touch $@
 
 $(FLOW_STAMPS)/grt: $(FLOW_STAMPS)/cts.done FORCE
-	$(call content_stamp,$(FLOW_SETTINGS) $(FLOW_GRT_INPUTS),$(FLOW_VARIABLES) FLOW_REPAIR_MODES,$(FLOW_RESULTS)/4_cts.odb)
+	$(call content_stamp,$(FLOW_SETTINGS) $(FLOW_GRT_INPUTS),$(FLOW_VARIABLES) FLOW_REPAIR_MODES,$(FLOW_RESULTS)/4_cts.odb,$(FLOW_GROUPS) FLOW_GRT_SCRIPTS)
 
 $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt
 	$(FLOW_ROUTE_MAKE) do-5_1_grt
@@ -163,14 +200,14 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt
 	touch $@
 
 $(FLOW_STAMPS)/route: $(FLOW_STAMPS)/grt.done FORCE
-	$(call content_stamp,$(FLOW_SETTINGS),$(FLOW_VARIABLES),$(FLOW_RESULTS)/5_1_grt.odb)
+	$(call content_stamp,$(FLOW_SETTINGS),$(FLOW_VARIABLES),$(FLOW_RESULTS)/5_1_grt.odb,$(FLOW_GROUPS) FLOW_ROUTE_SCRIPTS)
 
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route
 	$(FLOW_ROUTE_MAKE) do-5_2_route
 	touch $@
 
 $(FLOW_STAMPS)/fill: $(FLOW_STAMPS)/route.done FORCE
-	$(call content_stamp,$(FLOW_SETTINGS),$(FLOW_VARIABLES),$(FLOW_RESULTS)/5_2_route.odb)
+	$(call content_stamp,$(FLOW_SETTINGS),$(FLOW_VARIABLES),$(FLOW_RESULTS)/5_2_route.odb,$(FLOW_GROUPS) FLOW_FILL_SCRIPTS)
 
 $(FLOW_STAMPS)/fill.done: $(FLOW_STAMPS)/fill
 	$(FLOW_ROUTE_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
@@ -178,14 +215,14 @@ $(FLOW_STAMPS)/fill.done: $(FLOW_STAMPS)/fill
 	touch $@
 
 $(FLOW_STAMPS)/final: $(FLOW_STAMPS)/fill.done FORCE
-	$(call content_stamp,$(FLOW_SETTINGS),$(FLOW_VARIABLES),$(FLOW_RESULTS)/5_route.odb)
+	$(call content_stamp,$(FLOW_SETTINGS),$(FLOW_VARIABLES),$(FLOW_RESULTS)/5_route.odb,$(FLOW_GROUPS) FLOW_FINAL_SCRIPTS FLOW_PLATFORM_RCX)
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final
 	$(FLOW_ROUTE_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	touch $@
 
 $(FLOW_STAMPS)/gds: $(FLOW_STAMPS)/final.done FORCE
-	$(call content_stamp,$(FLOW_SETTINGS),$(FLOW_VARIABLES),$(FLOW_RESULTS)/6_final.odb)
+	$(call content_stamp,$(FLOW_SETTINGS),$(FLOW_VARIABLES),$(FLOW_RESULTS)/6_final.odb,$(FLOW_GROUPS) FLOW_GDS_SCRIPTS FLOW_PLATFORM_LEF FLOW_PLATFORM_GDS)
 
 $(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds
 	$(FLOW_ROUTE_MAKE) do-gds

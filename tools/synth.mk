@@ -16,7 +16,11 @@ SYNTH_SCRIPTS := tools/synth.tcl tools/synth_setup.tcl constraints/arauca_gv.sdc
 # input changes, not when only its date does. Every call checks the stamp,
 # once the stage before it is up to date. Upstream results are listed by
 # file name alone, so that another spelling of a build folder reruns nothing.
-#   $(call content_stamp,FILES,VARIABLES,UPSTREAM)
+# A group (the platform's Liberty files, the flow's scripts) takes one line,
+# the hash of the sorted hashes of its files, named after the variable that
+# lists them. Its paths are taken relative to FLOW_HOME, which the flow
+# stages hash on its own line.
+#   $(call content_stamp,FILES,VARIABLES,UPSTREAM,GROUPS)
 stamp_quote = '$(subst ','\'',$(1))'
 
 define content_stamp
@@ -24,6 +28,9 @@ define content_stamp
 	@{ $(if $(strip $(1)),sha256sum $(1);) \
 	  $(foreach file,$(3),sha256sum < $(file) | sed 's|-$$|$(notdir $(file))|';) \
 	  $(foreach name,$(2),printf '%s' $(call stamp_quote,$($(name))) | sha256sum | sed 's|-$$|$$($(name))|';) \
+	  $(foreach name,$(4),$(if $(strip $($(name))), \
+	    sha256sum $(sort $($(name))) | sed 's|  $(FLOW_HOME)/|  |' | sha256sum | sed 's|-$$|$$($(name))|';, \
+	    { echo "stamp $(@F): $(name) lists no file" >&2; false; };)) \
 	  } > $@.new
 	@if [ ! -e $@ ]; then \
 	  echo "stamp $(@F): new"; mv $@.new $@; \
@@ -42,16 +49,22 @@ FORCE:
 SYNTH_STAMPS = $(SYNTH_DIR)/stamps
 SYNTH_TOOL = gatesyn
 SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version)
+SYNTH_CORES ?= 4
+
+# platform files that the script reads, from its own setup
+synth_setup = $(shell echo 'source tools/synth_setup.tcl; puts [concat $(1)]' | FLOW_HOME=$(FLOW_HOME) tclsh)
+SYNTH_LIBERTY = $(call synth_setup,$$cell_libraries $$macro_libraries)
+SYNTH_LEF = $(call synth_setup,$$tech_lef $$cell_lefs $$macro_lefs)
 
 $(SYNTH_STAMPS)/synth: FORCE
-	$(call content_stamp,design.json $(SYNTH_SOURCES) $(SYNTH_INCLUDES) $(SYNTH_SCRIPTS),SYNTH_LANES SYNTH_VERSION)
+	$(call content_stamp,design.json $(SYNTH_SOURCES) $(SYNTH_INCLUDES) $(SYNTH_SCRIPTS),SYNTH_LANES SYNTH_CORES SYNTH_VERSION,,SYNTH_LIBERTY SYNTH_LEF)
 
 # A failed run takes its netlist away, so that the next call runs again.
 $(SYNTH_NETLIST): $(SYNTH_STAMPS)/synth
 	mkdir -p $(SYNTH_DIR)
 	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + ["+incdir+" + i for i in d["inc"]]))' \
 	  > $(SYNTH_DIR)/files.txt
-	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/files.txt $(SYNTH_LANES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_CORES=$(SYNTH_CORES) $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/files.txt $(SYNTH_LANES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { rm -f $@; tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log || { rm -f $@; exit 1; }
 	cat $(SYNTH_DIR)/vt.txt

@@ -13,12 +13,9 @@ foreach library $macro_libraries {
     read_liberty $library
 }
 
-read_lef -tech $lef_dir/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $macros {
-    read_lef $lef_dir/$macro.lef
+read_lef -tech $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
 }
 
 # cells
@@ -30,7 +27,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DHL* DLL*}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_thread_count 4
+set_thread_count $::env(SYNTH_CORES)
 
 # sources
 read_rtl -top arauca_gv {*}[rtl_options $file_list $num_lanes]

@@ -13,6 +13,10 @@ foreach vt {RVT LVT SLVT} {
 set macros {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
 set macro_libraries [lmap macro $macros {string cat $lib_dir/$macro.lib}]
 
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} {string cat $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef}]
+set macro_lefs [lmap macro $macros {string cat $lef_dir/$macro.lef}]
+
 # options of read_rtl from a list of one file a line, with +incdir+DIR for include folders
 proc rtl_options {file_list num_lanes} {
     set options {}
