@@ -67,10 +67,11 @@ its input was now newer by date. After the revert ``5_1_grt.odb`` and
 ``6_final.odb`` hashed as before the change. Only the GDS differs, by the
 date in its library header.
 
-The thread count, the platform and the flow scripts under ``FLOW_HOME``
-are not hashed. The router's version and ``FLOW_HOME`` itself are, and so
-is ``FLOW_ARGS``, which every stage takes, so a setting given there
-reruns the flow from placement.
+In these runs the thread count, the platform and the flow scripts under
+``FLOW_HOME`` were not hashed (see Thread count, platform and flow scripts
+below). The router's version and ``FLOW_HOME`` itself were, and so is
+``FLOW_ARGS``, which every stage takes, so a setting given there reruns the
+flow from placement.
 
 Spare cells
 -----------
@@ -161,3 +162,97 @@ in every mode, at a cost in buffers and area::
 
 Not checked here: a whole ``make signoff`` and ``make ci``, and sign-off's
 slack check on the routed layout with spares.
+
+Thread count, platform and flow scripts
+---------------------------------------
+
+The stamps now also hash the thread count (``FLOW_CORES``, and
+``SYNTH_CORES`` for synthesis, which used to be fixed at 4 in its script),
+the platform named by ``flow/config.mk``, and the files under ``FLOW_HOME``
+that a stage runs or reads. The platform's files are the ones that the
+flow's Makefile names for the design: its ``config.mk`` and Tcl scripts,
+the slow and fast Liberty files, the LEF files, the extraction rules of
+the final report, and the GDS and KLayout files of the GDS stage.
+Synthesis hashes the Liberty and LEF files of its own setup script. Each
+group takes one line, with the paths relative to ``FLOW_HOME``, so a copy
+of the flow with the same content changes only the ``$(FLOW_HOME)`` line.
+The flow's scripts are split into the ones that every step sources and the
+step scripts of each stage. The new lines of the placement stamp::
+
+    4b227777d4dd1fc61c6f884f48641d02b4d121d3fd328cb08b5531fcacdabf8a  $(FLOW_CORES)
+    8e454bcb6afa5b08495cb76ff2b8bd90cec05834e6059be2ec858de718eac946  $(FLOW_SCRIPTS)
+    8c0572d4f4af918ebc9d17f48559185d1b1ae4501eb9387b1e6c5d455f79944b  $(FLOW_PLATFORM_LIBERTY)
+    19821e54bbdb43d36e747ca5daace0f802d6c81a26c193e2c243bf0b74e588f9  $(FLOW_PLACE_SCRIPTS)
+
+``make synth`` (0:18) and ``make flow-place FLOW_CORES=4`` (1:37) were run
+once in an empty build folder. A second ``make synth flow-place
+FLOW_CORES=4`` ran no stage and took 3.7 s, the floorplan and spare checks
+included. The other runs checked stamps only, by naming the stamp files as
+targets, and kept placement from running again with ``-o`` on its marker::
+
+    make -o build/flow/work/stamps/place.done build/synth/stamps/synth \
+      build/flow/work/stamps/place build/flow/work/stamps/cts FLOW_HOME=$COPY
+
+``COPY`` is the absolute path of ``build/orfs_copy``, a copy of the
+installed flow. Each row adds one
+comment line to the file named, on top of the rows before it, and gives
+every stamp message of the check. The clock tree stamp was first written
+against the placed database with the installed flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - stamp messages
+   * - ``FLOW_CORES=8`` (installed flow)
+     - ``stamp place: changed $(FLOW_CORES)``
+   * - ``FLOW_HOME`` set to the copy
+     - ``stamp place: changed $(FLOW_HOME)``, the same for cts
+   * - the same check again
+     - none
+   * - every file of the copy touched
+     - none
+   * - ``scripts/global_place.tcl``
+     - ``stamp place: changed $(FLOW_PLACE_SCRIPTS)``
+   * - ``scripts/cts.tcl``
+     - ``stamp cts: changed $(FLOW_CTS_SCRIPTS)``
+   * - ``scripts/load.tcl``, then the flow's ``Makefile``
+     - ``stamp place: changed $(FLOW_SCRIPTS)``, the same for cts, each time
+   * - ``scripts/global_route.tcl``
+     - none (placement and clock tree don't read it)
+   * - ``platforms/asap7/openRoad/make_tracks.tcl``, then
+       ``platforms/asap7/config.mk``
+     - ``stamp place: changed $(FLOW_PLATFORM_SCRIPTS)``, the same for cts,
+       each time
+   * - ``asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib``
+     - ``stamp synth: changed $(SYNTH_LIBERTY)``,
+       ``stamp place: changed $(FLOW_PLATFORM_LIBERTY)``, the same for cts
+   * - ``asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib``
+     - ``stamp place: changed $(FLOW_PLATFORM_LIBERTY)``, the same for cts
+   * - ``asap7sc7p5t_28_R_1x_220121a.lef``
+     - ``stamp synth: changed $(SYNTH_LEF)``,
+       ``stamp place: changed $(FLOW_PLATFORM_LEF)``
+   * - ``asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib`` (no stage reads it)
+     - none
+
+The check takes 1.7 to 2.0 s, most of it in reading the flow's Makefile
+once for the platform's file list. After the two Liberty and LEF rows,
+synthesis ran again in full, as it should, and wrote a netlist with the
+same hash, so the placement stamp named only its own groups and not
+``arauca_gv.v``. A flow that does not exist stops the check::
+
+    tools/flow.mk:102: *** the flow under /nonexistent names no platform folder.  Stop.
+
+and a Liberty file missing from the copy fails the placement stamp in
+``sha256sum`` (exit 2 from make). The stamps were then put back from a
+copy taken after the first placement run. With every file of ``flow/``,
+``rtl/``, ``tools/`` and ``constraints/`` touched, ``make synth flow-place
+FLOW_CORES=4`` ran no stage again (3.6 s).
+
+Not run: a placement that actually reruns on 8 threads (the stamp message
+stands for it, and these runs were kept to four threads), the clock tree
+and the stages after it (their stamps were not written, and only the clock
+tree stamp was checked), ``make flow-route`` and ``make signoff``. The
+route, fill, final and GDS stamps use the same groups, but their own
+scripts, the extraction rules and the GDS files were not seen to change a
+stamp.
