@@ -28,6 +28,8 @@ package agv_model_pkg;
     bit [15:0] bfp [9];
     int        count;
     bit [31:0] fp [9];
+    int        collinear_image;
+    int        collinear_triple;
   } agv_hyp_t;
 
   agv_hyp_t  agv_trace [$];
@@ -457,6 +459,54 @@ package agv_model_pkg;
     end
   endfunction
 
+  // solver: collinearity test of H samples
+
+  localparam int COLLINEAR_TRIPLE [4][3] = '{'{0, 1, 2}, '{0, 1, 3}, '{0, 2, 3}, '{1, 2, 3}};
+
+  function automatic bit agv_triple_collinear(bit [31:0] u [3], bit [31:0] v [3]);
+    bit [31:0] pu, pv, qu, qv, t, d;
+    pu = agv_add(agv_neg(u[0]), u[1]);
+    pv = agv_add(agv_neg(v[0]), v[1]);
+    qu = agv_add(agv_neg(u[0]), u[2]);
+    qv = agv_add(agv_neg(v[0]), v[2]);
+    t = agv_mul(pv, qu);
+    d = agv_fma32(agv_neg(pu), qv, t);
+    return d[30:23] == 0 || int'(d[30:23]) + 24 <= int'(t[30:23]);
+  endfunction
+
+  // image is 1 or 2 and triple indexes COLLINEAR_TRIPLE for the first
+  // collinear triple in test order, both -1 when the sample passes
+  function automatic bit agv_collinear(input agv_norm_t norm, input bit [63:0] sample [8],
+                                       output int image, output int triple);
+    int        x1, y1, x2, y2;
+    bit [31:0] u [2][4];
+    bit [31:0] v [2][4];
+    bit [31:0] tu [3];
+    bit [31:0] tv [3];
+    image = -1;
+    triple = -1;
+    for (int i = 0; i < 4; i++) begin
+      agv_split(sample[i], x1, y1, x2, y2);
+      u[0][i] = agv_normalized(x1, norm.cx1, norm.shift);
+      v[0][i] = agv_normalized(y1, norm.cy1, norm.shift);
+      u[1][i] = agv_normalized(x2, norm.cx2, norm.shift);
+      v[1][i] = agv_normalized(y2, norm.cy2, norm.shift);
+    end
+    for (int m = 0; m < 2; m++)
+      for (int k = 0; k < 4; k++) begin
+        for (int n = 0; n < 3; n++) begin
+          tu[n] = u[m][COLLINEAR_TRIPLE[k][n]];
+          tv[n] = v[m][COLLINEAR_TRIPLE[k][n]];
+        end
+        if (agv_triple_collinear(tu, tv)) begin
+          image = m + 1;
+          triple = k;
+          return 1'b1;
+        end
+      end
+    return 1'b0;
+  endfunction
+
   // solver: pivoted elimination
 
   function automatic void agv_eliminate(input agv_system_t a, output bit degenerate,
@@ -635,8 +685,16 @@ package agv_model_pkg;
                                     input bit [63:0] sample [8], output bit degenerate,
                                     output bit [31:0] fp [9], output bit [15:0] bfp [9]);
     agv_system_t a;
+    int          image;
+    int          triple;
     a = '{default: '{default: FP_ZERO}};
     agv_build_system(model_h, norm, sample, a);
+    if (model_h && agv_collinear(norm, sample, image, triple)) begin
+      degenerate = 1'b1;
+      fp = '{default: FP_ZERO};
+      bfp = '{default: 16'h0000};
+      return;
+    end
     agv_eliminate(a, degenerate, fp);
     if (!degenerate && !model_h)
       agv_rank_two(fp);
@@ -884,6 +942,10 @@ package agv_model_pkg;
       for (int i = 0; i < size; i++)
         sample[i] = load.match[hyp.index[i]];
       agv_solve(cfg.model_h, norm, sample, hyp.degenerate, hyp.fp, hyp.bfp);
+      hyp.collinear_image = -1;
+      hyp.collinear_triple = -1;
+      if (cfg.model_h)
+        void'(agv_collinear(norm, sample, hyp.collinear_image, hyp.collinear_triple));
 
       hyp.count = 0;
       if (job.hypotheses > 0) begin

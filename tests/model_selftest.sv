@@ -111,6 +111,54 @@ module model_selftest;
       expect_equal({name, " hypotheses"}, job.hypotheses, cfg.max_hyp);
   endtask
 
+  // a triple given in pixels, with the first point at (x0, y0)
+  task automatic check_triple(string name, int x0, int y0, int pu, int pv, int qu, int qv, bit expected);
+    bit [31:0] u [3];
+    bit [31:0] v [3];
+    u[0] = agv_int_to_fp32(x0);
+    u[1] = agv_int_to_fp32(x0 + pu);
+    u[2] = agv_int_to_fp32(x0 + qu);
+    v[0] = agv_int_to_fp32(y0);
+    v[1] = agv_int_to_fp32(y0 + pv);
+    v[2] = agv_int_to_fp32(y0 + qv);
+    expect_equal({"triple ", name}, agv_triple_collinear(u, v), expected);
+  endtask
+
+  task automatic check_sample(string name, agv_norm_t norm, bit [63:0] sample [8], int image, int triple);
+    int        got_image;
+    int        got_triple;
+    bit        rejected;
+    bit        degenerate;
+    bit [31:0] fp [9];
+    bit [15:0] bfp [9];
+    bit        any = 0;
+    rejected = agv_collinear(norm, sample, got_image, got_triple);
+    expect_equal({name, " rejected"}, rejected, image > 0);
+    expect_equal({name, " image"}, got_image, image);
+    expect_equal({name, " triple"}, got_triple, triple);
+    agv_solve(1'b1, norm, sample, degenerate, fp, bfp);
+    foreach (fp[i])
+      any |= fp[i] != 0 || bfp[i] != 0;
+    if (image > 0) begin
+      expect_equal({name, " degenerate"}, degenerate, 1);
+      expect_equal({name, " zero model"}, any, 0);
+    end
+  endtask
+
+  // four points of one image with triple k on the line (x, y) = (-40 + 7n, 25 - 3n)
+  // and the remaining point off it
+  function automatic void points_on_triple(int k, output int x [4], output int y [4]);
+    int step [3] = '{-9, 2, 13};
+    for (int i = 0; i < 4; i++) begin
+      x[i] = 150 + 11 * i;
+      y[i] = -90 + 17 * i * i;
+    end
+    for (int n = 0; n < 3; n++) begin
+      x[COLLINEAR_TRIPLE[k][n]] = -40 + 7 * step[n];
+      y[COLLINEAR_TRIPLE[k][n]] = 25 - 3 * step[n];
+    end
+  endfunction
+
   bit [63:0] beats [$];
   bit        labels [$];
   int        x, y;
@@ -168,6 +216,74 @@ module model_selftest;
       norm.threshold_mantissa = 257;
       point = '{160, 320, 176, 320};
       expect_equal("lane error just below the threshold", agv_lane_test(1'b1, norm, model, point), 1);
+    end
+
+    // collinearity test, triples in pixels at the bound of E(d) + 24 <= E(t)
+    check_triple("cross product 1, t = 2^24", 0, 0, 24929, 4096, 4096, 673, 1);
+    check_triple("cross product 1, t exact", -3000, 1200, 2569, 9979, 2742, 10651, 1);
+    check_triple("cross product -1, t exact", 500, -7000, 3239, 4278, 7301, 9643, 1);
+    check_triple("cross product -2, t exact", -3000, 1200, 2173, 9979, 2742, 12592, 0);
+    check_triple("cross product 2, t exact", 0, 0, 1994, 2608, 8304, 10861, 0);
+    check_triple("cross product -10, t rounded", -6000, -5000, 6955, 13315, 5225, 10003, 1);
+    check_triple("cross product 23, t rounded", -4000, -7000, 9147, 12682, 10684, 14813, 1);
+    check_triple("cross product -5, t rounded", -6000, -5000, 6040, 12205, 6185, 12498, 0);
+    check_triple("cross product 2, t rounded", -2000, -6000, 4003, 6039, 8238, 12428, 0);
+    check_triple("collinear, t rounded", 0, 0, 2581, 4717, 4727, 8639, 1);
+    check_triple("collinear, t exact", 10, 20, 300, 200, -600, -400, 1);
+    check_triple("b equal to a", 10, 20, 0, 0, 300, 7, 1);
+    check_triple("c equal to a", 10, 20, 300, 7, 0, 0, 1);
+    check_triple("b equal to c", 10, 20, 300, 7, 300, 7, 1);
+    check_triple("general", 10, 20, 300, 7, -20, 250, 0);
+
+    // whole samples, image 1 tested first, triples in order
+    begin
+      agv_norm_t norm;
+      bit [63:0] sample [8];
+      int        x [4], y [4];
+      int        xg [4] = '{-310, 45, 280, -120};
+      int        yg [4] = '{-150, 210, -60, 95};
+      norm = '{default: 0};
+      norm.cx1 = 37;
+      norm.cy1 = -21;
+      norm.cx2 = -250;
+      norm.cy2 = 140;
+      norm.shift = 9;
+      sample = '{default: 64'h0};
+      for (int i = 0; i < 4; i++)
+        sample[i] = match_word(xg[i], yg[i], xg[i] + 30, yg[i] - 12 * i);
+      check_sample("general sample", norm, sample, -1, -1);
+      for (int k = 0; k < 4; k++) begin
+        points_on_triple(k, x, y);
+        for (int i = 0; i < 4; i++)
+          sample[i] = match_word(x[i], y[i], xg[i], yg[i]);
+        check_sample($sformatf("image 1 triple %0d", k), norm, sample, 1, k);
+        for (int i = 0; i < 4; i++)
+          sample[i] = match_word(xg[i], yg[i], x[i], y[i]);
+        check_sample($sformatf("image 2 triple %0d", k), norm, sample, 2, k);
+      end
+      for (int i = 0; i < 4; i++)
+        sample[i] = match_word(xg[i], yg[i], xg[i] + 30, yg[i] - 12 * i);
+      sample[3] = sample[1];
+      check_sample("repeated match", norm, sample, 1, 1);
+      sample[3] = match_word(xg[3], yg[3], xg[1] + 30, yg[1] - 12);
+      check_sample("equal points in image 2", norm, sample, 2, 1);
+
+      // near-collinear samples, verdict independent of centroids and shift
+      sample[0] = match_word(-3000, 1200, xg[0], yg[0]);
+      sample[1] = match_word(-431, 11179, xg[1], yg[1]);
+      sample[2] = match_word(-258, 11851, xg[2], yg[2]);
+      sample[3] = match_word(900, -400, xg[3], yg[3]);
+      check_sample("cross product 1 in image 1", norm, sample, 1, 0);
+      sample[1] = match_word(-827, 11179, xg[1], yg[1]);
+      sample[2] = match_word(-258, 13792, xg[2], yg[2]);
+      check_sample("cross product -2 in image 1", norm, sample, -1, -1);
+      norm.shift = 0;
+      norm.cx1 = 0;
+      norm.cy1 = 0;
+      check_sample("cross product -2 in pixels", norm, sample, -1, -1);
+      sample[1] = match_word(-431, 11179, xg[1], yg[1]);
+      sample[2] = match_word(-258, 11851, xg[2], yg[2]);
+      check_sample("cross product 1 in pixels", norm, sample, 1, 0);
     end
 
     // noisy scenes with known results

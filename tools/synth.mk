@@ -4,6 +4,8 @@ SYNTH_NETLIST := $(SYNTH_DIR)/arauca_gv.v
 SYNTH_LANES ?=
 # the flow's placed netlist after the scan swap, from SYNTH_NETLIST
 PLACED_NETLIST ?= build/flow/placed/arauca_gv.v
+# the netlist of the final layout, as handed off
+ROUTED_NETLIST ?= build/flow/final/arauca_gv.v
 
 SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SYNTH_INCLUDES := $(foreach dir,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))' 2>/dev/null),$(wildcard $(dir)/*))
@@ -86,4 +88,14 @@ eqcheck-placed: eqcheck
 	cd $(realpath $(SYNTH_DIR))/eq_placed && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	grep -h 'Verdict' $(SYNTH_DIR)/eq_placed/run.log
 
-.PHONY: synth eqcheck eqcheck-placed
+# The routed netlist is proved against the placed one, so the chain reaches
+# the hand-off from the RTL. Only the clock trees, repair buffers and sized or
+# remapped gates differ, and the step takes seconds. It covers the multiplier
+# registers that the sign-off's own comparison with the RTL leaves to random
+# cycles.
+eqcheck-routed: eqcheck-placed
+	tclsh tools/eqcheck_job.tcl $(SYNTH_DIR)/eq_routed $(PLACED_NETLIST) $(ROUTED_NETLIST) - scan
+	cd $(realpath $(SYNTH_DIR))/eq_routed && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	grep -h 'Verdict' $(SYNTH_DIR)/eq_routed/run.log
+
+.PHONY: synth eqcheck eqcheck-placed eqcheck-routed
