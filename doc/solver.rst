@@ -237,8 +237,9 @@ Collinearity test
 Three collinear points among the four of an H sample, in either image, make
 the homography singular. Such a sample still gives A of rank 8 when the
 points are collinear in one image only, so elimination would return a
-singular H that maps the image onto a line and scores the matches near that
-line as inliers. For H the solver therefore tests every triple of the
+singular H and the lanes would score it like any other model. With the
+three points collinear in image 2, H maps image 1 onto their line; with them
+collinear in image 1, H has rank one. For H the solver therefore tests every triple of the
 sample's points in each image once the fourth beat is written, before
 elimination, and marks the sample degenerate if any triple is collinear. F
 samples are not tested.
@@ -257,7 +258,10 @@ then image 2. In each image the triples (a, b, c) are taken in the order
 The triple is collinear if the biased exponent field of d is 0, or if
 E(d) + 24 <= E(t), where E is the biased exponent field. The sample is
 degenerate if any of the eight triples is collinear. The verdict does not
-depend on the order in which the operations are issued.
+depend on the order in which the operations are issued. Near the bound the
+verdict depends on the rounding of t as well as on the exact cross product,
+so a triple with a smaller cross product can be unmarked
+while one with a larger cross product is marked.
 
 The bound follows from the exactness of the normalization and from the
 rounding of t. Each coordinate is an integer times 2^-k of magnitude below
@@ -338,9 +342,10 @@ and 3 equal, or pure sideways motion,
 y2 - cy2 = y1 - cy1, which makes columns 5 and 7 equal) cost exactly one
 column, so eight general matches still give one model. A repeated match leaves A with rank 7,
 and the second failure marks the sample degenerate before any reciprocal of
-a zero pivot is formed. An H sample never reaches elimination with three
-collinear points in one image, because the collinearity test has rejected
-it. For H the model is x.
+a zero pivot is formed. An H sample with a triple that the
+collinearity test marks never reaches elimination. Points that are nearly
+collinear but not marked, for example points of a line rounded to whole
+pixels, still do. For H the model is x.
 
 Rank-two step
 -------------

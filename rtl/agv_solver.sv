@@ -89,6 +89,7 @@ module agv_solver (
     logic        read_high;
     logic        set_sign_flag;
     logic        set_zero_flag;
+    logic        check_collinear;
     action_t     action;
     logic [2:0]  action_row;
   } step_t;
@@ -103,6 +104,8 @@ module agv_solver (
     logic        dest_scr_high;
     logic        set_sign_flag;
     logic        set_zero_flag;
+    logic        check_collinear;
+    logic [7:0]  check_exponent;
   } tag_t;
 
   typedef enum logic [4:0] {
@@ -125,7 +128,9 @@ module agv_solver (
     S_DEGENERATE,
     S_DN_FIRST,
     S_DN_SECOND,
-    S_DN_DONE
+    S_DN_DONE,
+    S_COLLINEAR,
+    S_SCREEN
   } state_t;
 
   // constants of operand b and c
@@ -165,6 +170,7 @@ module agv_solver (
   localparam logic [7:0] U_DN_FIRST = 8'd88;
   localparam logic [7:0] U_DN_F = 8'd100;
   localparam logic [7:0] U_DN_H = 8'd112;
+  localparam logic [7:0] U_COLLINEAR = 8'd127;
 
   function automatic step_t fma_step(
     input logic [5:0] dest,
@@ -225,11 +231,39 @@ module agv_solver (
     return step;
   endfunction
 
+  // differences P1-P0, P2-P0, P3-P0, P2-P1, P3-P1 and the two sides of each triple
+  function automatic int difference_a(input int index);
+    return (index < 3) ? 0 : 1;
+  endfunction
+
+  function automatic int difference_b(input int index);
+    return (index < 3) ? index + 1 : index - 1;
+  endfunction
+
+  function automatic int side_p(input int triple);
+    case (triple)
+      0, 1: return 0;
+      2: return 1;
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic int side_q(input int triple);
+    case (triple)
+      0: return 1;
+      1, 2: return 2;
+      default: return 4;
+    endcase
+  endfunction
+
   function automatic step_t microcode(input logic [7:0] address);
     step_t step;
     int    offset;
     int    row;
     int    column;
+    int    image;
+    int    point_a;
+    int    point_b;
     step = '0;
     if (address < U_GRAM) begin
       // reciprocal of the held pivot into R_INVERSE
@@ -391,7 +425,7 @@ module agv_solver (
           step.last = (offset == 11);
         end
       endcase
-    end else begin
+    end else if (address < U_COLLINEAR) begin
       // P = inverse(T2) N for H
       offset = int'(address - U_DN_H);
       column = offset % 3;
@@ -411,6 +445,29 @@ module agv_solver (
           step.last = (offset == 14);
         end
       endcase
+    end else begin
+      // collinearity of each triple in image 1, then image 2
+      // points in registers 4i to 4i+3, differences in 16 to 25, t in 26 to 29
+      offset = int'(address - U_COLLINEAR);
+      image = offset / 18;
+      offset = offset % 18;
+      if (offset < 10) begin
+        point_b = difference_b(offset / 2);
+        point_a = difference_a(offset / 2);
+        step = fma_step(6'(16 + offset), A_REG, 6'(4 * point_a + 2 * image + offset % 2), B_CONST, K_ONE,
+                        C_REG, 6'(4 * point_b + 2 * image + offset % 2));
+        step.a_negate = 1'b1;
+      end else if (offset < 14) begin
+        step = fma_step(6'(26 + offset - 10), A_REG, 6'(17 + 2 * side_p(offset - 10)), B_REG,
+                        6'(16 + 2 * side_q(offset - 10)), C_CONST, K_ZERO);
+      end else begin
+        step = fma_step(6'd0, A_REG, 6'(16 + 2 * side_p(offset - 14)), B_REG, 6'(17 + 2 * side_q(offset - 14)),
+                        C_REG, 6'(26 + offset - 14));
+        step.dest_reg_en = 1'b0;
+        step.a_negate = 1'b1;
+        step.check_collinear = 1'b1;
+        step.last = (image == 1 && offset == 17);
+      end
     end
     return step;
   endfunction
@@ -689,6 +746,11 @@ module agv_solver (
         end
         default: step.ra = matrix_row[0] ? 6'd3 : 6'd2;
       endcase
+      // -u1, -v1, u2 and v2 of each match also go to registers 4i to 4i+3 for the collinearity test
+      if ((matrix_column < 4'd2 && !matrix_row[0]) || matrix_column == 4'd8) begin
+        step.dest_reg_en = 1'b1;
+        step.dest_reg = {2'b00, beat_index[1:0], (matrix_column == 4'd8) ? {1'b1, matrix_row[0]} : {1'b0, matrix_column[0]}};
+      end
       // the other half of each row is zero
       if ((matrix_column < 4'd3 && matrix_row[0]) || (matrix_column >= 4'd3 && matrix_column < 4'd6 && !matrix_row[0])) begin
         step.a_negate = 1'b0;
@@ -721,7 +783,7 @@ module agv_solver (
         generated.action_row = row;
         generate_valid = 1'b1;
       end
-      S_RECIP, S_GRAM, S_ROTATE, S_PROJECT, S_DN_FIRST, S_DN_SECOND: begin
+      S_RECIP, S_GRAM, S_ROTATE, S_PROJECT, S_DN_FIRST, S_DN_SECOND, S_COLLINEAR: begin
         generated = rom_word;
         generate_valid = 1'b1;
       end
@@ -797,7 +859,7 @@ module agv_solver (
   end
 
   // the microcode is evaluated once per address at elaboration, so the ROM is a table of constants
-  localparam int ROM_WORDS = 127;
+  localparam int ROM_WORDS = 163;
 
   step_t rom_table [ROM_WORDS];
 
@@ -805,7 +867,7 @@ module agv_solver (
     assign rom_table[address] = microcode(8'(address));
   end
 
-  assign rom_next = (rom_address < 8'(ROM_WORDS)) ? rom_table[rom_address[6:0]] : '0;
+  assign rom_next = (rom_address < 8'(ROM_WORDS)) ? rom_table[rom_address] : '0;
 
   // register names are resolved before the step is registered
   always_comb begin
@@ -993,6 +1055,8 @@ module agv_solver (
       tag[0].dest_scr_high <= issue_step.dest_scr_high;
       tag[0].set_sign_flag <= issue_step.set_sign_flag;
       tag[0].set_zero_flag <= issue_step.set_zero_flag;
+      tag[0].check_collinear <= issue_step.check_collinear;
+      tag[0].check_exponent <= operand_c[30:23];
       for (int i = 1; i < 4; i++) begin
         tag_valid[i] <= tag_valid[i-1];
         tag[i] <= tag[i-1];
@@ -1025,6 +1089,18 @@ module agv_solver (
     end
     if (tag_valid[3] && tag[3].set_zero_flag) begin
       zero_flag <= fma_result[30:23] == 8'd0;
+    end
+  end
+
+  // a triple is collinear when d is zero or 24 binades below t
+  logic collinear;
+
+  always_ff @(posedge gclk) begin
+    if (reset || (state == S_LOAD && beats_taken == 4'd0)) begin
+      collinear <= 1'b0;
+    end else if (tag_valid[3] && tag[3].check_collinear
+                 && (fma_result[30:23] == 8'd0 || {1'b0, fma_result[30:23]} + 9'd24 <= {1'b0, tag[3].check_exponent})) begin
+      collinear <= 1'b1;
     end
   end
 
@@ -1178,6 +1254,11 @@ module agv_solver (
               if ({1'b0, beat_row} == sample_size - 4'd1) begin
                 state <= S_DRAIN;
                 drain_target <= S_SEARCH;
+                if (sample_h) begin
+                  state <= S_COLLINEAR;
+                  rom_word <= microcode(U_COLLINEAR);
+                  rom_address <= U_COLLINEAR + 8'd1;
+                end
                 column <= 4'd0;
                 row <= 3'd0;
                 used <= 8'd0;
@@ -1332,6 +1413,19 @@ module agv_solver (
               end
             end
           end
+        end
+        S_COLLINEAR: begin
+          if (produce) begin
+            rom_word <= rom_next;
+            rom_address <= rom_address + 8'd1;
+            if (generated.last) begin
+              state <= S_DRAIN;
+              drain_target <= S_SCREEN;
+            end
+          end
+        end
+        S_SCREEN: begin
+          state <= collinear ? S_DEGENERATE : S_SEARCH;
         end
         S_SELECT: begin
           projection_column <= smallest;
