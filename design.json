@@ -77,6 +77,7 @@
       "+test=ahb",
       "+test=bist_tap",
       "+test=degenerate",
+      "+test=collinear",
       "+test=bist_faults"
     ]
   },

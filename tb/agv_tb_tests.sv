@@ -1415,3 +1415,428 @@
       fail("the sweep did not reach a TAP start ahead of the AHB start");
   endtask
 
+
+  // collinearity test of H samples
+
+  // reads every count-log entry of the last job, compares it with the model
+  // and keeps what the design wrote
+  task automatic read_whole_log(output bit [31:0] entries[$]);
+    bit [31:0] value;
+    bit [31:0] expected;
+    int        wrong = 0;
+    entries.delete();
+    if (last_trace.size() > 256)
+      fail($sformatf("bench error: %0d hypotheses do not fit the count log", last_trace.size()));
+    for (int j = 0; j < last_trace.size() && j < 256; j++) begin
+      ahb_write(REG_LOG_INDEX, 32'(j));
+      core_read(REG_LOG_DATA, value);
+      expected = {16'(j), 3'b000, last_trace[j].degenerate, 12'(last_trace[j].count)};
+      if (value !== expected) begin
+        wrong++;
+        if (wrong <= 2)
+          fail($sformatf("LOG_DATA of hypothesis %0d is %h, model %h", j, value, expected));
+      end
+      entries.push_back(value);
+    end
+    if (wrong > 2)
+      fail($sformatf("%0d of %0d count-log entries differ from the model", wrong, last_trace.size()));
+  endtask
+
+  function automatic void norm_of(agv_cfg_t cfg, bit [63:0] beats[$], output agv_load_t load,
+                                  output agv_norm_t norm);
+    agv_load(beats, load);
+    agv_normalize(load, cfg, norm);
+  endfunction
+
+  // the first seed from first on whose first max_hyp samples make every
+  // (image, triple) the first collinear one of some sample, or 0
+  function automatic bit [31:0] seed_covering(agv_cfg_t cfg, bit [63:0] beats[$], bit [31:0] first);
+    agv_load_t load;
+    agv_norm_t norm;
+    bit [31:0] state;
+    bit [63:0] sample [8];
+    int        index [8];
+    int        image;
+    int        triple;
+    bit [7:0]  hit;
+    norm_of(cfg, beats, load, norm);
+    sample = '{default: 64'h0};
+    for (int s = 0; s < 256; s++) begin
+      hit = 0;
+      state = first + 32'(s);
+      for (int j = 0; j < int'(cfg.max_hyp); j++) begin
+        agv_draw_sample(state, load.n, 4, index);
+        for (int i = 0; i < 4; i++)
+          sample[i] = load.match[index[i]];
+        if (agv_collinear(norm, sample, image, triple))
+          hit[4 * (image - 1) + triple] = 1;
+      end
+      if (&hit)
+        return first + 32'(s);
+    end
+    return 0;
+  endfunction
+
+  function automatic bit [63:0] random_match();
+    int x1, y1, x2, y2;
+    x1 = pick(1201) - 600;
+    y1 = pick(681) - 340;
+    x2 = pick(1201) - 600;
+    y2 = pick(681) - 340;
+    return pack_exact(x1, y1, x2, y2);
+  endfunction
+
+  // two in five matches on a line in image 1, two in five on another line in
+  // image 2, the rest spread in both. Points on a line are far enough apart
+  // that the product t of many triples is rounded.
+  function automatic void scene_lines(ref bit [63:0] beats[$], input int count);
+    bit [63:0] beat;
+    int        on_first = 0;
+    int        on_second = 0;
+    int        n;
+    beats.delete();
+    for (int i = 0; i < count; i++) begin
+      beat = random_match();
+      if (i % 5 < 2) begin
+        n = -50 + 7 * on_first + pick(7);
+        on_first++;
+        beat[31:0] = {16'(12 + 47 * n), 16'(-30 + 113 * n)};
+      end else if (i % 5 < 4) begin
+        n = -50 + 7 * on_second + pick(7);
+        on_second++;
+        beat[63:32] = {16'(-40 + 71 * n), 16'(25 - 89 * n)};
+      end
+      beats.push_back(beat);
+    end
+    shuffle(beats);
+  endfunction
+
+  // exactly collinear triples in every position of both images
+  task automatic collinear_positions();
+    agv_cfg_t  cfg;
+    bit [63:0] beats[$];
+    bit [31:0] entries[$];
+    bit [31:0] seed;
+    bit [7:0]  hit;
+    int        rejected;
+    scene_lines(beats, 40);
+    cfg = shadow_config();
+    cfg.model_h = 1;
+    cfg.max_hyp = 40;
+    seed = seed_covering(cfg, beats, 32'h0000_C100);
+    if (seed == 0) begin
+      fail("bench error: no seed makes every triple position the first collinear one");
+      return;
+    end
+    configure(1, 24'h000400, 16'd40, seed);
+    run_job(beats);
+    read_whole_log(entries);
+
+    hit = 0;
+    rejected = 0;
+    foreach (entries[j])
+      if (last_trace[j].collinear_image > 0 && entries[j][12]) begin
+        hit[4 * (last_trace[j].collinear_image - 1) + last_trace[j].collinear_triple] = 1;
+        rejected++;
+      end
+    note($sformatf("collinear positions: seed %h, %0d of %0d hypotheses rejected, cases hit %b",
+                   seed, rejected, entries.size(), hit));
+    for (int c = 0; c < 8; c++)
+      if (!hit[c])
+        fail($sformatf("no sample was rejected for a collinear triple %s in image %0d",
+                       triple_name(c % 4), c / 4 + 1));
+  endtask
+
+  // near-collinear triples on both sides of the bound E(d) + 24 <= E(t),
+  // given in pixels as the first point a and the sides p = b - a, q = c - a
+  typedef struct {
+    int    image;
+    int    triple;
+    int    a [2];
+    int    p [2];
+    int    q [2];
+    bit    marked;
+    string name;
+  } near_case_t;
+
+  function automatic near_case_t near_case(int image, int triple, int ax, int ay, int pu, int pv,
+                                           int qu, int qv, bit marked, string name);
+    near_case_t c;
+    c.image = image;
+    c.triple = triple;
+    c.a[0] = ax;
+    c.a[1] = ay;
+    c.p[0] = pu;
+    c.p[1] = pv;
+    c.q[0] = qu;
+    c.q[1] = qv;
+    c.marked = marked;
+    c.name = name;
+    return c;
+  endfunction
+
+  task automatic collinear_bound();
+    near_case_t cases[$];
+    bit [63:0]  beats[$];
+    bit [31:0]  entries[$];
+    bit [31:0]  state;
+    int         index [8];
+    int         drawn[$];
+    int         hypothesis[$];
+    bit         used [96];
+    bit         free;
+    int         slot;
+    int         point;
+    int         x, y;
+
+    // E(t) is 151 or more in every case, so a marked triple has |d| < 2^(E(t) - 150)
+    cases.push_back(near_case(1, 0, -3000, 1200, 2569, 9979, 2742, 10651, 1, "cross product 1, t exact, E(d) + 24 = E(t)"));
+    cases.push_back(near_case(1, 0, -3000, 1200, 2173, 9979, 2742, 12592, 0, "cross product -2, t exact, E(d) + 23 = E(t)"));
+    cases.push_back(near_case(2, 3, -6000, -5000, 6955, 13315, 5225, 10003, 1, "cross product -10, t rounded, E(d) + 24 = E(t)"));
+    cases.push_back(near_case(2, 3, -6000, -5000, 6040, 12205, 6185, 12498, 0, "cross product -5, t rounded, E(d) + 23 = E(t)"));
+    cases.push_back(near_case(1, 2, -12000, -2000, 24929, 4096, 4096, 673, 1, "cross product 1, t = 2^24, E(d) + 24 = E(t)"));
+    cases.push_back(near_case(2, 1, -3000, -4000, 2581, 4717, 4727, 8639, 1, "collinear, t rounded, d nonzero"));
+    cases.push_back(near_case(1, 1, 0, -6000, 1994, 2608, 8304, 10861, 0, "cross product 2, t exact, E(d) + 23 = E(t)"));
+
+    // each case takes a sample whose matches no other case uses
+    beats.delete();
+    for (int i = 0; i < 96; i++)
+      beats.push_back(random_match());
+    used = '{default: 0};
+    state = 32'h0000_C200;
+    for (int j = 0; j < 24; j++) begin
+      agv_draw_sample(state, 96, 4, index);
+      for (int i = 0; i < 4; i++)
+        drawn.push_back(index[i]);
+    end
+    foreach (cases[k]) begin
+      slot = -1;
+      for (int j = 0; j < 24 && slot < 0; j++) begin
+        free = 1;
+        for (int i = 0; i < 4; i++)
+          free &= !used[drawn[4 * j + i]];
+        if (free)
+          slot = j;
+      end
+      if (slot < 0) begin
+        fail($sformatf("bench error: no free sample for near-collinear case %0d", k));
+        return;
+      end
+      hypothesis.push_back(slot);
+      point = 0;
+      for (int i = 0; i < 4; i++) begin
+        used[drawn[4 * slot + i]] = 1;
+        if (i inside {COLLINEAR_TRIPLE[cases[k].triple][0], COLLINEAR_TRIPLE[cases[k].triple][1],
+                      COLLINEAR_TRIPLE[cases[k].triple][2]}) begin
+          x = cases[k].a[0] + (point == 1 ? cases[k].p[0] : point == 2 ? cases[k].q[0] : 0);
+          y = cases[k].a[1] + (point == 1 ? cases[k].p[1] : point == 2 ? cases[k].q[1] : 0);
+          point++;
+        end else begin
+          x = 900 - 700 * i;
+          y = -400 + 150 * i;
+        end
+        if (cases[k].image == 1)
+          beats[drawn[4 * slot + i]][31:0] = {16'(y), 16'(x)};
+        else
+          beats[drawn[4 * slot + i]][63:32] = {16'(y), 16'(x)};
+      end
+    end
+
+    configure(1, 24'h000400, 16'd24, 32'h0000_C200);
+    run_job(beats);
+    read_whole_log(entries);
+    foreach (cases[k]) begin
+      int    j;
+      string verdict;
+      j = hypothesis[k];
+      verdict = "not marked";
+      if (cases[k].marked)
+        verdict = "marked";
+      note($sformatf("collinear bound: hypothesis %0d, image %0d triple %s, %s: %s", j, cases[k].image,
+                     triple_name(cases[k].triple), cases[k].name, verdict));
+      if (j >= entries.size()) begin
+        fail($sformatf("bench error: hypothesis %0d of near-collinear case %0d was not counted", j, k));
+        continue;
+      end
+      if (cases[k].marked && (last_trace[j].collinear_image != cases[k].image ||
+                              last_trace[j].collinear_triple != cases[k].triple))
+        fail($sformatf("model verdict on hypothesis %0d: image %0d triple %0d, expected image %0d triple %s",
+                       j, last_trace[j].collinear_image, last_trace[j].collinear_triple,
+                       cases[k].image, triple_name(cases[k].triple)));
+      if (!cases[k].marked && (last_trace[j].collinear_image > 0 || last_trace[j].degenerate))
+        fail($sformatf("bench error: hypothesis %0d, expected unmarked, is degenerate in the model", j));
+      if (entries[j][12] !== cases[k].marked)
+        fail($sformatf("hypothesis %0d (%s) has the degenerate bit %b, expected %b",
+                       j, cases[k].name, entries[j][12], cases[k].marked));
+    end
+  endtask
+
+  // every point of image 1 on one line: every sample is rejected
+  task automatic collinear_all();
+    bit [63:0] beats[$];
+    bit [31:0] entries[$];
+    beats.delete();
+    for (int n = 0; n < 32; n++) begin
+      bit [63:0] beat;
+      beat = random_match();
+      beat[31:0] = {16'(-300 + 19 * n), 16'(-620 + 37 * n)};
+      beats.push_back(beat);
+    end
+    shuffle(beats);
+    configure(1, 24'h000400, 16'd12, 32'h0000_C300);
+    run_job(beats);
+    if (last_done_log.rejected != last_done_log.samples)
+      fail($sformatf("bench error: %0d of %0d samples rejected on a line", last_done_log.rejected, last_done_log.samples));
+    if (last_packet.size() == 0 || last_packet[0][7:0] !== STATUS_NO_MODEL || last_packet[0][51:36] !== 16'd12)
+      fail($sformatf("line scene: header %h, expected NO_MODEL after 12 hypotheses",
+                     last_packet.size() == 0 ? 64'h0 : last_packet[0]));
+    read_whole_log(entries);
+    if (entries.size() != 12)
+      fail($sformatf("line scene: %0d count-log entries, expected 12", entries.size()));
+    foreach (entries[j])
+      if (entries[j][12] !== 1'b1 || entries[j][11:0] !== 12'h0)
+        fail($sformatf("line scene: LOG_DATA of hypothesis %0d is %h, expected degenerate with count 0", j, entries[j]));
+  endtask
+
+  function automatic real fp32_real(bit [31:0] value);
+    real magnitude;
+    int  exponent;
+    if (value[30:23] == 0)
+      return 0.0;
+    magnitude = 1.0 + real'(value[22:0]) / 8388608.0;
+    exponent = int'(value[30:23]) - 127;
+    // scaled step by step, because the sign-off build fails on a real power
+    for (int i = 0; i < exponent; i++)
+      magnitude = magnitude * 2.0;
+    for (int i = 0; i > exponent; i--)
+      magnitude = magnitude / 2.0;
+    return value[31] ? -magnitude : magnitude;
+  endfunction
+
+  // determinant and largest 2x2 minor of a 3x3 model, relative to the cube
+  // and square of its norm
+  function automatic void singularity(real m [9], output real determinant, output real minor);
+    real norm2 = 0.0;
+    real value;
+    foreach (m[i])
+      norm2 += m[i] * m[i];
+    determinant = m[0] * (m[4] * m[8] - m[5] * m[7]) - m[1] * (m[3] * m[8] - m[5] * m[6]) +
+                  m[2] * (m[3] * m[7] - m[4] * m[6]);
+    minor = 0.0;
+    for (int r = 0; r < 3; r++)
+      for (int c = 0; c < 3; c++) begin
+        value = m[3 * ((r + 1) % 3) + (c + 1) % 3] * m[3 * ((r + 2) % 3) + (c + 2) % 3] -
+                m[3 * ((r + 1) % 3) + (c + 2) % 3] * m[3 * ((r + 2) % 3) + (c + 1) % 3];
+        if (value < 0.0)
+          value = -value;
+        if (value > minor)
+          minor = value;
+      end
+    if (norm2 > 0.0) begin
+      determinant = determinant / (norm2 * $sqrt(norm2));
+      minor = minor / norm2;
+    end
+  endfunction
+
+  // a dominant line (lane marking on a road plane) beside a plane of inliers
+  task automatic collinear_lane();
+    homography_t road;
+    homography_t plane;
+    bit [63:0]   beats[$];
+    bit [63:0]   beat;
+    bit [31:0]   entries[$];
+    real         m [9];
+    real         det;
+    real         minor;
+    agv_load_t   load;
+    agv_norm_t   norm;
+    bit [63:0]   sample [8];
+    agv_system_t system;
+    int          best_hypothesis;
+    int          degenerate_entries;
+    road.h = '{0.97, 0.02, 15.0, -0.01, 1.03, -8.0, 2.0e-5, -3.0e-5, 1.0};
+    plane.h = '{1.04, -0.03, -22.0, 0.02, 0.95, 18.0, -4.0e-5, 6.0e-5, 1.0};
+    beats.delete();
+    for (int n = 0; n < 88; n++)
+      if (map_h(road, -560.0 + 13.0 * n, 330.0 - 6.0 * n, beat))
+        beats.push_back(beat);
+    while (beats.size() < 160) begin
+      real x1, y1;
+      x1 = uniform(-600, 600);
+      y1 = uniform(-340, 340);
+      if (map_h(plane, x1, y1, beat))
+        beats.push_back(beat);
+    end
+    shuffle(beats);
+    configure(1, 24'h001000, 16'd60, 32'h0000_C400);
+    run_job(beats);
+    read_whole_log(entries);
+
+    best_hypothesis = -1;
+    degenerate_entries = 0;
+    foreach (entries[j]) begin
+      degenerate_entries += entries[j][12];
+      if (best_hypothesis < 0 || entries[j][11:0] > entries[best_hypothesis][11:0])
+        best_hypothesis = j;
+    end
+    // the returned model in units of 512 pixels, so that translation and
+    // perspective terms weigh like the linear part
+    for (int i = 0; i < 9; i++) begin
+      m[i] = fp32_real(last_packet.size() > 5 ? last_packet[1 + i / 2][32 * (i % 2) +: 32] : 32'h0);
+      if (i / 3 < 2 && i % 3 == 2)
+        m[i] = m[i] / 512.0;
+      if (i / 3 == 2 && i % 3 < 2)
+        m[i] = m[i] * 512.0;
+    end
+    singularity(m, det, minor);
+    note($sformatf("collinear lane: status %0d, best %0d of %0d from hypothesis %0d, %0d hypotheses, %0d degenerate, relative determinant %g",
+                   last_packet.size() > 0 ? int'(last_packet[0][7:0]) : -1,
+                   last_packet.size() > 0 ? int'(last_packet[0][35:24]) : -1, beats.size(), best_hypothesis,
+                   entries.size(), degenerate_entries, det));
+
+    // what elimination alone makes of the first rejected sample
+    foreach (last_trace[j])
+      if (last_trace[j].collinear_image > 0) begin
+        bit [31:0] x [9];
+        bit        degenerate;
+        norm_of(shadow_config(), beats, load, norm);
+        sample = '{default: 64'h0};
+        for (int i = 0; i < 4; i++)
+          sample[i] = load.match[last_trace[j].index[i]];
+        system = '{default: '{default: FP_ZERO}};
+        agv_build_system(1'b1, norm, sample, system);
+        agv_eliminate(system, degenerate, x);
+        for (int i = 0; i < 9; i++)
+          m[i] = fp32_real(x[i]);
+        singularity(m, det, minor);
+        if (degenerate)
+          note($sformatf("collinear lane: hypothesis %0d without the test: degenerate", j));
+        else
+          note($sformatf("collinear lane: hypothesis %0d without the test: relative determinant %g, largest 2x2 minor %g",
+                         j, det, minor));
+        break;
+      end
+  endtask
+
+  task automatic test_collinear();
+    string scene = "all";
+    void'($value$plusargs("scene=%s", scene));
+    ready_percent = 80;
+    // each scene seeds its own numbers, so that +scene=NAME repeats it alone
+    if (scene == "all" || scene == "positions") begin
+      scene_state = 32'h0C01_0001;
+      collinear_positions();
+    end
+    if (scene == "all" || scene == "bound") begin
+      scene_state = 32'h0C01_0002;
+      collinear_bound();
+    end
+    if (scene == "all" || scene == "line") begin
+      scene_state = 32'h0C01_0003;
+      collinear_all();
+    end
+    if (scene == "all" || scene == "lane") begin
+      scene_state = 32'h0C01_0004;
+      collinear_lane();
+    end
+  endtask

@@ -380,6 +380,8 @@ module arauca_gv_tb;
     int general;
     int free_column;
     int drained_general;
+    int rejected;
+    int samples;
     bit model_h;
     int first;
     int number;
@@ -406,9 +408,11 @@ module arauca_gv_tb;
   // counts the samples of the last model run whose elimination found eight
   // pivots before column 8, and those that took an earlier free column, then
   // apart the samples drawn after the stop that found eight. The free column
-  // is the last nonzero entry of the null vector.
+  // is the last nonzero entry of the null vector. H samples that the
+  // collinearity test rejects are counted apart, drained ones included.
   function automatic void classify_samples(agv_cfg_t cfg, bit [63:0] beats[$],
-                                           output int general, output int free_column, output int drained_general);
+                                           output int general, output int free_column, output int drained_general,
+                                           output int rejected);
     agv_load_t   load;
     agv_norm_t   norm;
     agv_system_t system;
@@ -417,10 +421,13 @@ module arauca_gv_tb;
     bit          degenerate;
     int          size;
     int          last;
+    int          image;
+    int          triple;
     agv_hyp_t    samples[$];
     general = 0;
     free_column = 0;
     drained_general = 0;
+    rejected = 0;
     samples = {agv_trace, agv_drained};
     size = cfg.model_h ? 4 : 8;
     agv_load(beats, load);
@@ -431,6 +438,10 @@ module arauca_gv_tb;
       sample = '{default: 64'h0};
       for (int i = 0; i < size; i++)
         sample[i] = load.match[samples[j].index[i]];
+      if (cfg.model_h && agv_collinear(norm, sample, image, triple)) begin
+        rejected++;
+        continue;
+      end
       system = '{default: '{default: FP_ZERO}};
       agv_build_system(cfg.model_h, norm, sample, system);
       agv_eliminate(system, degenerate, x);
@@ -447,6 +458,11 @@ module arauca_gv_tb;
       else
         free_column++;
     end
+  endfunction
+
+  function automatic string triple_name(int triple);
+    return $sformatf("(%0d,%0d,%0d)", COLLINEAR_TRIPLE[triple][0], COLLINEAR_TRIPLE[triple][1],
+                     COLLINEAR_TRIPLE[triple][2]);
   endfunction
 
   function automatic void model_set();
@@ -469,7 +485,8 @@ module arauca_gv_tb;
     foreach (agv_trace[i])
       if (!agv_trace[i].degenerate)
         tail.scored++;
-    classify_samples(set_config, set_beats, tail.general, tail.free_column, tail.drained_general);
+    classify_samples(set_config, set_beats, tail.general, tail.free_column, tail.drained_general, tail.rejected);
+    tail.samples = agv_trace.size() + agv_drained.size();
     tail.model_h = set_config.model_h;
     tail.number = agv_trace.size() < LOG_CHECKED ? agv_trace.size() : LOG_CHECKED;
     tail.first = agv_trace.size() - tail.number;
@@ -480,9 +497,13 @@ module arauca_gv_tb;
     expected_logs.push_back(tail);
     foreach (set_beats[i])
       digest = {digest[30:0], digest[31]} ^ set_beats[i][31:0] ^ set_beats[i][63:32];
-    note($sformatf("set %0d: %0d beats (digest %h), %s, status %0d, %0d hypotheses, best %0d, %0d free-column samples",
+    note($sformatf("set %0d: %0d beats (digest %h), %s, status %0d, %0d hypotheses, best %0d, %0d free-column samples, %0d collinear",
                    sets_taken, set_beats.size(), digest, set_config.model_h ? "H" : "F",
-                   job.status, job.hypotheses, job.best_count, tail.free_column));
+                   job.status, job.hypotheses, job.best_count, tail.free_column, tail.rejected));
+    foreach (agv_trace[j])
+      if (agv_trace[j].collinear_image > 0 && j < 16)
+        note($sformatf("set %0d: hypothesis %0d rejected, image %0d triple %s", sets_taken, j,
+                       agv_trace[j].collinear_image, triple_name(agv_trace[j].collinear_triple)));
   endfunction
 
   // core_high_edges counts the edges since the last one in reset, and 0 means
@@ -1067,7 +1088,8 @@ module arauca_gv_tb;
 
   // a sample with no failed column takes a fixed number of cycles, the longest case
   localparam int SOLVE_CYCLES_F = 1995;
-  localparam int SOLVE_CYCLES_H = 734;
+  localparam int SOLVE_CYCLES_H = 772;
+  localparam int REJECT_CYCLES_H = 125;
 
   // a completed pass of N matches takes 4 * ceil(N / lanes) - 3 cycles
   task automatic check_perf(agv_job_t job, log_tail_t tail);
@@ -1090,6 +1112,9 @@ module arauca_gv_tb;
     if (tail.general > 0 && perf_solve != (tail.model_h ? SOLVE_CYCLES_H : SOLVE_CYCLES_F))
       fail($sformatf("PERF_SOLVE %0d, expected exactly %0d after %0d samples with no failed column",
                      perf_solve, tail.model_h ? SOLVE_CYCLES_H : SOLVE_CYCLES_F, tail.general));
+    if (tail.model_h && tail.samples > 0 && tail.rejected == tail.samples && perf_solve != REJECT_CYCLES_H)
+      fail($sformatf("PERF_SOLVE %0d, expected exactly %0d after %0d samples that the collinearity test rejected",
+                     perf_solve, REJECT_CYCLES_H, tail.rejected));
     if (job.hypotheses > 0 && (perf_solve == 0 || perf_solve > budget))
       fail($sformatf("PERF_SOLVE %0d, expected 1 to %0d", perf_solve, budget));
     if (job.hypotheses == 0 && perf_solve != 0)
@@ -1527,6 +1552,7 @@ module arauca_gv_tb;
       "ahb":        test_ahb();
       "bist_tap":   test_bist_tap();
       "degenerate": test_degenerate();
+      "collinear":  test_collinear();
       "bist_faults": test_bist_faults();
       default:      fail({"unknown test ", test_name});
     endcase
