@@ -106,6 +106,7 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) flow-place
 	$(MAKE) flow-route
+	$(MAKE) eqcheck-routed
 	$(MAKE) flow-bumps-check
 	$(MAKE) flow-clocks
 	$(MAKE) flow-figures
