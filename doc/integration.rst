@@ -13,7 +13,7 @@ everything else is kept by hand.
 
 .. generated: run
 
-The figures in this chapter come from the routed layout of run signoff_06 (commit ``6238e46``) and from the views written from it.
+The figures in this chapter come from the routed layout of run signoff_08 (commit ``28c143d``) and from the views written from it.
 
 .. end generated
 
@@ -63,13 +63,13 @@ the parasitics are large and are built, not committed.
      - 129.5
    * - ``arauca_gv_<mode>_<corner>.lib``
      - 10
-     - 1,476.7 to 1,650.8
+     - 1,499.6 to 1,648.3
    * - ``arauca_gv_<mode>.sdc``
      - 5
      - 2.8 to 3.1
    * - ``arauca_gv_chains.txt``
      - 1
-     - 371.7
+     - 373.0
    * - ``arauca_gv_tap.txt``
      - 1
      - 1.0
@@ -119,9 +119,9 @@ Outline and pins
    * - Quantity
      - Value
    * - width by height
-     - 197.183 um by 142.082 um
+     - 197.332 um by 142.188 um
    * - area
-     - 28,016 um2
+     - 28,058 um2
    * - signal pins
      - 786
    * - supply pins
@@ -264,19 +264,19 @@ registers, as the ``func`` models state them for a clock transition of 0 ps.
      - Tree, fast (ps)
    * - ``core_clk``
      - south
-     - 12.79
-     - 169.6 to 242.4
-     - 119.4 to 145.6
+     - 2.64
+     - 185.2 to 254.1
+     - 121.1 to 150.0
    * - ``fab_clk``
      - north
-     - 5.69
-     - 216.3 to 247.8
-     - 129.9 to 151.0
+     - 11.83
+     - 189.4 to 213.8
+     - 114.5 to 129.8
    * - ``tck``
      - north
-     - 9.73
-     - 57.5 to 63.9
-     - 37.6 to 41.3
+     - 10.99
+     - 76.8 to 82.0
+     - 49.1 to 52.5
 
 .. end generated
 
@@ -294,25 +294,25 @@ given in the specification under Clocks and modes.
      - ``fab_clk``, slow / fast (ps)
      - ``tck``, slow / fast (ps)
    * - ``func``
-     - 1,142.3 / 691.7
-     - 652.1 / 365.1
-     - 686.8 / 435.6
+     - 1,140.4 / 698.8
+     - 643.8 / 348.1
+     - 1,048.2 / 577.5
    * - ``shift``
-     - 1,293.9 / 647.8
-     - 652.1 / 365.1
-     - 686.8 / 435.6
+     - 1,293.9 / 659.2
+     - 643.8 / 348.1
+     - 1,048.2 / 577.5
    * - ``capture``
-     - 1,142.3 / 647.8
-     - 652.1 / 365.1
-     - 686.8 / 435.6
+     - 1,140.4 / 663.2
+     - 643.8 / 348.1
+     - 1,048.2 / 577.5
    * - ``bist``
-     - 1,142.3 / 691.7
-     - 652.1 / 365.1
-     - 686.8 / 435.6
+     - 1,140.4 / 698.8
+     - 643.8 / 348.1
+     - 1,048.2 / 577.5
    * - ``jtag``
-     - 1,142.3 / 691.7
-     - 652.1 / 365.1
-     - 686.8 / 435.6
+     - 1,140.4 / 698.8
+     - 643.8 / 348.1
+     - 1,048.2 / 577.5
 
 .. end generated
 
@@ -489,97 +489,97 @@ is clocked like the flop before it and adds no shift cycle.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 623
+     - 636
      - 0
      - ``core_clk``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 634
+     - 628
      - 1
      - ``fab_clk`` then ``core_clk``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 626
-     - 0
-     - ``core_clk``
+     - 630
+     - 2
+     - ``core_clk`` then ``fab_clk`` then ``core_clk``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 634
+     - 625
      - 0
      - ``core_clk``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 628
+     - 625
      - 0
      - ``core_clk``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 631
+     - 629
      - 0
      - ``core_clk``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 634
-     - 2
-     - ``core_clk`` then ``fab_clk`` then ``core_clk``
+     - 625
+     - 0
+     - ``core_clk``
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 628
+     - 630
      - 2
      - ``core_clk`` then ``fab_clk`` then ``core_clk``
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
-     - 623
-     - 0
-     - ``core_clk``
+     - 636
+     - 2
+     - ``core_clk`` then ``fab_clk`` then ``core_clk``
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
-     - 623
-     - 0
-     - ``core_clk``
+     - 636
+     - 1
+     - ``fab_clk`` then ``core_clk``
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
-     - 623
-     - 0
-     - ``core_clk``
+     - 625
+     - 1
+     - ``fab_clk`` then ``core_clk``
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
-     - 634
-     - 2
-     - ``core_clk`` then ``fab_clk`` then ``core_clk``
+     - 636
+     - 0
+     - ``core_clk``
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
-     - 628
+     - 636
      - 0
      - ``core_clk``
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
-     - 623
+     - 635
      - 0
      - ``core_clk``
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
-     - 628
-     - 1
-     - ``fab_clk`` then ``core_clk``
+     - 625
+     - 0
+     - ``core_clk``
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
-     - 634
+     - 636
      - 0
      - ``core_clk``
 
