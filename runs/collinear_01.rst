@@ -105,8 +105,10 @@ the triple positions reversed.
 New run ``+test=collinear``
 ---------------------------
 
-The run has four scenes. Each one seeds the bench's own random numbers, so
-``+scene=positions``, ``bound``, ``line`` or ``lane`` repeats one scene alone.
+The run has five scenes. Each one seeds the bench's own random numbers, so
+``+scene=positions``, ``bound``, ``line``, ``lane`` or ``axis`` repeats one
+scene alone. The axis scene is described under "Rows, columns and repeated
+points".
 Every job is compared with the model as in the other runs (packet, job
 registers, the last four count-log entries, PERF registers). In addition the
 whole count log of each job is read back and compared entry by entry.
@@ -260,6 +262,88 @@ line, whose D is 0, and count only matches near y4. In this scene no singular
 H won a pass on release 1.1. The test still saves the scoring passes of 20
 samples.
 
+Rows, columns and repeated points
+---------------------------------
+
+A triple on one row of an image has pv = qv = 0, one on a column has
+pu = qu = 0, and a triple whose point a equals b or c has pu = pv = 0 or
+qu = qv = 0. In all three t and d are +0.0, so E(d) + 24 <= E(t) is false and
+only the zero term of the test marks the triple. The first four scenes have
+sloped lines and distinct points, so they hit no such triple, and a solver
+that drops the zero term passed the collinear, degenerate and homography
+runs. When b equals c instead, t is nonzero and d is +0.0, and the bound
+marks the triple on its own.
+
+The axis scene covers these cases with 40 matches and MAX_HYP 40:
+
+* two in five matches on the row y = 57 of image 1,
+* two in five on the column x = -133 of image 2,
+* the rest in pairs that share their image-2 point.
+
+The repeated points are placed in image 2. Two equal image-1 points, and
+four points on one line in either image, make elimination fail as well, so
+the degenerate bit would not show a missed mark. The bench takes the first
+seed from 0xC500 whose samples make each case the first collinear triple of
+some sample, with the fourth point of that sample off the row or column
+(0xC500 itself). Besides the model comparison with the whole count log, it
+requires each case to be the first collinear triple, in the model, of a
+hypothesis whose entry from the design has the degenerate bit. It checks that
+t and d of that triple are both +0.0 and prints the verdict, which is always
+marked::
+
+   collinear axis: hypothesis 0, image 1 triple (0,1,2), three points on one row of image 1, t and d +0.0: marked
+   collinear axis: hypothesis 14, image 2 triple (0,1,3), three points on one column of image 2, t and d +0.0: marked
+   collinear axis: hypothesis 38, image 2 triple (0,1,2), point a repeated in image 2, t and d +0.0: marked
+   collinear axis: seed 0000c500, 8 of 40 hypotheses rejected, cases hit 111
+
+The scene was run on the working tree RTL and on a copy of it whose test
+marks a triple only when E(d) + 24 <= E(t). Both ran in the simulator with
+two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.2 RTL
+     - Without the zero term, bench before the axis scene
+     - Without the zero term, bench with the axis scene
+   * - collinear
+     - BENCH PASS
+     - BENCH PASS
+     - BENCH FAIL, 8 errors, all in the axis scene
+   * - collinear, axis scene alone
+     - BENCH PASS
+     - not run
+     - BENCH FAIL, 8 errors
+   * - degenerate
+     - BENCH PASS
+     - BENCH PASS
+     - not run
+   * - homography
+     - BENCH PASS, ``solve4_cycles`` 772
+     - BENCH PASS
+     - not run
+
+Lines from the run without the zero term::
+
+   BENCH FAIL collinear at 132833.688 ns: LOG_DATA of hypothesis 0 is 00000001, model 00001000
+   BENCH FAIL collinear at 133054.392 ns: LOG_DATA of hypothesis 4 is 00040001, model 00041000
+   BENCH FAIL collinear at 134983.044 ns: 6 of 40 count-log entries differ from the model
+   [134983.044 ns] collinear axis: seed 0000c500, 2 of 40 hypotheses rejected, cases hit 000
+   BENCH FAIL collinear at 134983.044 ns: no sample was rejected for three points on one row of image 1 as the first collinear triple
+   BENCH FAIL collinear at 134983.044 ns: no sample was rejected for three points on one column of image 2 as the first collinear triple
+   BENCH FAIL collinear at 134983.044 ns: no sample was rejected for point a repeated in image 2 as the first collinear triple
+
+That solver still rejects the two samples with all four image-1 points on the
+row, through elimination, and scores the six others. Two more of its lines
+(hypotheses 36 and 38) come from the comparison of the last four count-log
+entries.
+
+The sign-off bench check (lock, design and bench) passed 14 of 14 items with
+the axis scene, with every figure as before. The nine runs took 12.2 s of
+processor time together and the collinear run 1.6 s, against 1.3 s in the
+earlier check, so the axis scene adds about 0.3 s.
+
 Unchecked
 ---------
 
@@ -268,6 +352,10 @@ Unchecked
 * A singular H that wins on release 1.1 was not produced. The lane scene gives
   rank-one models, which cannot score the line. A rank-two model, as from
   three collinear points in image 2 only, was not scored in any scene.
+* The axis scene was not run on release 1.1 RTL. A row in image 2, a column
+  in image 1 and a repeated point in image 1 are not hit in the axis scene.
+* The solver without the zero term was run only in the three runs of the
+  table.
 * The near-collinear cases cover triple positions (0,1,2), (0,1,3) and (0,2,3)
   in image 1 and (0,1,3) and (1,2,3) in image 2. The other positions are
   covered only by exactly collinear triples.

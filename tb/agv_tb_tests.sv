@@ -1698,6 +1698,156 @@
         fail($sformatf("line scene: LOG_DATA of hypothesis %0d is %h, expected degenerate with count 0", j, entries[j]));
   endtask
 
+  // rows and columns in pixels, and pairs of matches that share their image-2
+  // point. The repeats go in image 2 because two equal image-1 points also
+  // make elimination fail, which would hide a missed mark in the count log.
+  function automatic void scene_axis(ref bit [63:0] beats[$], input int count);
+    bit [63:0] beat;
+    int        on_row = 0;
+    int        on_column = 0;
+    beats.delete();
+    for (int i = 0; i < count; i++) begin
+      beat = random_match();
+      if (i % 5 < 2) begin
+        beat[31:0] = {16'(57), 16'(-580 + 70 * on_row + pick(60))};
+        on_row++;
+      end else if (i % 5 < 4) begin
+        beat[63:32] = {16'(-330 + 40 * on_column + pick(35)), 16'(-133)};
+        on_column++;
+      end else if (i % 10 == 9)
+        beat[63:32] = beats[i - 5][63:32];
+      beats.push_back(beat);
+    end
+    shuffle(beats);
+  endfunction
+
+  // class of a collinear triple whose t is zero: 0 for three points on one
+  // row of image 1, 1 for three on one column of image 2, 2 for point a equal
+  // to b or c in image 2, -1 for any other. Equal points b and c leave t
+  // nonzero and d zero, which the exponent bound marks as well. A fourth point
+  // on the same row or column is excluded, because elimination then fails on
+  // its own and the degenerate bit no longer shows the test.
+  function automatic int axis_case(bit [63:0] sample [8], int image, int triple);
+    int u [4];
+    int v [4];
+    int x1, y1, x2, y2;
+    for (int n = 0; n < 4; n++) begin
+      agv_split(sample[n < 3 ? COLLINEAR_TRIPLE[triple][n] : 3 - triple], x1, y1, x2, y2);
+      u[n] = image == 1 ? x1 : x2;
+      v[n] = image == 1 ? y1 : y2;
+    end
+    if (u[1] == u[2] && v[1] == v[2])
+      return -1;
+    if (u[0] == u[1] && v[0] == v[1] || u[0] == u[2] && v[0] == v[2])
+      return image == 2 ? 2 : -1;
+    if (image == 1 && v[0] == v[1] && v[1] == v[2] && v[3] != v[0])
+      return 0;
+    if (image == 2 && u[0] == u[1] && u[1] == u[2] && u[3] != u[0])
+      return 1;
+    return -1;
+  endfunction
+
+  function automatic bit [31:0] seed_axis(agv_cfg_t cfg, bit [63:0] beats[$], bit [31:0] first);
+    agv_load_t load;
+    agv_norm_t norm;
+    bit [31:0] state;
+    bit [63:0] sample [8];
+    int        index [8];
+    int        image;
+    int        triple;
+    int        found;
+    bit [2:0]  hit;
+    norm_of(cfg, beats, load, norm);
+    sample = '{default: 64'h0};
+    for (int s = 0; s < 256; s++) begin
+      hit = 0;
+      state = first + 32'(s);
+      for (int j = 0; j < int'(cfg.max_hyp); j++) begin
+        agv_draw_sample(state, load.n, 4, index);
+        for (int i = 0; i < 4; i++)
+          sample[i] = load.match[index[i]];
+        if (agv_collinear(norm, sample, image, triple)) begin
+          found = axis_case(sample, image, triple);
+          if (found >= 0)
+            hit[found] = 1;
+        end
+      end
+      if (&hit)
+        return first + 32'(s);
+    end
+    return 0;
+  endfunction
+
+  // t and d of a triple in normalized coordinates
+  function automatic void triple_terms(agv_norm_t norm, bit [63:0] sample [8], int image, int triple,
+                                       output bit [31:0] t, output bit [31:0] d);
+    bit [31:0] u [3];
+    bit [31:0] v [3];
+    int        x1, y1, x2, y2;
+    for (int n = 0; n < 3; n++) begin
+      agv_split(sample[COLLINEAR_TRIPLE[triple][n]], x1, y1, x2, y2);
+      u[n] = image == 1 ? agv_normalized(x1, norm.cx1, norm.shift) : agv_normalized(x2, norm.cx2, norm.shift);
+      v[n] = image == 1 ? agv_normalized(y1, norm.cy1, norm.shift) : agv_normalized(y2, norm.cy2, norm.shift);
+    end
+    t = agv_mul(agv_add(agv_neg(v[0]), v[1]), agv_add(agv_neg(u[0]), u[2]));
+    d = agv_fma32(agv_neg(agv_add(agv_neg(u[0]), u[1])), agv_add(agv_neg(v[0]), v[2]), t);
+  endfunction
+
+  // triples with t = +0.0, which only the zero term of the test marks
+  task automatic collinear_axis();
+    string     name [3] = '{"three points on one row of image 1", "three points on one column of image 2",
+                            "point a repeated in image 2"};
+    agv_cfg_t  cfg;
+    agv_load_t load;
+    agv_norm_t norm;
+    bit [63:0] beats[$];
+    bit [31:0] entries[$];
+    bit [63:0] sample [8];
+    bit [31:0] seed;
+    bit [31:0] t, d;
+    bit [2:0]  hit;
+    int        found;
+    int        rejected;
+    scene_axis(beats, 40);
+    cfg = shadow_config();
+    cfg.model_h = 1;
+    cfg.max_hyp = 40;
+    seed = seed_axis(cfg, beats, 32'h0000_C500);
+    if (seed == 0) begin
+      fail("bench error: no seed hits every row, column and repeated-point case");
+      return;
+    end
+    configure(1, 24'h000400, 16'd40, seed);
+    run_job(beats);
+    read_whole_log(entries);
+
+    norm_of(shadow_config(), beats, load, norm);
+    sample = '{default: 64'h0};
+    hit = 0;
+    rejected = 0;
+    foreach (entries[j]) begin
+      rejected += entries[j][12];
+      if (last_trace[j].collinear_image < 0)
+        continue;
+      for (int i = 0; i < 4; i++)
+        sample[i] = load.match[last_trace[j].index[i]];
+      found = axis_case(sample, last_trace[j].collinear_image, last_trace[j].collinear_triple);
+      if (found < 0 || hit[found] || !entries[j][12])
+        continue;
+      triple_terms(norm, sample, last_trace[j].collinear_image, last_trace[j].collinear_triple, t, d);
+      if (t !== FP_ZERO || d !== FP_ZERO)
+        fail($sformatf("bench error: hypothesis %0d (%s) has t %h and d %h, expected both +0.0", j, name[found], t, d));
+      hit[found] = 1;
+      note($sformatf("collinear axis: hypothesis %0d, image %0d triple %s, %s, t and d +0.0: marked",
+                     j, last_trace[j].collinear_image, triple_name(last_trace[j].collinear_triple), name[found]));
+    end
+    note($sformatf("collinear axis: seed %h, %0d of %0d hypotheses rejected, cases hit %b",
+                   seed, rejected, entries.size(), hit));
+    for (int c = 0; c < 3; c++)
+      if (!hit[c])
+        fail($sformatf("no sample was rejected for %s as the first collinear triple", name[c]));
+  endtask
+
   function automatic real fp32_real(bit [31:0] value);
     real magnitude;
     int  exponent;
@@ -1838,5 +1988,9 @@
     if (scene == "all" || scene == "lane") begin
       scene_state = 32'h0C01_0004;
       collinear_lane();
+    end
+    if (scene == "all" || scene == "axis") begin
+      scene_state = 32'h0C01_0005;
+      collinear_axis();
     end
   endtask
