@@ -175,8 +175,9 @@ them.
 Changes after the RTL freeze
 ----------------------------
 
-The RTL was frozen at ``3dbef1b``. One change has been made since, for the
-reason given.
+The RTL was frozen at ``3dbef1b``. Two changes have been made since, each
+for the reason given: R19 after release 1.0, and R20, the functional change
+of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +202,20 @@ reason given.
        term, so such a start is refused, as the interface chapter asks.
      - ``test=ahb`` (BIST start swept across the end of a job) and the
        mask-store invariant proof
+   * - R20
+     - An H sample with three collinear points in one image only gives A of
+       rank 8, so elimination returns a singular H (rank 2 or less), which
+       maps the image onto a line and is scored like any other model. On a
+       scene with a dominant line (lane markings, a kerb) such a model
+       gathers the matches near the line as inliers. Failing case: the
+       collinear run's scenes with three exactly collinear points in image 1
+       or image 2 at each of the four triple positions, which release 1.1
+       scores as models (see the collinear_01 run record).
+     - serious
+     - The solver tests the eight triples of an H sample on the
+       multiply-add before elimination and marks the sample degenerate when
+       one is collinear (Collinearity test in the solver chapter). The H
+       solve grows from 734 to 772 cycles; a rejected sample takes 125.
+     - ``test=collinear`` (each triple position in each image, both sides
+       of the bound, an all-collinear image, a dominant line), the model's
+       self-test, and six planted mutants of the test in the faults check

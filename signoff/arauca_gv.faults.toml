@@ -7,6 +7,31 @@ fails = "bench:run/test=bist_faults"
 patch = "tests/faults/tap_codes_swapped.patch"
 fails = "bench:run/test=bist_tap"
 
+# mutants of the solver's collinearity test, each caught by the collinear run
+[[fault]]
+patch = "tests/mutants/collinear/bound_constant.patch"
+fails = "bench:run/test=collinear"
+
+[[fault]]
+patch = "tests/mutants/collinear/bound_compare.patch"
+fails = "bench:run/test=collinear"
+
+[[fault]]
+patch = "tests/mutants/collinear/zero_term.patch"
+fails = "bench:run/test=collinear"
+
+[[fault]]
+patch = "tests/mutants/collinear/triple_index.patch"
+fails = "bench:run/test=collinear"
+
+[[fault]]
+patch = "tests/mutants/collinear/image_select.patch"
+fails = "bench:run/test=collinear"
+
+[[fault]]
+patch = "tests/mutants/collinear/screen_flag.patch"
+fails = "bench:run/test=collinear"
+
 # scan chains of the routed layout
 # Each build edits the fault copy's routed DEF in place, so the command reads
 # the same file as on the clean copy.
