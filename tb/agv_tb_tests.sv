@@ -1050,10 +1050,20 @@
   // An exact forward scene whose counted samples all take a free column, with
   // one sample drawn after the stop that has none. Every match is an inlier, so
   // the stopping rule ends the job at a known count, and MAX_HYP leaves one
-  // more sample. The pass of 2,048 matches is longer than a solve, so the
-  // solver has taken that sample when the job stops, and PERF_SOLVE must be
-  // the longest solve.
+  // more sample, and PERF_SOLVE must be the longest solve, that of the sample
+  // whose model is dropped.
+  // - 2,048 matches: the pass is longer than a solve, so the solver returns
+  //   that model before the job stops, and the tracker drops it in the drain.
+  // - 64 matches: the pass is shorter than a solve, so the solver is still
+  //   solving that sample when the job stops and returns it in the drain.
+  //   Its seed is 0x0E05, since with 0x0E04 the drained sample of this scene
+  //   takes a free column too, which the premise check below reports.
   task automatic test_drained_solve();
+    drained_solve_scene(2048, 32'h0000_0E04);
+    drained_solve_scene(64, 32'h0000_0E05);
+  endtask
+
+  task automatic drained_solve_scene(int count, bit [31:0] seed);
     bit [63:0] beats[$];
     bit [31:0] state;
     int        index [8];
@@ -1063,20 +1073,20 @@
     int        partner;
 
     hypotheses = 1;
-    while (!agv_stop(0, hypotheses - 1, 2048, 2048, 16'd16))
+    while (!agv_stop(0, hypotheses - 1, count, count, 16'd16))
       hypotheses++;
-    scene_forward(beats, 2048, 61, -33);
+    scene_forward(beats, count, 61, -33);
 
     // one match of the drained sample moves by a pixel, and another that no
     // sample uses moves back, so the truncated centroids stay the focus
     used = '{default: 0};
-    state = 32'h0000_0E04;
+    state = seed;
     for (int j = 0; j < hypotheses; j++) begin
-      agv_draw_sample(state, 2048, 8, index);
+      agv_draw_sample(state, count, 8, index);
       foreach (index[i])
         used[index[i]] = 1;
     end
-    agv_draw_sample(state, 2048, 8, index);
+    agv_draw_sample(state, count, 8, index);
     moved = -1;
     foreach (index[i])
       if (moved < 0 && !used[index[i]])
@@ -1093,13 +1103,14 @@
     beats[moved][47:32] = beats[moved][47:32] + 16'd1;
     beats[partner][47:32] = beats[partner][47:32] - 16'd1;
 
-    configure(0, 24'h000400, 16'(hypotheses + 1), 32'h0000_0E04);
+    configure(0, 24'h000400, 16'(hypotheses + 1), seed);
     run_job(beats);
     if (last_done_job.hypotheses != hypotheses || last_done_log.general != 0 || last_done_log.drained_general != 1)
-      fail($sformatf("bench error: drained scene with %0d hypotheses, expected %0d, %0d general and %0d general drained",
-                     last_done_job.hypotheses, hypotheses, last_done_log.general, last_done_log.drained_general));
+      fail($sformatf("bench error: drained scene of %0d matches with %0d hypotheses, expected %0d, %0d general and %0d general drained",
+                     count, last_done_job.hypotheses, hypotheses, last_done_log.general, last_done_log.drained_general));
     else if (perf_solve != SOLVE_CYCLES_F)
-      fail($sformatf("PERF_SOLVE %0d, expected %0d from the sample solved in the drain", perf_solve, SOLVE_CYCLES_F));
+      fail($sformatf("drained scene of %0d matches: PERF_SOLVE %0d, expected %0d from the sample whose model is dropped",
+                     count, perf_solve, SOLVE_CYCLES_F));
   endtask
 
   // the result port stalled for a listed number of cycles after every beat,

@@ -282,8 +282,11 @@ module arauca_gv_tb;
       if (!shadow_is_reset())
         config_changed();
     end else begin
+      // the release clears both halves of the copy handshake and the fabric
+      // sends the whole configuration again, so the core holds it 16 cycles
+      // after the release, whatever was in flight before the reset
       config_copy_at = $realtime + RESEND_CYCLES * core_period;
-      if (!shadow_is_reset() && config_copy_at > config_settled_at)
+      if (!shadow_is_reset())
         config_settled_at = config_copy_at;
     end
   endtask
