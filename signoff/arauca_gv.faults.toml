@@ -7,6 +7,30 @@ fails = "bench:run/test=bist_faults"
 patch = "tests/faults/tap_codes_swapped.patch"
 fails = "bench:run/test=bist_tap"
 
+# the configuration sent again after a core reset, within 16 core cycles:
+# a copy that is never sent again, and one that comes 17 to 19 cycles after
+# the release, each caught by the core-reset trials of the configuration
+# margin in the ahb run
+[[fault]]
+patch = "tests/faults/resend_missing.patch"
+fails = "bench:run/test=ahb"
+
+[[fault]]
+patch = "tests/faults/resend_late.patch"
+fails = "bench:run/test=ahb"
+
+# PERF_SOLVE counts the solves of models that the drain drops: a model that
+# the solver returns after the stop, caught by the drained scene of 64
+# matches, and the solve time taken only when a pass begins, caught by the
+# PERF_SOLVE checks of the all-degenerate scenes of the degenerate run
+[[fault]]
+patch = "tests/faults/perf_solve_drain.patch"
+fails = "bench:run/test=degenerate"
+
+[[fault]]
+patch = "tests/faults/perf_solve_unscored.patch"
+fails = "bench:run/test=degenerate"
+
 # mutants of the solver's collinearity test, each caught by the collinear run
 [[fault]]
 patch = "tests/mutants/collinear/bound_constant.patch"
