@@ -11,7 +11,8 @@ module agv_fv_model_shown (
 );
   `include "formal/agv_fv_settle.svh"
 
-  // solver state codes: 0 load, 1 drain, 17 to 19 denormalization; sampler 0 idle
+  // solver state codes: 0 load, 1 drain, 17 to 19 denormalization, 20 and 21
+  // the collinearity test of an H sample (release 1.2); sampler 0 idle
   logic solving;
   logic in_sample;
   logic solver_holds;
@@ -28,12 +29,12 @@ module agv_fv_model_shown (
       unit_resets_agree: assert (u_ctrl.unit_rst_n == u_tracker.unit_rst_n
                                  && u_ctrl.unit_rst_n == u_sampler.unit_rst_n
                                  && u_ctrl.unit_rst_n == !u_solver.reset);
-      state_codes_used: assert (u_solver.state <= 5'd19 && u_ctrl.job_state <= 4'd7);
+      state_codes_used: assert (u_solver.state <= 5'd21 && u_ctrl.job_state <= 4'd7);
       // drain targets: 2 search, 3 decide, 7 next column, 8 out wait, 9 extract,
-      // 10 Gram, 12 select, 14 BFP, 19 denormalization done
+      // 10 Gram, 12 select, 14 BFP, 19 denormalization done, 21 screen
       if (u_solver.state == 5'd1)
         drain_target_used: assert (u_solver.drain_target inside {5'd2, 5'd3, 5'd7, 5'd8, 5'd9, 5'd10, 5'd12,
-                                                                 5'd14, 5'd19});
+                                                                 5'd14, 5'd19, 5'd21});
 
       // a model waits at the output in load, with no beat taken of the next sample
       if (u_solver.sol_valid_q)
@@ -70,7 +71,7 @@ module agv_fv_model_shown (
       if (u_solver.beats_taken != 4'd0)
         sample_type_held: assert (u_solver.sample_h == u_ctrl.job_model_h);
       denormalize_states: assert (u_solver.denormalize
-                                  == (u_solver.state >= 5'd17
+                                  == ((u_solver.state >= 5'd17 && u_solver.state <= 5'd19)
                                       || (u_solver.state == 5'd1 && u_solver.drain_target == 5'd19)));
       if (u_solver.denormalize)
         denormalize_alone: assert (u_solver.beats_taken == 4'd0 && !u_solver.sol_valid_q
