@@ -53,4 +53,18 @@ netlist-bist:
 	  echo "$$test: $$(cat $(BIST_DIR)/$$test.time)"; \
 	done
 
-.PHONY: four-state netlist-bist
+# the reference model's self-test; MODEL_SELFTEST_PKG puts another copy of
+# the model under it
+MODEL_SELFTEST_PKG ?= tb/agv_model_pkg.sv
+MODEL_SELFTEST_DIR = $(SIM_DIR)/model_selftest
+
+model-selftest:
+	mkdir -p $(MODEL_SELFTEST_DIR)
+	timeout $(SIM_TIMEOUT) $(SIM_POPPY) $(MODEL_SELFTEST_PKG) tests/model_selftest.sv --top model_selftest \
+	  > $(MODEL_SELFTEST_DIR)/run.log 2>&1 \
+	  || { grep -v 'warning' $(MODEL_SELFTEST_DIR)/run.log | tail -30; exit 1; }
+	grep -q '^model self-test passed' $(MODEL_SELFTEST_DIR)/run.log && ! grep -q '^FAIL' $(MODEL_SELFTEST_DIR)/run.log \
+	  || { grep -v 'warning' $(MODEL_SELFTEST_DIR)/run.log | tail -30; exit 1; }
+	grep -v 'warning' $(MODEL_SELFTEST_DIR)/run.log | tail -3
+
+.PHONY: four-state netlist-bist model-selftest
