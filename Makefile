@@ -28,6 +28,7 @@ help:
 	@echo "make flow-place   floorplan, grid, scan, spares and placement (build/flow)"
 	@echo "make early        constraints and taps on the placed layout"
 	@echo "make check-place  floorplan and chain targets on the placed layout"
+	@echo "make model-selftest  the reference model's own test cases"
 	@echo "make four-state   reset check in four states on the RTL (NETLIST=... for a netlist)"
 	@echo "make netlist-bist BIST and TAP run of the testbench on a netlist"
 	@echo "make handoff      hand-off views of the routed block (build/handoff)"
@@ -83,6 +84,7 @@ check-place:
 	python3 scripts/check_chains.py $(PLACED_DEF)
 
 ci: bench-ci
+	$(MAKE) model-selftest
 	$(MAKE) four-state
 	$(MAKE) synth
 	$(MAKE) flow-place
