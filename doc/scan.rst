@@ -429,7 +429,12 @@ On the layout of signoff_03, with the spare cells placed and the flops
 kept off SLVT, the stitch gave 16 chains of 623 to 634 flops (1.8% apart)
 with 6 lockup latches, and the routed layout a longest hop of 26.4 um. On
 the layout of signoff_07, after the R19 fix, it gives 623 to 634 flops with
-8 lockup latches and a longest hop of 26.9 um.
+8 lockup latches and a longest hop of 26.9 um. On the layout of release 1.2
+(signoff_08, with the collinearity test in the solver and the chain end
+rule below), it gives 625 to 636 flops (1.8% apart) with 9 lockup latches at
+the 9 domain changes and a longest hop of 27.2 um on the routed layout, and
+every chain ends on a ``core_clk`` flop (``scripts/check_chains.py`` in that
+run's ``make signoff``).
 Every chain of that layout already ended on a ``core_clk`` flop, and with
 the chain end rule its placed DEF is the same, byte for byte. The stitch was
 also run on its global placement with every ``scan_in`` pin swapped with its

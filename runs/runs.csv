@@ -43,3 +43,4 @@ signoff_05,61895ea,sign-off,0.0412,0.0,0.0057,,0,9773.7,71396,make signoff with 
 signoff_06,c1d8db5,sign-off,0.0559,0.0,0.0104,,0,9765.2,70939,make signoff --record in a fresh clone after the R19 fix; new layout; 29 checks passed and faults failed on bank_off_slot whose expected text held the older layout's coordinates; the fault itself was caught
 signoff_07,9dbc282,sign-off,0.0559,0.0,0.0104,,0,9765.2,70939,make signoff --record in a fresh clone with an empty build folder; same layout as signoff_06 by hash; SIGNOFF PASS with 30 checks passed and 4 not applicable; figures recorded in runs/signoff.csv; release 1.1
 faults_resend_perf,8cfb9fd,bench,,,,,,,,planted faults of the resend after a core reset and of PERF_SOLVE with drained samples; each fails its bench run in the simulator; the bench now tests the 16-cycle bound and a model returned after the stop
+signoff_08,8cfb9fd,sign-off,0.0524,0.0,0.0115,,0,9808.9,71354,make signoff --record in a fresh clone with an empty build folder; first release 1.2 layout (views/ byte for byte); 29 checks passed; faults stopped on ten new patches whose first lines did not name them deliberate test bugs; timing record not written
