@@ -1,5 +1,122 @@
+Releases
+========
+
+Release 1.2
+-----------
+
+Release 1.2 of ``arauca_gv`` is release 1.1 with one functional change: the
+homography solver marks a sample with three collinear points in either image
+degenerate (R20 in the design review). Its candidate is commit
+``5f38919``; it is not signed off yet (Sign-off below). The
+contents, the rebuild and the hand-off are as for release 1.1 below, with
+the views in ``views/`` written from the 1.2 layout (``views/SOURCE``).
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Function. Before elimination, the solver tests the four triples of the four
+points of an H sample in each image, in the normalized coordinates, on the
+one FP32 multiply-add under microcode, and marks the sample degenerate when
+one triple is collinear: its count-log entry has the degenerate bit set and
+a count of 0, it counts as a hypothesis, and no scoring pass runs for it
+(Solver, section "Collinearity test"; Interface, the stopping rule and
+PERF_SOLVE). A scene whose samples are all rejected ends at the stopping
+rule or MAX_HYP with NO_MODEL. The F path is unchanged in function and
+cycles. On the dominant-line scene of the collinear run, 1.1 and 1.2 return
+the same model; no singular H won a pass on 1.1 there (``runs/collinear_01.rst``).
+The degenerate run's set 2 now rejects its hypothesis 5 (image 2, triple
+(0,1,2)).
+
+Verification. The reference model, the bench (run ``test=collinear``), six
+planted mutants of the test, and planted faults of the configuration resend
+after a core reset and of PERF_SOLVE with drained samples, each caught by
+its bench run (``runs/faults_resend_perf.rst``). The bench now tests the
+resend at 16 cycles after the release, and a drained model returned after
+the stop. The stitch ends every chain on a ``core_clk`` flop, and the rebuild
+stamps hash the thread count, the platform and the flow's own scripts
+(``runs/rebuild_content.rst``). ``make signoff`` proves the routed netlist
+equal to the placed one after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (signoff_07)
+     - 1.2 (signoff_08)
+   * - cells after synthesis / placed and routed
+     - 56,885 / 70,939
+     - 57,078 / 71,354 (816 spare cells in both)
+   * - cell area / die
+     - 9,765.2 um2 / 197.2 x 142.1 um (28,016 um2)
+     - 9,808.9 um2 / 197.3 x 142.2 um (28,058 um2)
+   * - utilization after routing / SLVT share
+     - 62.0% / 4.5%
+     - 62.1% / 6.0%
+   * - worst setup at SS: func, capture, bist and jtag / shift
+     - +55.9 ps / +718 ps
+     - +52.4 ps / +698 ps
+   * - worst hold at SS / FF
+     - +41.3 ps / +10.4 ps
+     - +27.8 ps / +11.5 ps
+   * - H solve / rejected H sample / F solve, cycles
+     - 734 / none / 1,995
+     - 772 / 125 / 1,995
+   * - power on the workload run / worst static drop
+     - 66.1 mW / 1.07%
+     - 66.0 mW / 1.06%
+   * - scan
+     - 623 to 634 flops, 8 lockup latches, longest hop 26.9 um
+     - 625 to 636 flops, 9 lockup latches, longest hop 27.2 um, every chain
+       ending on ``core_clk``
+   * - BIST
+     - 2,567 cycles
+     - 2,567 cycles
+
+The worst setup path moved from the load unit's statistics into a lane
+(``u_ctrl.slot[0]`` to ``g_lane[0].u_lane.pb1[27]``); the timing of each
+mode was not recorded for 1.2, since no run of it reached the timing record. Hold at FF is now bound in shift
+and bist by a BIST collar's address into a bank's scan input.
+
+Outline and pins. The flow sizes the die from a 54% starting utilization, as
+for 1.1, rather than holding the 1.1 die, so the die grew by 0.15% and the
+ports were placed again: 231 of 788 pins moved by more than 1 um, up to
+25 um (``result_data``), ``scan_in[1]`` and ``scan_in[15]`` traded places,
+and the 512 fabric-bus pins stayed. The change request asked for the outline
+of 1.1; this is open, and integration takes the 1.2 LEF.
+
+Sign-off
+~~~~~~~~
+
+No run of 1.2 has ended in SIGNOFF PASS yet, so release 1.1 stays the
+signed-off release. Three whole ``make signoff`` runs in fresh clones with
+empty build folders rebuilt the same layout, the one in ``views/``:
+signoff_08 (``--record``, commit ``8cfb9fd``) failed only on the first lines
+of ten fault patches and recorded the figures above in
+``runs/signoff.csv`` (``runs/signoff_08.rst``); signoff_09 (``--record``,
+``5f38919``) passed every check that it reached and was ended by the
+out-of-memory killer in ``faults`` (``runs/signoff_09.rst``); and
+signoff_10 (``--release``, ``5f38919``, ``SIGNOFF_CORES=4``) passed every
+check up to ``faults`` at the release bars and was ended in ``faults`` by
+the hand-in (``runs/signoff_10.rst``). What remains is a whole run with
+``--record`` and then one with ``--release`` that end in SIGNOFF PASS.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+The README's list holds them; the collinear case of 1.1 is closed. In
+short: the IDCODE manufacturer field is 0; the SRAM macros have
+typical-only timing views; the four mutant survivors are proved equivalent
+by invariants, but the direct miters of three are undecided and the proof
+for ``discard`` rests on a list of its readers argued from the RTL; the
+resend check passes a copy that lands in the 17th cycle after the release; hold at FF has 11.5 ps of margin
+and setup 52.4 ps; the outline and pins differ from 1.1; the hand-off
+Liberty models leave out the exceptions with ``-to`` or ``-through``; and
+the sign-off's ``rtl`` check leaves 612 to 682 compare points to random
+cycles, which the project's own equivalence chain proves; and no run of
+1.2 has ended in SIGNOFF PASS.
+
 Release 1.1
-===========
+-----------
 
 Release 1.1 of ``arauca_gv`` is the two-lane block at 800 MHz in ASAP7 with
 11 SRAM macros, full scan in 16 chains, March C- memory BIST and an IEEE
@@ -7,7 +124,7 @@ Release 1.1 of ``arauca_gv`` is the two-lane block at 800 MHz in ASAP7 with
 integration as a hard block, and the camera processor places two instances.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +157,7 @@ not committed. ``make signoff`` builds them from a clean checkout, and
 ``make handoff`` writes them with the other views into ``build/handoff``.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 ``make signoff`` runs synthesis, the flow to GDS, the project's own
 measurements (chains, spare cells, clocks, utilization and threshold mix,
@@ -52,7 +169,7 @@ content of what it reads changes. The sign-off run compares the committed
 views in ``views/`` with the ones just built.
 
 Changes from release 1.0
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 (commit ``61895ea``, run signoff_05) granted a BIST start that
 reached the controller in the cycle in which it issued a result packet, so
@@ -64,7 +181,7 @@ proved equivalent to the RTL (``runs/mutants_03.rst``). The netlist changed,
 so the layout and the views were rebuilt.
 
 Sign-off
---------
+~~~~~~~~
 
 Release 1.1 is commit ``9dbc282``. ``make signoff SIGNOFF_FLAGS=--record``
 in a fresh clone of it, with an empty build folder, rebuilt the block and
@@ -91,7 +208,7 @@ The run at the release bars on this commit has not been made.
      - 2,567 cycles for all 11 macros
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - The homography path does not reject a sample whose four points include
   three collinear ones in one image only. The solver returns a singular H,

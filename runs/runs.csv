@@ -45,3 +45,4 @@ signoff_07,9dbc282,sign-off,0.0559,0.0,0.0104,,0,9765.2,70939,make signoff --rec
 faults_resend_perf,8cfb9fd,bench,,,,,,,,planted faults of the resend after a core reset and of PERF_SOLVE with drained samples; each fails its bench run in the simulator; the bench now tests the 16-cycle bound and a model returned after the stop
 signoff_08,8cfb9fd,sign-off,0.0524,0.0,0.0115,,0,9808.9,71354,make signoff --record in a fresh clone with an empty build folder; first release 1.2 layout (views/ byte for byte); 29 checks passed; faults stopped on ten new patches whose first lines did not name them deliberate test bugs; timing record not written
 signoff_09,5f38919,sign-off,,,,,,,,make signoff --record in a fresh clone with an empty build folder; same layout (rebuilt passed); every check reached passed; killed by the out-of-memory killer in faults (24 bench builds at -j 8 of 7 to 9.4 GB each); no verdict
+signoff_10,5f38919,sign-off,,,,,,,,make signoff --release SIGNOFF_CORES=4 in a fresh clone with an empty build folder; same layout (rebuilt passed); every check up to faults passed at the release bars; ended in faults by the hand-in; no verdict
