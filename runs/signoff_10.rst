@@ -14,10 +14,9 @@ used 39 GB of its 47 GB in that check.
 
 Every check up to ``faults`` passed, as listed below (times from the start
 of the sign-off run at about 17:12). ``faults`` had started 8 of its 24
-builds (and the clean bench) after about 25 minutes when the work was
-handed in at about 19:30,
-which ended the run. It has no verdict, and the timing record was not
-written.
+fault builds, about 25 minutes in, when the work was handed in at about
+19:30, which ended the run. It has no verdict, and the timing record was
+not written.
 
 .. code-block:: text
 
