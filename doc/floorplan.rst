@@ -18,8 +18,20 @@ where that is given, so no macro coordinate is written into them.
 Core size
 ---------
 
-The core is sized at 54% utilization over the cell and macro area of the
-synthesized netlist, before the scan flops are swapped in.
+The core was sized for release 1.1 at 54% utilization over the cell and
+macro area of its synthesized netlist, before the scan flops are swapped in,
+and release 1.2 keeps that die, core and every signal pin, as an ECO of a
+block that the chip's floorplan already holds. The flow settings give the die
+(0 0 197.183 142.082 um) and the core (2.16 2.16 195.023 139.922 um), and
+``flow/outline_r1_1.txt``, which ``scripts/outline_from_lef.py`` wrote from
+the release 1.1 abstract (``views/arauca_gv.lef`` of commit ``9dbc282``),
+gives the die size and each signal pin's layer and box. The pin placement
+places each port from that file and stops on a port that the file lacks or a
+pin that the netlist lacks; the floorplan check (``scripts/check_floorplan.py``)
+holds the placed and routed layout to the same file within 1 nm. The 1.2
+netlist starts at 54.1% utilization in that core.
+
+The sizing of release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +213,15 @@ The 257 pins share the core height less 2 um at each end, a pin every
 south edge the match stream takes the part west of the centre and the result
 stream the part east of it, and no pin is placed along the tracker macros.
 All pins are fixed once placed.
+
+These rules placed the pins of release 1.1, from the bus pins' heights and
+the pin placer's order on the south and north edges. Release 1.2 places the
+same pins from the outline file instead (Core size, above), so none moves
+from the 1.1 abstract; the rules still hold for them and the floorplan check
+still tests them. Without an outline file (``OUTLINE_PINS`` empty, with
+``DIE_AREA`` and ``CORE_AREA`` taken out and a utilization given) the flow
+places them by these rules again; the floorplan check then stops, since it
+needs the outline file.
 
 Power grid
 ----------
@@ -415,7 +436,9 @@ The flow stops with an error on:
 - a register outside the TAP and the reset synchronizers left without scan
 
 ``scripts/check_floorplan.py`` reads a placed or routed DEF and holds it to
-the floorplan: the settings above, aspect ratio, utilization from 54% to
+the floorplan: the settings above, the die and every signal pin as the
+outline file gives them (layer and box within 1 nm), aspect ratio,
+utilization from 54% to
 72% (fill and decap cells left out), the halos, the pin edges and the
 paired bus pins, bank orientation, each bank at its lane slot, pin layers
 up to M7, and ``scan_en`` on every SE pin through its buffer tree. It exits

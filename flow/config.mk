@@ -25,9 +25,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 
 # floorplan
-export CORE_UTILIZATION  = 54
-export CORE_ASPECT_RATIO = 0.7143
-export CORE_MARGIN       = 2.16
+# Release 1.2 keeps the outline and pins of release 1.1, an ECO of the same
+# block. That die was sized at 54% starting utilization over the synthesized
+# two-lane netlist of 1.1, with the core 1.4 times as wide as high and a
+# 2.16 um margin (core 192.863 x 137.762 um): the die and core below are
+# those figures, and flow/outline_r1_1.txt holds the die and every signal
+# pin of the 1.1 abstract (scripts/outline_from_lef.py writes it).
+export DIE_AREA      = 0 0 197.183 142.082
+export CORE_AREA     = 2.16 2.16 195.023 139.922
+export OUTLINE_PINS ?= $(FLOW_DIR)/outline_r1_1.txt
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_setup.tcl

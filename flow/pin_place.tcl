@@ -5,6 +5,81 @@ set core [$block getCoreArea]
 set die_x0 [expr {double([$die xMin]) / $dbu}]
 set die_x1 [expr {double([$die xMax]) / $dbu}]
 
+# An outline file fixes every signal pin where a released abstract has it,
+# so that a rebuild keeps the pins that the chip's floorplan was made with.
+# The die must be that abstract's, and the file must name every signal port
+# of the netlist and no other.
+proc place_outline_pins {block dbu path} {
+  set die [$block getDieArea]
+  set stream [open $path r]
+  set pins [dict create]
+  set size {}
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    set words [regexp -all -inline {\S+} $line]
+    if {![llength $words] || [string index [lindex $words 0] 0] eq "#"} {
+      continue
+    }
+    switch -- [lindex $words 0] {
+      die {
+        if {[llength $words] != 3} {
+          error "$path:$number: cannot parse '$line'"
+        }
+        set size [lrange $words 1 2]
+      }
+      pin {
+        if {[llength $words] != 7} {
+          error "$path:$number: cannot parse '$line'"
+        }
+        dict set pins [lindex $words 1] [lrange $words 2 6]
+      }
+      default {
+        error "$path:$number: cannot parse '$line'"
+      }
+    }
+  }
+  close $stream
+  if {[llength $size] != 2} {
+    error "$path gives no die size"
+  }
+  lassign $size width height
+  if {[$die xMin] != 0 || [$die yMin] != 0
+      || [$die xMax] != round($width * $dbu) || [$die yMax] != round($height * $dbu)} {
+    error "the die is not the outline's $width x $height um"
+  }
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    if {![dict exists $pins $name]} {
+      error "port $name has no pin in $path"
+    }
+    lassign [dict get $pins $name] layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    dict unset pins $name
+    incr placed
+  }
+  if {[dict size $pins]} {
+    error "$path has pins that the netlist lacks: [dict keys $pins]"
+  }
+  puts "outline pins: placed=$placed from $path"
+}
+
+if {[info exists ::env(OUTLINE_PINS)] && $::env(OUTLINE_PINS) ne ""} {
+  place_outline_pins $block $dbu $::env(OUTLINE_PINS)
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      $bpin setPlacementStatus FIRM
+    }
+  }
+  return
+}
+
 # sort the ports by edge
 set west {}
 set east {}

@@ -22,6 +22,7 @@ SCAN_ENABLE_TREE = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)")
 
 UTILIZATION = 54.0
 ASPECT = 1.4
+MARGIN_UM = 2.16
 HALO_UM = 1.08
 MAX_LAYER = "M7"
 SLVT_SHARE = 25.0
@@ -139,19 +140,75 @@ def parse_section(path, design, section, body):
                 "orient": ORIENTATIONS[match.group(4)] if match else "R0",
             }
         elif section == "PINS":
-            layer = re.search(r"\+ LAYER (\w+)", statement)
-            place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+            layer = re.search(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+            place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
             special = "+ SPECIAL" in statement or "USE POWER" in statement or "USE GROUND" in statement
             design["pins"][name] = {
                 "layer": layer.group(1) if layer else None,
+                "shape": tuple(int(n) for n in layer.groups()[1:]) if layer else None,
                 "x": int(place.group(2)) if place else None,
                 "y": int(place.group(3)) if place else None,
+                "orient": place.group(4) if place else None,
                 "supply": special,
             }
         else:
             design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", statement)
     if body and not body[-1][1].rstrip().endswith(";"):
         raise InputError(f"{path}:{body[-1][0]}: {section} ends inside a statement")
+
+
+def resolve(path, config):
+    """A path from the flow settings, where $(FLOW_DIR) is the settings' folder."""
+    if not path:
+        raise InputError("the flow settings name no OUTLINE_PINS")
+    return path.replace("$(FLOW_DIR)", os.path.dirname(os.path.abspath(config)) + os.sep)
+
+
+def read_outline(path):
+    outline = {"die": None, "pins": {}}
+    for number, line in numbered_lines(path, "outline"):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            if words[0] == "die" and len(words) == 3:
+                outline["die"] = [float(words[1]), float(words[2])]
+            elif words[0] == "pin" and len(words) == 7:
+                outline["pins"][words[1]] = (words[2], tuple(float(n) for n in words[3:7]))
+            else:
+                raise ValueError
+        except ValueError:
+            raise InputError(f"{path}:{number}: cannot parse '{line.strip()[:80]}'") from None
+    if outline["die"] is None or not outline["pins"]:
+        raise InputError(f"{path} gives no die or no pin")
+    return outline
+
+
+def outline_pin_faults(design, outline, units):
+    """Every signal pin on the layer and at the box that the outline gives it, within 1 nm."""
+    faults = []
+    seen = set()
+    for name, pin in design["pins"].items():
+        if pin["supply"]:
+            continue
+        seen.add(name)
+        if name not in outline["pins"]:
+            faults.append(f"pin {name} is not in the outline")
+            continue
+        if pin["x"] is None or pin["shape"] is None:
+            continue
+        layer, wanted = outline["pins"][name]
+        if pin["orient"] != "N":
+            faults.append(f"pin {name} stands {pin['orient']}, not N")
+            continue
+        found = tuple((pin[axis] + offset) / units
+                      for axis, offset in zip(("x", "y", "x", "y"), pin["shape"]))
+        if pin["layer"] != layer or any(abs(a - b) > 1e-3 + 1e-9 for a, b in zip(found, wanted)):
+            faults.append(f"pin {name} is on {pin['layer']} at ({found[0]:.3f}, {found[1]:.3f}), "
+                          f"not on {layer} at ({wanted[0]:.3f}, {wanted[1]:.3f}) as in the outline")
+    for name in sorted(set(outline["pins"]) - seen):
+        faults.append(f"outline pin {name} is not in the layout")
+    return faults
 
 
 def box(component, masters, units):
@@ -185,11 +242,18 @@ def check(args):
     units = design["units"]
     components = design["components"]
 
-    # flow settings
-    expected = {"CORE_UTILIZATION": UTILIZATION, "CORE_ASPECT_RATIO": round(1 / ASPECT, 4)}
-    for name, value in expected.items():
-        if abs(float(settings.get(name, "nan")) - value) > 1e-3:
-            faults.append(f"setting {name} is {settings.get(name)}, not {value}")
+    # flow settings: the outline of release 1.1, die, core and pins
+    outline = read_outline(resolve(settings.get("OUTLINE_PINS", ""), args.config))
+    die_setting = [float(n) for n in settings.get("DIE_AREA", "").split()]
+    core_setting = [float(n) for n in settings.get("CORE_AREA", "").split()]
+    if die_setting != [0.0, 0.0, *outline["die"]]:
+        faults.append(f"setting DIE_AREA is {settings.get('DIE_AREA')}, not the outline's 0 0 "
+                      f"{outline['die'][0]} {outline['die'][1]}")
+    wanted_core = [MARGIN_UM, MARGIN_UM, outline["die"][0] - MARGIN_UM, outline["die"][1] - MARGIN_UM]
+    if len(core_setting) != 4 or any(abs(a - b) > 1e-6 for a, b in zip(core_setting, wanted_core)):
+        faults.append(f"setting CORE_AREA is {settings.get('CORE_AREA')}, not the die less {MARGIN_UM} um")
+    elif abs((core_setting[2] - core_setting[0]) / (core_setting[3] - core_setting[1]) - ASPECT) > 1e-3:
+        faults.append(f"setting CORE_AREA is not {ASPECT}:1 with the long side east-west")
     if settings.get("MAX_ROUTING_LAYER") != MAX_LAYER:
         faults.append(f"setting MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not {MAX_LAYER}")
 
@@ -275,6 +339,10 @@ def check(args):
 
     # pins
     die = [n / units for n in design["die"]]
+    if [round(n, 3) for n in die] != [0.0, 0.0, *outline["die"]]:
+        faults.append(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um is not the outline's "
+                      f"{outline['die'][0]:.3f} x {outline['die'][1]:.3f} um")
+    faults += outline_pin_faults(design, outline, units)
     west = {}
     east = {}
     for name, pin in design["pins"].items():

@@ -109,6 +109,13 @@ needs = ["build/flow/final/arauca_gv.def"]
 command = "python3 scripts/check_floorplan.py build/flow/final/arauca_gv.def"
 says = "pin fwb_in_data[100] is on the east edge, not the west"
 
+[[fault]]
+name = "pin_off_outline"
+build = "python3 tests/faults/plant_def.py pin_off_outline build/flow/final/arauca_gv.def build/flow/final/arauca_gv.def"
+needs = ["build/flow/final/arauca_gv.def"]
+command = "python3 scripts/check_floorplan.py build/flow/final/arauca_gv.def"
+says = "pin ahb_haddr[0] is on M5 at"
+
 # threshold mix
 [[fault]]
 name = "slvt_share"

@@ -273,6 +273,16 @@ def bus_pin_edge(layout, arguments):
     return f"fwb_in_data[100] moved to x = {words[x]} on the east edge"
 
 
+def pin_off_outline(layout, arguments):
+    """Move one north pin by two M5 tracks along its edge, off the outline of release 1.1."""
+    index = layout.pin_place_line("ahb_haddr[0]")
+    words = layout.lines[index].split()
+    x = words.index("(") + 1
+    words[x] = str(int(words[x]) - 192)
+    layout.lines[index] = "        " + " ".join(words) + "\n"
+    return f"ahb_haddr[0] moved to x = {words[x]}"
+
+
 def slvt_share(layout, arguments):
     known = set(read_lefs(lef_paths(arguments.platform, [])))
     start, end = layout.ranges["COMPONENTS"]
@@ -293,7 +303,7 @@ def slvt_share(layout, arguments):
 
 FAULTS = {function.__name__: function for function in
           (drop_lockup, long_hop, unbalanced_chains, fab_chain_end, turned_macro, bank_off_slot, bus_pin_edge,
-           slvt_share)}
+           pin_off_outline, slvt_share)}
 
 
 def main():
