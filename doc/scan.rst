@@ -68,7 +68,12 @@ it sits inside a chain and one where a chain starts or ends in it.
 A band that crosses a bank and a tracker macro side by side hops about 31 um,
 and so does the band after it. The stretch between two such hops is cut out,
 its two ends joined on the near side, and the stretch spliced in where
-another band passes the far side of the pair. A long hop left after that is
+another band passes the far side of the pair. Of the places where both new
+hops stay short, the stretch takes one that adds the fewest domain changes,
+and only then the least wire: on the release 1.2 placement with the 1.1
+outline, the one place that added the least wire lay inside a ``fab_clk``
+cluster, which would have added two lockup latches, so the move was refused
+and a 38.6 um hop past a bank in the north row stayed. A long hop left after that is
 mended, where it can be, by reversing the stretch between it and a nearby
 hop.
 

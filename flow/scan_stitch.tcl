@@ -251,37 +251,45 @@ proc loop_orders {ids band_height column_width} {
   return $orders
 }
 
+proc changes {a b} {
+  expr {$::scan_domain($a) ne $::scan_domain($b)}
+}
+
 # Splice one of the orders into the path where it adds the least wire,
 # preferring places whose new hops stay short. With strict set, only such
-# places count, and an empty result means there is none.
-proc splice {path orders max_hop strict} {
+# places count, and an empty result means there is none. With keep_changes
+# set, places that add the fewest domain changes come first, so that a
+# stretch of one domain is not put down inside a cluster of another.
+proc splice {path orders max_hop strict {keep_changes 0}} {
   set best {}
   set best_cost ""
   set length [llength $path]
   foreach order $orders {
     set first [lindex $order 0]
     set last [lindex $order end]
-    set candidates [list [list 0 [distance $last [lindex $path 0]] 0] \
-      [list $length [distance [lindex $path end] $first] 0]]
+    set candidates [list [list 0 [distance $last [lindex $path 0]] 0 [changes $last [lindex $path 0]]] \
+      [list $length [distance [lindex $path end] $first] 0 [changes [lindex $path end] $first]]]
     for {set i 1} {$i < $length} {incr i} {
       set before [lindex $path $i-1]
       set after [lindex $path $i]
       set in [distance $before $first]
       set out [distance $last $after]
-      lappend candidates [list $i [expr {$in + $out - [distance $before $after]}] [expr {max($in, $out)}]]
+      set added [expr {[changes $before $first] + [changes $last $after] - [changes $before $after]}]
+      lappend candidates [list $i [expr {$in + $out - [distance $before $after]}] [expr {max($in, $out)}] $added]
     }
     lset candidates 0 2 [lindex $candidates 0 1]
     lset candidates 1 2 [lindex $candidates 1 1]
     foreach candidate $candidates {
-      lassign $candidate position cost worst
+      lassign $candidate position cost worst added
       if {$worst > $max_hop} {
         if {$strict} {
           continue
         }
         set cost [expr {$cost + 1000 * $max_hop}]
       }
-      if {$best_cost eq "" || $cost < $best_cost} {
-        set best_cost $cost
+      set rank [expr {$keep_changes ? [list $added $cost] : [list $cost]}]
+      if {$best_cost eq "" || [ranks_before $rank $best_cost]} {
+        set best_cost $rank
         set best [list $position $order]
       }
     }
@@ -368,7 +376,7 @@ proc reroute {path max_hop window} {
         }
         set stretch [lrange $path $i+1 $j]
         set rest [concat [lrange $path 0 $i] [lrange $path $j+1 end]]
-        set spliced [splice $rest [list $stretch [lreverse $stretch]] $max_hop 1]
+        set spliced [splice $rest [list $stretch [lreverse $stretch]] $max_hop 1 1]
         if {$spliced ne "" && [crossings $spliced] <= [crossings $path]} {
           set path $spliced
           set mended 1
