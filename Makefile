@@ -4,7 +4,9 @@ SHELL := /bin/bash
 
 CONFIG := signoff/arauca_gv.toml
 BUILD := build
-SIGNOFF_CORES ?= 8
+# Jobs of the sign-off command. Its faults check builds one bench a job, of
+# 7 to 9.4 GB each, so 4 keeps a whole run inside 47 GB (39 GB were seen).
+SIGNOFF_CORES ?= 4
 # --record after a change that moves the main figures, --release for a release
 SIGNOFF_FLAGS ?=
 
