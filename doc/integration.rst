@@ -13,7 +13,7 @@ everything else is kept by hand.
 
 .. generated: run
 
-The figures in this chapter come from the routed layout of run signoff_08 (commit ``28c143d``) and from the views written from it.
+The figures in this chapter come from the routed layout of run signoff_12 (commit ``360554b``) and from the views written from it.
 
 .. end generated
 
@@ -63,7 +63,7 @@ the parasitics are large and are built, not committed.
      - 129.5
    * - ``arauca_gv_<mode>_<corner>.lib``
      - 10
-     - 1,499.6 to 1,648.3
+     - 1,503.0 to 1,674.9
    * - ``arauca_gv_<mode>.sdc``
      - 5
      - 2.8 to 3.1
@@ -119,9 +119,9 @@ Outline and pins
    * - Quantity
      - Value
    * - width by height
-     - 197.332 um by 142.188 um
+     - 197.183 um by 142.082 um
    * - area
-     - 28,058 um2
+     - 28,016 um2
    * - signal pins
      - 786
    * - supply pins
@@ -264,19 +264,19 @@ registers, as the ``func`` models state them for a clock transition of 0 ps.
      - Tree, fast (ps)
    * - ``core_clk``
      - south
-     - 2.64
-     - 185.2 to 254.1
-     - 121.1 to 150.0
+     - 2.72
+     - 188.6 to 270.6
+     - 131.0 to 161.1
    * - ``fab_clk``
      - north
-     - 11.83
-     - 189.4 to 213.8
-     - 114.5 to 129.8
+     - 3.95
+     - 224.7 to 255.7
+     - 139.6 to 158.2
    * - ``tck``
      - north
-     - 10.99
-     - 76.8 to 82.0
-     - 49.1 to 52.5
+     - 11.26
+     - 74.9 to 80.9
+     - 47.9 to 52.1
 
 .. end generated
 
@@ -294,25 +294,25 @@ given in the specification under Clocks and modes.
      - ``fab_clk``, slow / fast (ps)
      - ``tck``, slow / fast (ps)
    * - ``func``
-     - 1,140.4 / 698.8
-     - 643.8 / 348.1
-     - 1,048.2 / 577.5
+     - 1,141.9 / 693.0
+     - 696.6 / 373.8
+     - 653.4 / 420.7
    * - ``shift``
-     - 1,293.9 / 659.2
-     - 643.8 / 348.1
-     - 1,048.2 / 577.5
+     - 1,281.6 / 646.2
+     - 696.6 / 373.8
+     - 653.4 / 420.7
    * - ``capture``
-     - 1,140.4 / 663.2
-     - 643.8 / 348.1
-     - 1,048.2 / 577.5
+     - 1,141.9 / 646.2
+     - 696.6 / 373.8
+     - 653.4 / 420.7
    * - ``bist``
-     - 1,140.4 / 698.8
-     - 643.8 / 348.1
-     - 1,048.2 / 577.5
+     - 1,141.9 / 693.0
+     - 696.6 / 373.8
+     - 653.4 / 420.7
    * - ``jtag``
-     - 1,140.4 / 698.8
-     - 643.8 / 348.1
-     - 1,048.2 / 577.5
+     - 1,141.9 / 693.0
+     - 696.6 / 373.8
+     - 653.4 / 420.7
 
 .. end generated
 
@@ -495,9 +495,9 @@ is clocked like the flop before it and adds no shift cycle.
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 628
-     - 1
-     - ``fab_clk`` then ``core_clk``
+     - 630
+     - 0
+     - ``core_clk``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
@@ -507,79 +507,79 @@ is clocked like the flop before it and adds no shift cycle.
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 625
-     - 0
-     - ``core_clk``
+     - 630
+     - 1
+     - ``fab_clk`` then ``core_clk``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 625
+     - 630
      - 0
      - ``core_clk``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 629
+     - 630
      - 0
      - ``core_clk``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 625
+     - 630
      - 0
      - ``core_clk``
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - 630
-     - 2
-     - ``core_clk`` then ``fab_clk`` then ``core_clk``
+     - 0
+     - ``core_clk``
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
-     - 636
-     - 2
-     - ``core_clk`` then ``fab_clk`` then ``core_clk``
+     - 630
+     - 0
+     - ``core_clk``
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
-     - 636
-     - 1
-     - ``fab_clk`` then ``core_clk``
+     - 630
+     - 0
+     - ``core_clk``
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
-     - 625
-     - 1
-     - ``fab_clk`` then ``core_clk``
+     - 630
+     - 2
+     - ``core_clk`` then ``fab_clk`` then ``core_clk``
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
-     - 636
-     - 0
-     - ``core_clk``
+     - 630
+     - 2
+     - ``core_clk`` then ``fab_clk`` then ``core_clk``
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
      - 636
-     - 0
-     - ``core_clk``
+     - 1
+     - ``fab_clk`` then ``core_clk``
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
-     - 635
+     - 631
      - 0
      - ``core_clk``
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
-     - 625
+     - 630
      - 0
      - ``core_clk``
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
-     - 636
+     - 630
      - 0
      - ``core_clk``
 
