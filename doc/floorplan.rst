@@ -328,8 +328,8 @@ and the swap add 880 um2, 11% of the cell area, which raises utilization
 from 54% to 57%. Repair during placement brings it to 59%, and the clock
 trees, the chains, the spare cells and the repairs after them to 62.0% on the
 routed layouts of signoff_03 and signoff_07 (``scripts/layout_figures.py``),
-and to 62.1% on that of signoff_08 (release 1.2), whose netlist holds the
-solver's collinearity test.
+and to 62.1% on those of signoff_08 and signoff_13 (release 1.2, the second
+in the outline of 1.1), whose netlist holds the solver's collinearity test.
 
 Spare cells
 -----------

@@ -439,7 +439,12 @@ the layout of signoff_07, after the R19 fix, it gives 623 to 634 flops with
 rule below), it gives 625 to 636 flops (1.8% apart) with 9 lockup latches at
 the 9 domain changes and a longest hop of 27.2 um on the routed layout, and
 every chain ends on a ``core_clk`` flop (``scripts/check_chains.py`` in that
-run's ``make signoff``).
+run's ``make signoff``). Release 1.2 was then placed again in the outline and
+pins of 1.1 (commit ``360554b``, the layout of signoff_13): with the rerouted stretch placed by domain changes
+first (Stitching, above), it gives 630 to 636 flops (1.0% apart) with 8 lockup
+latches at the 8 domain changes, a longest hop of 26.2 um on the routed
+layout (25.8 um at the stitch), and every chain ending on a ``core_clk``
+flop.
 Every chain of that layout already ended on a ``core_clk`` flop, and with
 the chain end rule its placed DEF is the same, byte for byte. The stitch was
 also run on its global placement with every ``scan_in`` pin swapped with its

@@ -46,3 +46,5 @@ faults_resend_perf,8cfb9fd,bench,,,,,,,,planted faults of the resend after a cor
 signoff_08,8cfb9fd,sign-off,0.0524,0.0,0.0115,,0,9808.9,71354,make signoff --record in a fresh clone with an empty build folder; first release 1.2 layout (views/ byte for byte); 29 checks passed; faults stopped on ten new patches whose first lines did not name them deliberate test bugs; timing record not written
 signoff_09,5f38919,sign-off,,,,,,,,make signoff --record in a fresh clone with an empty build folder; same layout (rebuilt passed); every check reached passed; killed by the out-of-memory killer in faults (24 bench builds at -j 8 of 7 to 9.4 GB each); no verdict
 signoff_10,5f38919,sign-off,,,,,,,,make signoff --release SIGNOFF_CORES=4 in a fresh clone with an empty build folder; same layout (rebuilt passed); every check up to faults passed at the release bars; ended in faults by the hand-in; no verdict
+signoff_11,cd4b646,sign-off,,,,,,,,make signoff --record SIGNOFF_CORES=4 in a fresh clone with an empty build folder; stopped by hand 22 min in (its checks up to lvs had passed) once the outline of 1.1 was taken up as a layout change; no verdict
+signoff_12,ea32a51,sign-off,,,,,,,,make signoff --record SIGNOFF_CORES=4 in a fresh clone with an empty build folder; first run on the layout in the outline of 1.1; every check reached up to gatesim passed (lock; rebuilt; placement; size; grid; structure; design; lvs; crossings; equiv; coverage; macros; bench; corners; routing; rtl); ended in faults by a restart of the machine that also emptied its build folder; no verdict
