@@ -74,7 +74,7 @@ $(SYNTH_NETLIST): $(SYNTH_STAMPS)/synth
 synth: $(SYNTH_NETLIST)
 
 # eqcheck exits 0 only on a proof, and 2 (no answer) fails like 1
-eqcheck: $(SYNTH_NETLIST)
+equiv-synth: $(SYNTH_NETLIST)
 	tclsh tools/eqcheck_job.tcl $(SYNTH_DIR)/eq $(SYNTH_DIR)/reference.v $(SYNTH_NETLIST) $(SYNTH_DIR)/stages
 	cd $(realpath $(SYNTH_DIR))/eq && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	grep -h 'Verdict' $(SYNTH_DIR)/eq/run.log
@@ -83,7 +83,7 @@ eqcheck: $(SYNTH_NETLIST)
 # above proves against the RTL. Each step takes under a minute at two lanes,
 # while a direct proof of a four-lane placed netlist from the RTL was still
 # open after ten minutes.
-eqcheck-placed: eqcheck
+equiv-placed: equiv-synth
 	tclsh tools/eqcheck_job.tcl $(SYNTH_DIR)/eq_placed $(SYNTH_NETLIST) $(PLACED_NETLIST) - scan
 	cd $(realpath $(SYNTH_DIR))/eq_placed && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	grep -h 'Verdict' $(SYNTH_DIR)/eq_placed/run.log
@@ -93,9 +93,9 @@ eqcheck-placed: eqcheck
 # remapped gates differ, and the step takes seconds. It covers the multiplier
 # registers that the sign-off's own comparison with the RTL leaves to random
 # cycles.
-eqcheck-routed: eqcheck-placed
+equiv-routed: equiv-placed
 	tclsh tools/eqcheck_job.tcl $(SYNTH_DIR)/eq_routed $(PLACED_NETLIST) $(ROUTED_NETLIST) - scan
 	cd $(realpath $(SYNTH_DIR))/eq_routed && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	grep -h 'Verdict' $(SYNTH_DIR)/eq_routed/run.log
 
-.PHONY: synth eqcheck eqcheck-placed eqcheck-routed
+.PHONY: synth equiv-synth equiv-placed equiv-routed
