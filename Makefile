@@ -90,7 +90,7 @@ ci: bench-ci
 	$(MAKE) four-state
 	$(MAKE) synth
 	$(MAKE) flow-place
-	$(MAKE) eqcheck-placed
+	$(MAKE) equiv-placed
 	$(MAKE) early
 	$(MAKE) check-place
 
@@ -110,7 +110,7 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) flow-place
 	$(MAKE) flow-route
-	$(MAKE) eqcheck-routed
+	$(MAKE) equiv-routed
 	$(MAKE) flow-bumps-check
 	$(MAKE) flow-clocks
 	$(MAKE) flow-figures
