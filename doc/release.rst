@@ -6,10 +6,11 @@ Release 1.2
 
 Release 1.2 of ``arauca_gv`` is release 1.1 with one functional change: the
 homography solver marks a sample with three collinear points in either image
-degenerate (R20 in the design review). Its candidate is commit
-``5f38919``; it is not signed off yet (Sign-off below). The
-contents, the rebuild and the hand-off are as for release 1.1 below, with
-the views in ``views/`` written from the 1.2 layout (``views/SOURCE``).
+degenerate (R20 in the design review), in the die, core and pins of
+release 1.1. It is commit ``63c7f49``, signed off by run signoff_13
+(Sign-off below). The contents, the rebuild and the hand-off are as for
+release 1.1 below, with the views in ``views/`` written from the 1.2 layout
+(``views/SOURCE``).
 
 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -42,63 +43,66 @@ equal to the placed one after routing.
 
    * - Figure
      - 1.1 (signoff_07)
-     - 1.2 (signoff_08)
+     - 1.2 (signoff_13)
    * - cells after synthesis / placed and routed
      - 56,885 / 70,939
-     - 57,078 / 71,354 (816 spare cells in both)
+     - 57,078 / 71,414 (816 spare cells in both)
    * - cell area / die
-     - 9,765.2 um2 / 197.2 x 142.1 um (28,016 um2)
-     - 9,808.9 um2 / 197.3 x 142.2 um (28,058 um2)
+     - 9,765.2 um2 / 197.183 x 142.082 um (28,016 um2)
+     - 9,798.0 um2 / the same die, core and pins
    * - utilization after routing / SLVT share
      - 62.0% / 4.5%
-     - 62.1% / 6.0%
+     - 62.1% / 4.2%
    * - worst setup at SS: func, capture, bist and jtag / shift
      - +55.9 ps / +718 ps
-     - +52.4 ps / +698 ps
+     - +58.7 ps / +761 ps
    * - worst hold at SS / FF
      - +41.3 ps / +10.4 ps
-     - +27.8 ps / +11.5 ps
+     - +39.8 ps / +11.0 ps
    * - H solve / rejected H sample / F solve, cycles
      - 734 / none / 1,995
      - 772 / 125 / 1,995
    * - power on the workload run / worst static drop
      - 66.1 mW / 1.07%
-     - 66.0 mW / 1.06%
+     - 65.7 mW / 1.06%
    * - scan
      - 623 to 634 flops, 8 lockup latches, longest hop 26.9 um
-     - 625 to 636 flops, 9 lockup latches, longest hop 27.2 um, every chain
+     - 630 to 636 flops, 8 lockup latches, longest hop 26.2 um, every chain
        ending on ``core_clk``
    * - BIST
      - 2,567 cycles
      - 2,567 cycles
 
-The worst setup path moved from the load unit's statistics into a lane
-(``u_ctrl.slot[0]`` to ``g_lane[0].u_lane.pb1[27]``); the timing of each
-mode was not recorded for 1.2, since no run of it reached the timing record. Hold at FF is now bound in shift
-and bist by a BIST collar's address into a bank's scan input.
-
-Outline and pins. The flow sizes the die from a 54% starting utilization, as
-for 1.1, rather than holding the 1.1 die, so the die grew by 0.15% and the
-ports were placed again: 231 of 788 pins moved by more than 1 um, up to
-25 um (``result_data``), ``scan_in[1]`` and ``scan_in[15]`` traded places,
-and the 512 fabric-bus pins stayed. The change request asked for the outline
-of 1.1; this is open, and integration takes the 1.2 LEF.
+The cells grew by 0.7% with the collinearity test and its hold buffers and
+taps, and the cell area by 0.3%. Setup is bound in both by logic depth in
+the load unit's statistics (in 1.2 ``u_load.data_q`` into
+``u_load.square``, 24 stages, at +57.5 ps in the timing record of
+signoff_13), and hold at FF by
+``scan_in[14]`` into a solver register's scan input in shift (+11.0 ps) and
+by the fabric-bus inputs into ``u_fwb_west`` in the other modes (+14.4 ps);
+the ten worst paths of each mode are in ``runs/signoff_13_timing.rst``. The
+first 1.2 layout (signoff_08) had a die sized by the flow from a starting
+utilization, 0.15% larger than that of 1.1, with 231 of 788 pins moved; the
+flow now holds the die, core and pins of 1.1 from its LEF
+(``flow/outline_r1_1.txt``), and ``scripts/check_floorplan.py`` checks
+every signal pin against it within 1 nm (Floorplan).
 
 Sign-off
 ~~~~~~~~
 
-No run of 1.2 has ended in SIGNOFF PASS yet, so release 1.1 stays the
-signed-off release. Three whole ``make signoff`` runs in fresh clones with
-empty build folders rebuilt the same layout, the one in ``views/``:
-signoff_08 (``--record``, commit ``8cfb9fd``) failed only on the first lines
-of ten fault patches and recorded the figures above in
-``runs/signoff.csv`` (``runs/signoff_08.rst``); signoff_09 (``--record``,
-``5f38919``) passed every check that it reached and was ended by the
-out-of-memory killer in ``faults`` (``runs/signoff_09.rst``); and
-signoff_10 (``--release``, ``5f38919``, ``SIGNOFF_CORES=4``) passed every
-check up to ``faults`` at the release bars and was ended in ``faults`` by
-the hand-in (``runs/signoff_10.rst``). What remains is a whole run with
-``--record`` and then one with ``--release`` that end in SIGNOFF PASS.
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+``63c7f49``, with an empty build folder, rebuilt the block and ended in
+SIGNOFF PASS with 30 checks passed and 4 not applicable (run signoff_13,
+``runs/signoff_13.rst``); its figures are the record in
+``runs/signoff.csv`` (commit ``c4f8f60``). The run at the release bars
+(``--release``) on it has not been made: a whole run took 4 h 11 min on the
+machine of this work, and none could end before the work was handed in.
+The commits after ``63c7f49`` change only run records, documents and the
+names of three make targets.
+Earlier whole runs of 1.2 (signoff_08 to signoff_12) failed or ended
+without a verdict, for the reasons in ``runs/runs.csv``: the first lines of
+ten fault patches, the out-of-memory killer, a hand-in, a stop by hand when
+the 1.1 outline was taken up, and a restart of the machine.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -108,12 +112,13 @@ short: the IDCODE manufacturer field is 0; the SRAM macros have
 typical-only timing views; the four mutant survivors are proved equivalent
 by invariants, but the direct miters of three are undecided and the proof
 for ``discard`` rests on a list of its readers argued from the RTL; the
-resend check passes a copy that lands in the 17th cycle after the release; hold at FF has 11.5 ps of margin
-and setup 52.4 ps; the outline and pins differ from 1.1; the hand-off
-Liberty models leave out the exceptions with ``-to`` or ``-through``; and
-the sign-off's ``rtl`` check leaves 612 to 682 compare points to random
-cycles, which the project's own equivalence chain proves; and no run of
-1.2 has ended in SIGNOFF PASS.
+resend check passes a copy that lands in the 17th cycle after the release;
+hold at FF has 11.0 ps of margin and setup 58.7 ps; the hand-off Liberty
+models leave out the exceptions with ``-to`` or ``-through``; the
+sign-off's ``rtl`` check leaves 610 to 682 compare points to random cycles,
+which the project's own equivalence chain proves; and releases 1.1 and 1.2
+were each signed off by a recording run alone, with no run at the release
+bars.
 
 Release 1.1
 -----------
