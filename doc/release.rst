@@ -7,9 +7,10 @@ Release 1.2
 Release 1.2 of ``arauca_gv`` is release 1.1 with one functional change: the
 homography solver marks a sample with three collinear points in either image
 degenerate (R20 in the design review), in the die, core and pins of
-release 1.1. It is commit ``63c7f49``, signed off by run signoff_13
-(Sign-off below). The contents, the rebuild and the hand-off are as for
-release 1.1 below, with the views in ``views/`` written from the 1.2 layout
+release 1.1. It is commit ``44edeca``, signed off by run signoff_13
+(``--record``, on commit ``63c7f49``, whose design and flow it holds
+unchanged) and by run signoff_14 at the release bars (Sign-off below). The
+contents, the rebuild and the hand-off are as for release 1.1 below, with the views in ``views/`` written from the 1.2 layout
 (``views/SOURCE``).
 
 Changes from release 1.1
@@ -43,7 +44,7 @@ equal to the placed one after routing.
 
    * - Figure
      - 1.1 (signoff_07)
-     - 1.2 (signoff_13)
+     - 1.2 (signoff_13 and signoff_14)
    * - cells after synthesis / placed and routed
      - 56,885 / 70,939
      - 57,078 / 71,414 (816 spare cells in both)
@@ -94,11 +95,14 @@ Sign-off
 ``63c7f49``, with an empty build folder, rebuilt the block and ended in
 SIGNOFF PASS with 30 checks passed and 4 not applicable (run signoff_13,
 ``runs/signoff_13.rst``); its figures are the record in
-``runs/signoff.csv`` (commit ``c4f8f60``). The run at the release bars
-(``--release``) on it has not been made: a whole run took 4 h 11 min on the
-machine of this work, and none could end before the work was handed in.
-The commits after ``63c7f49`` change only run records, documents and the
-names of three make targets.
+``runs/signoff.csv`` (commit ``c4f8f60``). ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of commit ``44edeca``, with an
+empty build folder, rebuilt the same layout, views and picture and ended
+in SIGNOFF PASS at the release bars with 31 checks passed, 3 not
+applicable and nothing pending (run signoff_14, ``runs/signoff_14.rst``);
+every figure equals the record. The commits between ``63c7f49`` and
+``44edeca`` change only run records, documents and the names of three make
+targets. The timing record of signoff_14 equals that of signoff_13.
 Earlier whole runs of 1.2 (signoff_08 to signoff_12) failed or ended
 without a verdict, for the reasons in ``runs/runs.csv``: the first lines of
 ten fault patches, the out-of-memory killer, a hand-in, a stop by hand when
@@ -116,9 +120,10 @@ resend check passes a copy that lands in the 17th cycle after the release;
 hold at FF has 11.0 ps of margin and setup 58.7 ps; the hand-off Liberty
 models leave out the exceptions with ``-to`` or ``-through``; the
 sign-off's ``rtl`` check leaves 610 to 682 compare points to random cycles,
-which the project's own equivalence chain proves; and releases 1.1 and 1.2
-were each signed off by a recording run alone, with no run at the release
-bars.
+which the project's own equivalence chain proves; release 1.1 was signed
+off by a recording run alone, with no run at the release bars; and the
+sign-off's ``faults`` check at 4 jobs came within 0.5 GB of a 48.3 GB
+machine's memory in signoff_14.
 
 Release 1.1
 -----------

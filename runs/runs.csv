@@ -50,3 +50,4 @@ signoff_11,cd4b646,sign-off,,,,,,,,make signoff --record SIGNOFF_CORES=4 in a fr
 signoff_12,ea32a51,sign-off,,,,,,,,make signoff --record SIGNOFF_CORES=4 in a fresh clone with an empty build folder; first run on the layout in the outline of 1.1; every check reached up to gatesim passed (lock; rebuilt; placement; size; grid; structure; design; lvs; crossings; equiv; coverage; macros; bench; corners; routing; rtl); ended after gatesim (before or in faults; its log was lost) by a restart of the machine that also emptied its build folder; no verdict
 route_09_outline_r1_1,360554b,gds,0.0484,,,,,9798.0,71414,first layout in the die core and pins of release 1.1 (main build); flow's last setup slack; stitch places a rerouted stretch by domain changes; chains 630 to 636 with 8 lockup latches and longest hop 26.2 um; sign-off's placement to goals checks run with --only passed but goals (bench figures not measured under --only)
 signoff_13,63c7f49,sign-off,0.0587,0.0,0.0110,,0,9798.0,71414,make signoff --record SIGNOFF_CORES=4 in a fresh clone with an empty build folder; release 1.2 in the outline of 1.1; SIGNOFF PASS with 30 checks passed and 4 not applicable; figures recorded in runs/signoff.csv; 4 h 11 min; 46.1 GB at most in faults
+signoff_14,44edeca,sign-off,0.0587,0.0,0.0110,,0,9798.0,71414,make signoff --release SIGNOFF_CORES=4 in a fresh clone with an empty build folder; release 1.2 in the outline of 1.1; SIGNOFF PASS at the release bars with 31 checks passed and 3 not applicable and nothing pending; figures equal to signoff_13 within the record; 2 h 7 min on 2.6 GHz cores; 47.9 GB of 48.3 GB at most in faults
