@@ -175,9 +175,9 @@ them.
 Changes after the RTL freeze
 ----------------------------
 
-The RTL was frozen at ``3dbef1b``. Two changes have been made since, each
-for the reason given: R19 after release 1.0, and R20, the functional change
-of release 1.2.
+The RTL was frozen at ``3dbef1b``. Three changes have been made since, each
+for the reason given: R19 after release 1.0, R20, the functional change of
+release 1.2, and R21, the metal-only change of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +219,15 @@ of release 1.2.
      - ``test=collinear`` (each triple position in each image, both sides
        of the bound, an all-collinear image, a dominant line), the model's
        self-test, and six planted mutants of the test in the faults check
+   * - R21
+     - The IDCODE of release 1.2 (0x1A6C_5001) is also that of every
+       earlier release, so a tester can't tell a die of a metal revision
+       from one of 1.2 at the TAP. Failing case: the testbench's IDCODE
+       check in ``test=bist_tap``, run on the routed netlist of release 1.2,
+       reads 0x1A6C_5001 where 0x2A6C_5001 is expected.
+     - minor
+     - The version field (bits 31:28) steps to 2, IDCODE 0x2A6C_5001, a
+       change of the constant alone. It is made on the 1.2 layout with two
+       spare cells and new metal (Floorplan, section "Spare cells").
+     - ``test=bist_tap`` on the RTL and on the routed netlist, and its run
+       on the 1.2 netlist, which must fail (``make netlist-idcode-fault``)

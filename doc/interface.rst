@@ -514,8 +514,9 @@ value of the instruction register is 0001.
      - Data register
    * - IDCODE
      - 0001 (reset value)
-     - 32 bits, 0x1A6C_5001 (version 1, part 0xA6C5, manufacturer field 0,
-       to be set at chip integration)
+     - 32 bits, 0x2A6C_5001 (version 2, part 0xA6C5, manufacturer field 0,
+       to be set at chip integration). The version field tells the
+       releases apart (table below).
    * - BIST
      - 1000
      - 16 bits. Capture: [10:0] fail flags, [11] BIST running, [12] done,
@@ -533,6 +534,19 @@ value of the instruction register is 0001.
 
 ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``. ``tdo_en`` is 1 in
 Shift-IR and Shift-DR.
+
+.. list-table:: IDCODE of each release
+   :header-rows: 1
+
+   * - Release
+     - IDCODE
+     - Made by
+   * - 1.0, 1.1, 1.2
+     - 0x1A6C_5001
+     - placement and routing
+   * - 1.3
+     - 0x2A6C_5001
+     - metal and vias alone, on spare cells of the 1.2 layout
 
 Requests that meet
 ------------------

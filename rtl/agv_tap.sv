@@ -11,7 +11,7 @@ module agv_tap (
   input  logic [13:0] bist_status
 );
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1A6C_5001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2A6C_5001;
 
   localparam logic [3:0] IDCODE = 4'b0001;
   localparam logic [3:0] BIST = 4'b1000;
