@@ -9,7 +9,7 @@ homography solver marks a sample with three collinear points in either image
 degenerate (R20 in the design review), in the die, core and pins of
 release 1.1. It is commit ``44edeca``, signed off by run signoff_13
 (``--record``, on commit ``63c7f49``, whose design and flow it holds
-unchanged) and by run signoff_14 at the release bars (Sign-off below). The
+unchanged) and by run signoff_14 at the release bars (see Sign-off runs). The
 contents, the rebuild and the hand-off are as for release 1.1 below, with the views in ``views/`` written from the 1.2 layout
 (``views/SOURCE``).
 
@@ -88,42 +88,247 @@ flow now holds the die, core and pins of 1.1 from its LEF
 (``flow/outline_r1_1.txt``), and ``scripts/check_floorplan.py`` checks
 every signal pin against it within 1 nm (Floorplan).
 
-Sign-off
-~~~~~~~~
+Sign-off runs
+~~~~~~~~~~~~~
 
-``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
-``63c7f49``, with an empty build folder, rebuilt the block and ended in
-SIGNOFF PASS with 30 checks passed and 4 not applicable (run signoff_13,
-``runs/signoff_13.rst``); its figures are the record in
-``runs/signoff.csv`` (commit ``c4f8f60``). ``make signoff
-SIGNOFF_FLAGS=--release`` in a fresh clone of commit ``44edeca``, with an
-empty build folder, rebuilt the same layout, views and picture and ended
-in SIGNOFF PASS at the release bars with 31 checks passed, 3 not
-applicable and nothing pending (run signoff_14, ``runs/signoff_14.rst``);
-every figure equals the record. The commits between ``63c7f49`` and
-``44edeca`` change only run records, documents and the names of three make
-targets. The timing record of signoff_14 equals that of signoff_13.
-Earlier whole runs of 1.2 (signoff_08 to signoff_12) failed or ended
-without a verdict, for the reasons in ``runs/runs.csv``: the first lines of
-ten fault patches, the out-of-memory killer, a hand-in, a stop by hand when
-the 1.1 outline was taken up, and a restart of the machine.
+Release 1.2 is the design of commit ``44edeca``. It was signed off by two
+whole runs of ``make signoff``, each in a fresh clone with an empty build
+folder at ``SIGNOFF_CORES=4``. Run signoff_13, with ``--record`` on commit
+``63c7f49``, rebuilt the block and ended in SIGNOFF PASS with 30 checks
+passed and 4 not applicable (``runs/signoff_13.rst``). Its figures are the
+record in ``runs/signoff.csv`` (commit ``c4f8f60``), and the views in
+``views/`` are those that it built. Run signoff_14, with ``--release`` on
+commit ``44edeca``, rebuilt the same layout, views and picture and ended in
+SIGNOFF PASS at the release bars with 31 checks passed, 3 not applicable and
+nothing pending (``runs/signoff_14.rst``). Every figure of signoff_14 equals
+the record, and its timing record equals that of signoff_13. ``make
+flow-picture`` on the layout of either run gives ``doc/layout.png`` byte for
+byte.
+
+Commit ``44edeca`` differs from ``63c7f49`` only in run records, documents
+and the names of three make targets. The commit that follows ``44edeca``
+adds only the record of signoff_14 and documents.
+
+The earlier whole runs of 1.2, signoff_08 to signoff_12, failed or ended
+without a verdict. Their commits and reasons are listed in ``runs/runs.csv``
+and in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Mode
+     - Result
+   * - signoff_08
+     - ``8cfb9fd``
+     - ``--record``
+     - SIGNOFF FAIL on the first 1.2 layout, whose die was sized by the
+       flow. Only ``faults`` failed, on the first lines of ten fault
+       patches (``runs/signoff_08.rst``).
+   * - signoff_09
+     - ``5f38919``
+     - ``--record``
+     - no verdict. The out-of-memory killer ended the run in ``faults`` at
+       8 jobs (``runs/signoff_09.rst``).
+   * - signoff_10
+     - ``5f38919``
+     - ``--release``
+     - no verdict. The run was ended in ``faults`` by the hand-in
+       (``runs/signoff_10.rst``).
+   * - signoff_11
+     - ``cd4b646``
+     - ``--record``
+     - no verdict. The run was stopped 22 min in, when the 1.1 outline was
+       taken up.
+   * - signoff_12
+     - ``ea32a51``
+     - ``--record``
+     - no verdict. A restart of its machine ended the run after its checks up
+       to ``gatesim`` had passed.
+   * - signoff_13
+     - ``63c7f49``
+     - ``--record``
+     - SIGNOFF PASS, 30 checks passed and 4 not applicable
+   * - signoff_14
+     - ``44edeca``
+     - ``--release``
+     - SIGNOFF PASS at the release bars, 31 checks passed, 3 not applicable
+       and nothing pending
+
+The runs of release 1.2 close the following items:
+
+- function (the bench on the RTL, gate-level runs on the synthesized and
+  routed netlists, coverage, and mutants at their bars)
+- equivalence, structure, crossings, placement, routing, DRC, LVS, grid,
+  drop, and timing in every mode and corner
+- the goals of the specification, the die-area goal included
+- the hand-off views and their checks, with ``views/`` compared with the
+  rebuilt ones in every whole run
+- a planted fault caught by every own check and by the resend and
+  PERF_SOLVE checks
+- the collinear case of 1.1
+- chains that end on a ``core_clk`` flop by the stitch's own rule
+- rebuild stamps over the thread count, the platform and the flow scripts
+- the four mutant survivors, each proved equivalent to the RTL by an
+  invariant
+- the die, core and pins of 1.1, held by the flow and checked pin by pin
+- a whole run with ``--record`` that ended in SIGNOFF PASS (signoff_13),
+  and a whole run at the release bars in a fresh clone that ended in
+  SIGNOFF PASS with nothing pending (signoff_14)
+
+The miters of three survivors stay open, as do the known weaknesses below.
+
+Run time and memory
+~~~~~~~~~~~~~~~~~~~
+
+``SIGNOFF_CORES`` sets the number of jobs of the sign-off run and defaults
+to 4. The ``faults`` check builds one bench a job, and each build takes 7 to
+9.4 GB, so this check sets the memory that a whole ``make signoff`` needs.
+On a machine of 47 GB, 4 jobs or fewer must be used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Jobs
+     - Whole ``make signoff``
+     - Memory at most in ``faults``
+   * - signoff_07 (release 1.1)
+     - 8
+     - 1 h 32 min
+     -
+   * - signoff_09
+     - 8
+     - ended there by the out-of-memory killer
+     -
+   * - signoff_10
+     - 4
+     - ended there by the hand-in
+     - 39 GB of 47 GB
+   * - signoff_13
+     - 4
+     - 4 h 11 min on 2.0 GHz cores
+     - 46.1 GB of 47 GB
+   * - signoff_14
+     - 4
+     - 2 h 7 min on 2.6 GHz cores
+     - 47.9 GB of 48.3 GB
+
+Memory was sampled every 30 s. In signoff_14 the ``faults`` check came
+within 0.5 GB of the point at which the out-of-memory killer acts, which is
+a known weakness. ``SIGNOFF_CORES=3`` would leave more room on such a
+machine and is the safer choice there, but no whole run has been made with
+it.
+
+Undecided points of the rtl check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's ``rtl`` check compares the routed netlist with the RTL. It
+leaves some of its compare points to 64 random runs of 20,000 cycles, which
+is not a proof. The count varies from run to run on the same netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Points left to random cycles
+   * - signoff_07
+     - release 1.1
+     - 612 of 31,559
+   * - signoff_08
+     - first release 1.2 layout
+     - 682 of 31,803
+   * - signoff_09
+     - the same netlists as signoff_08
+     - 612 of 31,676
+   * - signoff_13 and signoff_14
+     - release 1.2 in the 1.1 outline
+     - 610 of 31,676
+
+The 682 points of signoff_08 (its ``rtl/points.txt``) fall into three
+groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Points
+   * - loaded from a multiplier, above the lowest bits of each product
+     - ``pa0`` to ``pa2``, ``pb0``, ``pb1`` and ``pc`` in each lane (380),
+       the four ``u_load.square`` (96), the two product halves of
+       ``u_solver.u_fma`` (64) and ``u_sampler.candidate`` (11)
+     - 551
+   * - loaded from a wide sum, compare or shift
+     - ``scaled_bound``, ``inlier`` and ``error_first`` in each lane, and
+       ``s1_addend`` of the multiply-add
+     - 52
+   * - control and header registers
+     - ``u_solver.rom_word``, ``u_solver.collinear``,
+       ``u_ctrl.result_header``, ``u_ctrl.discard``, ``u_tracker.header``
+       and others
+     - 79
+
+Synthesis builds each product with an adder tree of its own, which shares
+too few internal signals with the one that the check builds from the RTL,
+and the check gives up a point after 3,000 conflicts. Whether each control
+and header register reads one of the cones above was not traced, and why
+the check gave these up was not found. None of these registers is retimed
+or merged, and their clocks, clock gates and resets are proved.
+
+The project's own equivalence proofs cover every register of the hand-off
+netlist, these included. The synthesized netlist is proved equal to the RTL
+with the synthesis stages as hints, the placed netlist equal to the
+synthesized one, and the routed netlist equal to the placed one. The chain
+takes about a minute, and ``make signoff`` runs it after routing (Tools,
+section Equivalence). The sign-off's ``equiv`` check also decides every
+register of the routed netlist against the synthesized one. Each proof
+holds from a reset of all three domains with ``scan_en`` at 0, and none
+looks for glitches on clocks and resets.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-The README's list holds them; the collinear case of 1.1 is closed. In
-short: the IDCODE manufacturer field is 0; the SRAM macros have
-typical-only timing views; the four mutant survivors are proved equivalent
-by invariants, but the direct miters of three are undecided and the proof
-for ``discard`` rests on a list of its readers argued from the RTL; the
-resend check passes a copy that lands in the 17th cycle after the release;
-hold at FF has 11.0 ps of margin and setup 58.7 ps; the hand-off Liberty
-models leave out the exceptions with ``-to`` or ``-through``; the
-sign-off's ``rtl`` check leaves 610 to 682 compare points to random cycles,
-which the project's own equivalence chain proves; release 1.1 was signed
-off by a recording run alone, with no run at the release bars; and the
-sign-off's ``faults`` check at 4 jobs came within 0.5 GB of a 48.3 GB
-machine's memory in signoff_14.
+The collinear case of 1.1 is closed. The weaknesses of release 1.2 are the
+following:
+
+- The IDCODE manufacturer field is 0. The RTL is frozen, so chip integration
+  gives the chip a TAP of its own with the company's code (Integration,
+  section "Test access port").
+- The SRAM macros have typical-only timing views, derated by 10% at the slow
+  and fast corners, so every timing and power figure that includes a macro
+  is an estimate.
+- The four surviving mutants (``u_mask_store.held_data[28]`` stuck at 0,
+  the lost reset of ``u_ctrl.discard``, ``u_ctrl.model_shown`` stuck at 0
+  and the ``S_LOAD`` match in ``u_solver.free_valid``) are proved equivalent
+  by 3-step induction on invariants of the RTL, with the data registers,
+  macros and slow-clock flops cut to free values (``runs/mutants_03.rst``).
+  The proof for ``discard`` rests on a list of its readers that is argued
+  from the RTL, not machine checked. The direct miters of the mutants with
+  the RTL decided only ``free_valid``.
+- The resend check puts the first beat of a set 16 to 17 core cycles after
+  a core reset's release, so a configuration copy that lands within that
+  cycle passes. The planted late copy lands 17.4 to 18.4 cycles after the
+  release and fails, and the design's copy lands 11.4 to 12.4 cycles after
+  it (``runs/faults_resend_perf.rst``).
+- Hold at the fast corner has 11.0 ps of margin in shift (``scan_in[14]``
+  into a solver register's scan input), and setup 58.7 ps at SS on the load
+  unit's statistics (``runs/signoff_13.rst``, ``runs/signoff_14.rst``). The
+  F and H pass intervals sit exactly on their bound of 4,096 cycles.
+- Release 1.1 (commit ``9dbc282``) was signed off by the recording run
+  signoff_07 alone. No run at the release bars has ended on it.
+- The hand-off Liberty models leave out the exceptions with ``-to`` or
+  ``-through`` (``scan_out``, ``fab_rst_n``), which the top must restore.
+  The Liberty check compares the worse of the rise and fall arcs of each
+  path, and no top-level flow has read the views back.
+- The sign-off's ``rtl`` check leaves 610 to 682 compare points to random
+  cycles, and the project's own equivalence chain proves them (see
+  Undecided points of the rtl check).
+- At 4 jobs the sign-off's ``faults`` check used 46.1 GB in signoff_13 and
+  47.9 GB of 48.3 GB in signoff_14, within 0.5 GB of the out-of-memory
+  killer (see Run time and memory).
 
 Release 1.1
 -----------
@@ -247,3 +452,47 @@ Known weaknesses
   and no top-level flow has read the views back.
 - The rebuild stamps do not hash the thread count, the platform or the
   flow's own scripts under ``FLOW_HOME``.
+
+RTL changes
+-----------
+
+The RTL was frozen at commit ``3dbef1b`` and has changed twice since.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - First release
+   * - ``6238e46``
+     - R19. A BIST start granted in the cycle of a result packet's start is
+       refused. The fault was found by an invariant proof.
+     - 1.1
+   * - ``28c143d``
+     - R20. The homography solver marks a sample with three collinear points
+       in either image degenerate.
+     - 1.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Sign-off runs
+     - R19 fault
+     - Collinear case
+   * - 1.0
+     - ``61895ea``
+     - signoff_05
+     - present
+     - present
+   * - 1.1
+     - ``9dbc282``
+     - signoff_07
+     - fixed
+     - present
+   * - 1.2
+     - ``44edeca``
+     - signoff_13, signoff_14
+     - fixed
+     - fixed
