@@ -76,7 +76,11 @@ package agv_model_pkg;
     return window;
   endfunction
 
+  // This function and the larger solver functions below are kept out of line.
+  // Inlined at every call, they made the generated code of the bench's checker
+  // large and slow to compile.
   function automatic bit [31:0] agv_fma32(bit [31:0] a, bit [31:0] b, bit [31:0] c);
+    /*verilator no_inline_task*/
     bit                 product_sign;
     bit                 addend_sign;
     bit                 result_sign;
@@ -342,6 +346,7 @@ package agv_model_pkg;
 
   function automatic void agv_normalize(input agv_load_t load, input agv_cfg_t cfg,
                                         output agv_norm_t norm);
+    /*verilator no_inline_task*/
     longint spread1;
     longint spread2;
     longint spread;
@@ -415,6 +420,7 @@ package agv_model_pkg;
 
   function automatic void agv_build_system(input bit model_h, input agv_norm_t norm,
                                            input bit [63:0] sample [8], output agv_system_t a);
+    /*verilator no_inline_task*/
     int        x1, y1, x2, y2;
     bit [31:0] u1, v1, u2, v2;
 
@@ -478,6 +484,7 @@ package agv_model_pkg;
   // collinear triple in test order, both -1 when the sample passes
   function automatic bit agv_collinear(input agv_norm_t norm, input bit [63:0] sample [8],
                                        output int image, output int triple);
+    /*verilator no_inline_task*/
     int        x1, y1, x2, y2;
     bit [31:0] u [2][4];
     bit [31:0] v [2][4];
@@ -511,6 +518,7 @@ package agv_model_pkg;
 
   function automatic void agv_eliminate(input agv_system_t a, output bit degenerate,
                                         output bit [31:0] x [9]);
+    /*verilator no_inline_task*/
     bit        used [8];
     int        pivot_row [9];
     int        pivots;
@@ -684,6 +692,7 @@ package agv_model_pkg;
   function automatic void agv_solve(input bit model_h, input agv_norm_t norm,
                                     input bit [63:0] sample [8], output bit degenerate,
                                     output bit [31:0] fp [9], output bit [15:0] bfp [9]);
+    /*verilator no_inline_task*/
     agv_system_t a;
     int          image;
     int          triple;
@@ -771,6 +780,7 @@ package agv_model_pkg;
   function automatic int agv_score(input bit model_h, input agv_norm_t norm, input bit [15:0] bfp [9],
                                    input int n, input agv_point_t points [MAX_MATCHES],
                                    output bit [MAX_MATCHES-1:0] mask);
+    /*verilator no_inline_task*/
     longint m [9];
     int     count = 0;
     foreach (m[i])
@@ -823,6 +833,7 @@ package agv_model_pkg;
 
   function automatic void agv_denormalize(input bit model_h, input agv_norm_t norm,
                                           input bit [31:0] coef [9], output bit [31:0] result [9]);
+    /*verilator no_inline_task*/
     agv_matrix_t m, n, p;
     bit [31:0] scale_down, scale_up;
     bit [31:0] x1, y1, x2, y2;

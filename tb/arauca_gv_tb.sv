@@ -1535,6 +1535,23 @@ module arauca_gv_tb;
     end_run();
   end
 
+  // Each test is called from a process of its own, and every process counts
+  // itself done, the chosen test's after the test. The simulator inlines every
+  // task into the process that calls it, and a single process calling all nine
+  // tests became one function that took about 10 GB to compile.
+  bit test_started = 0;
+  int tests_done = 0;
+
+  initial begin wait (test_started); if (test_name == "workload")    test_workload();    tests_done++; end
+  initial begin wait (test_started); if (test_name == "homography")  test_homography();  tests_done++; end
+  initial begin wait (test_started); if (test_name == "small_sets")  test_small_sets();  tests_done++; end
+  initial begin wait (test_started); if (test_name == "resets")      test_resets();      tests_done++; end
+  initial begin wait (test_started); if (test_name == "ahb")         test_ahb();         tests_done++; end
+  initial begin wait (test_started); if (test_name == "bist_tap")    test_bist_tap();    tests_done++; end
+  initial begin wait (test_started); if (test_name == "degenerate")  test_degenerate();  tests_done++; end
+  initial begin wait (test_started); if (test_name == "collinear")   test_collinear();   tests_done++; end
+  initial begin wait (test_started); if (test_name == "bist_faults") test_bist_faults(); tests_done++; end
+
   initial begin
     int seed;
     if ($value$plusargs("period_ns=%f", core_period))
@@ -1547,18 +1564,11 @@ module arauca_gv_tb;
     if (scene_state == 0)
       scene_state = 32'h1234_5678;
     power_up();
-    case (test_name)
-      "workload":   test_workload();
-      "homography": test_homography();
-      "small_sets": test_small_sets();
-      "resets":     test_resets();
-      "ahb":        test_ahb();
-      "bist_tap":   test_bist_tap();
-      "degenerate": test_degenerate();
-      "collinear":  test_collinear();
-      "bist_faults": test_bist_faults();
-      default:      fail({"unknown test ", test_name});
-    endcase
+    if (!(test_name inside {"workload", "homography", "small_sets", "resets", "ahb", "bist_tap", "degenerate",
+                            "collinear", "bist_faults"}))
+      fail({"unknown test ", test_name});
+    test_started = 1;
+    wait (tests_done == 9);
     core_tick(20);
     if (expected_lengths.size() != 0)
       fail($sformatf("%0d result packets still expected at the end", expected_lengths.size()));
