@@ -276,6 +276,28 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco
 	$(ECO_MAKE) do-gds
 	touch $@
 
+# The change with the second input of the spare AOI21 on the complement of
+# the IDCODE decode, which the delta proof must refuse. Only its netlist is
+# written.
+ECO_FAULT_DIR ?= $(BUILD)/flow/eco_fault
+ECO_FAULT_LOGS = $(ECO_FAULT_DIR)/logs/asap7/arauca_gv/base
+
+flow-eco-fault: $(FLOW_STAMPS)/gds.done
+	rm -rf $(ECO_FAULT_DIR)
+	mkdir -p $(ECO_FAULT_LOGS)
+	sed 's/^connect idcode_or A2 _013548_$$/connect idcode_or A2 _013547_/' $(ECO_PATCH) > $(ECO_FAULT_DIR)/eco.eco
+	if cmp -s $(ECO_PATCH) $(ECO_FAULT_DIR)/eco.eco; then echo "flow-eco-fault: no edit to plant the fault on"; exit 1; fi
+	$(FLOW_ROUTE_MAKE) WORK_HOME=$(abspath $(ECO_FAULT_DIR)) ECO_START=$(abspath $(FLOW_RESULTS))/6_final.odb \
+	  ECO_SDC=$(abspath $(FLOW_RESULTS))/5_route.sdc ECO_PATCH=$(abspath $(ECO_FAULT_DIR))/eco.eco \
+	  ECO_OUTPUT=$(abspath $(ECO_FAULT_DIR))/eco.odb ECO_REPORT=$(abspath $(ECO_FAULT_DIR))/eco.txt \
+	  ECO_DRC=$(abspath $(ECO_FAULT_DIR))/eco_drc.rpt \
+	  run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
+	  || { tail -30 $(ECO_FAULT_LOGS)/6_0_eco.log; exit 1; }
+	echo "read_db $(abspath $(ECO_FAULT_DIR))/eco.odb; write_verilog $(abspath $(ECO_FAULT_DIR))/arauca_gv.v" \
+	  > $(ECO_FAULT_DIR)/write_netlist.tcl
+	$(ROUTER) -exit $(ECO_FAULT_DIR)/write_netlist.tcl > /dev/null
+	grep 'A2 from\|A2 to' $(ECO_FAULT_DIR)/eco.txt
+
 flow-eco: $(FLOW_STAMPS)/eco.done
 	mkdir -p $(FLOW_FINAL)
 	for kind in $(FLOW_FINAL_FILES); do \
@@ -290,7 +312,7 @@ SPARE_NETLIST ?= $(FLOW_FINAL)/arauca_gv.v
 flow-spares:
 	$(call spare_check,$(SPARE_NETLIST))
 
-.PHONY: flow-cts flow-grt flow-route flow-eco flow-spares
+.PHONY: flow-cts flow-grt flow-route flow-eco flow-eco-fault flow-spares
 
 # insertion delay and skew of every clock on the routed database
 flow-clocks:

@@ -138,7 +138,7 @@ equiv-eco: equiv-synth
 # two IDCODE bits and nowhere else (about 6 minutes).
 equiv-eco-fault: $(SYNTH_NETLIST)
 	tclsh tools/eqcheck_job.tcl $(SYNTH_DIR)/eq_eco_fault $(SYNTH_NETLIST) $(START_NETLIST) - scan
-	cd $(realpath $(SYNTH_DIR))/eq_eco_fault && { eqcheck --config job.yaml > run.log 2>&1; test $$? -eq 1; }
+	cd $(realpath $(SYNTH_DIR))/eq_eco_fault && if eqcheck --config job.yaml > run.log 2>&1; then exit 1; else test $$? -eq 1; fi
 	grep -h 'Verdict: NOT-EQUIVALENT' $(SYNTH_DIR)/eq_eco_fault/run.log
 	grep -h 'points that differ' $(SYNTH_DIR)/eq_eco_fault/run.log \
 	  | grep -q 'differ, with registers paired by name or behaviour (2): u_tap.dr_shift\[28\]$$_DFFE_PN0P_:data, u_tap.dr_shift\[29\]$$_DFFE_PN0P_:data$$'
