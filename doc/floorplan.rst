@@ -423,6 +423,101 @@ placement. The stage prints one line that a script can read, such as::
 
     spare cells: count=816 area_um2=89.23 cell_area_um2=8884.6 share_pct=1.00
 
+Spares used
+~~~~~~~~~~~
+
+Release 1.3 is the first change made on the spares. It steps the IDCODE
+version field to 2 (design review, R21) with two of them, both in the
+north-west lane slot beside the TAP logic, 11 to 13 um from the gates that
+they join. Their inputs left the group's low tie net, which keeps its other
+loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - role
+   * - ``spare_lane_northwest_20``
+     - ``AOI21x1_ASAP7_75t_R``
+     - NOR of the capture of IDCODE and the old next state of
+       ``u_tap.dr_shift[29]``
+   * - ``spare_lane_northwest_15``
+     - ``INVx4_ASAP7_75t_R``
+     - drives the flop's D pin
+
+The other change, to ``u_tap.dr_shift[28]``, moves one pin of an existing
+gate to another net and uses no spare. 814 spares remain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - INVx4
+     - NAND2x2
+     - NOR2x2
+     - AOI21x1
+     - AOI22x1
+     - BUFx4
+     - TIEHI, TIELO
+   * - ``north``
+     - 34
+     - 34
+     - 34
+     - 17
+     - 17
+     - 34
+     - 17 each
+   * - ``south``, ``middle_north``
+     - 16
+     - 16
+     - 16
+     - 8
+     - 8
+     - 16
+     - 8 each
+   * - ``middle_south``
+     - 12
+     - 12
+     - 12
+     - 6
+     - 6
+     - 12
+     - 6 each
+   * - ``channel``
+     - 10
+     - 10
+     - 10
+     - 5
+     - 5
+     - 10
+     - 5 each
+   * - ``west``, ``east``, ``lane_southwest``, ``lane_southeast``,
+       ``lane_northeast``
+     - 8
+     - 8
+     - 8
+     - 4
+     - 4
+     - 8
+     - 4 each
+   * - ``lane_northwest``
+     - 7
+     - 8
+     - 8
+     - 3
+     - 4
+     - 8
+     - 4 each
+   * - all
+     - 135
+     - 136
+     - 136
+     - 67
+     - 68
+     - 136
+     - 68 each
+
 Checks
 ------
 

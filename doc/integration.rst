@@ -13,7 +13,7 @@ everything else is kept by hand.
 
 .. generated: run
 
-The figures in this chapter come from the routed layout of run signoff_13 (commit ``360554b``) and from the views written from it.
+The figures in this chapter come from the routed layout of run signoff_15 (commit ``0614efc``) and from the views written from it.
 
 .. end generated
 
@@ -63,7 +63,7 @@ the parasitics are large and are built, not committed.
      - 129.5
    * - ``arauca_gv_<mode>_<corner>.lib``
      - 10
-     - 1,503.0 to 1,674.9
+     - 1,503.0 to 1,675.0
    * - ``arauca_gv_<mode>.sdc``
      - 5
      - 2.8 to 3.1
@@ -296,23 +296,23 @@ given in the specification under Clocks and modes.
    * - ``func``
      - 1,141.9 / 693.0
      - 696.6 / 373.8
-     - 653.4 / 420.7
+     - 653.5 / 420.8
    * - ``shift``
      - 1,281.6 / 646.2
      - 696.6 / 373.8
-     - 653.4 / 420.7
+     - 653.5 / 420.8
    * - ``capture``
      - 1,141.9 / 646.2
      - 696.6 / 373.8
-     - 653.4 / 420.7
+     - 653.5 / 420.8
    * - ``bist``
      - 1,141.9 / 693.0
      - 696.6 / 373.8
-     - 653.4 / 420.7
+     - 653.5 / 420.8
    * - ``jtag``
      - 1,141.9 / 693.0
      - 696.6 / 373.8
-     - 653.4 / 420.7
+     - 653.5 / 420.8
 
 .. end generated
 
@@ -643,7 +643,7 @@ Test access port
      - 1111 and every other code
      - BYPASS, 1 bit
 
-The instruction register has 4 bits, captures 0001 and holds IDCODE after a TAP reset. The IDCODE register captures 0x1A6C5001 (version 0x1, part 0xA6C5, manufacturer 0x000).
+The instruction register has 4 bits, captures 0001 and holds IDCODE after a TAP reset. The IDCODE register captures 0x2A6C5001 (version 0x2, part 0xA6C5, manufacturer 0x000).
 
 .. end generated
 
