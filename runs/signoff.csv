@@ -20,6 +20,6 @@ arauca_gv,max_delays_ns,13.75
 arauca_gv,period_ns,1.25
 arauca_gv,power_mw,65.6813
 arauca_gv,setup_slack_ns,0.058698
-arauca_gv,synth_cells,57078
+arauca_gv,synth_cells,56972
 arauca_gv,timed_endpoints,115184
-arauca_gv,wire_length_um,501503
+arauca_gv,wire_length_um,501545
