@@ -132,6 +132,22 @@ eco-delta-fault:
 	else test $$? -eq 1 || { cat $(BUILD)/eco_delta/fault.log; exit 1; }; fi
 	grep 'dr_shift\[29\]' $(BUILD)/eco_delta/fault.log
 
+# Setup and hold at the D pins of the TAP's data register around the change,
+# in jtag at both corners, on a routed database and its extraction.
+ECO_PATHS_DB ?= $(FLOW_FINAL)/arauca_gv.odb
+ECO_PATHS_OUT ?= $(BUILD)/eco_paths
+
+eco-paths:
+	mkdir -p $(ECO_PATHS_OUT)
+	for corner in slow fast; do \
+	  $(FLOW_MAKE) WORK_HOME=$(abspath $(ECO_PATHS_OUT))/work TIMING_MODE=jtag CORNERS=$$corner \
+	    ECO_PATHS_DB=$(abspath $(ECO_PATHS_DB)) ECO_PATHS_SPEF=$(abspath $(basename $(ECO_PATHS_DB))).spef \
+	    ECO_PATHS_OUT=$(abspath $(ECO_PATHS_OUT))/$$corner.txt \
+	    run RUN_SCRIPT=$(abspath scripts/eco_paths.tcl) RUN_LOG_NAME_STEM=eco_paths_$$corner > /dev/null \
+	    || { echo "eco-paths: the $$corner session failed"; exit 1; }; \
+	done
+	cat $(ECO_PATHS_OUT)/slow.txt $(ECO_PATHS_OUT)/fast.txt
+
 # the TAP region of the metal-only change with its rerouted nets
 flow-eco-picture:
 	LAYOUT_DEF=$(FINAL_DEF) ECO_REPORT=$(ECO_REPORTS)/eco.txt ECO_PNG=runs/eco_01_idcode.png \
@@ -166,5 +182,5 @@ signoff:
 	$(MAKE) timing-record TIMING_SIGNOFF_RUN=arauca_gv
 
 .PHONY: help bench mutants bench-ci early check-place ci signoff flow-bumps-check mutant-invariants \
-	netlist-idcode-fault flow-eco-picture eco-delta eco-delta-fault \
+	netlist-idcode-fault flow-eco-picture eco-delta eco-delta-fault eco-paths \
 	mutant-invariant-fault mutant-miters mutant-miter-fault
