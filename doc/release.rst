@@ -1,8 +1,184 @@
 Releases
 ========
 
-Release 1.2
+Release 1.3
 -----------
+
+Release 1.3 of ``arauca_gv`` is the routed layout of release 1.2 with one
+metal-only change: the IDCODE version field steps from 1 to 2, so the TAP
+reads 0x2A6C_5001 (R21 in the design review). Every cell, its place and
+every base layer are those of 1.2, and only metal and via masks are remade.
+It is commit ``e195e03``, signed off by run signoff_15 (``--record``, on
+commit ``b978906``) and by run signoff_16 at the release bars, each a whole
+``make signoff`` in a fresh clone with an empty build folder (see Sign-off
+runs of release 1.3). The three commits between ``b978906`` and
+``e195e03`` add the figures of signoff_15 to ``runs/signoff.csv``, run
+records, the tools' log excerpts and ``make eco-paths``, a measurement that
+``make signoff`` does not run; the design, the flow and the sign-off
+configuration are those of ``b978906``. The views in ``views/`` are written
+from the layout of 1.3 (``views/SOURCE``).
+
+What the layout is built from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rtl/`` holds the 1.3 RTL. The 1.2 layout is rebuilt from the 1.2 RTL,
+which is today's with the TAP of ``flow/base_r1_2/agv_tap.sv``, so the
+repository keeps one 1.2 source file and two lists of hashes instead of a
+second RTL tree or a 7.8 MB netlist. ``make base-synth`` checks every
+source against ``flow/base_r1_2/sources.sha256`` before synthesis and the
+netlist against the 1.2 hash (``38d6cbdf…1aee9``) after it, so a changed
+source, synthesis script or tool version fails there instead of moving the
+base layout. Placement and routing of that netlist give the routed 1.2 DEF
+with the SHA-256 ``b0deccfe1a4d6e6b1a1fcb06195011e77da1fd45d73441d2ee1f527b80242ff7``
+(``build/flow/start``). Run signoff_14 kept no hash of its DEF, but the
+layout picture drawn from this DEF equals ``doc/layout.png``, which
+signoff_13 and signoff_14 also reproduced byte for byte. A later metal-only
+release on this layout must keep the same tools, or commit the routed 1.2
+database instead.
+
+The change
+~~~~~~~~~~
+
+``make flow-eco`` applies ``flow/eco_r1_3.eco`` to the routed 1.2 database
+with ``flow/eco.tcl`` and then runs the flow's own final report and GDS
+merge on the result (``build/flow/final``). The edits were found by hand
+from the RTL difference. The next state of ``u_tap.dr_shift[28]`` is the
+inverse of an AO221 whose C input was the capture of any instruction but
+IDCODE; that input moves to the capture term alone, so every capture loads
+0. ``u_tap.dr_shift[29]`` gains the term "capture and IDCODE" through a
+spare AOI21 and a spare INVx4, chosen by the stage as the nearest free ones
+of their kind (Floorplan, section "Spare cells"). Their inputs leave the
+group's low tie net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3
+   * - function
+     - IDCODE 0x1A6C_5001
+     - IDCODE 0x2A6C_5001
+   * - cells added, removed, resized, moved
+     - 
+     - 0, 0, 0, 0 (sign-off ``frozen``)
+   * - spare cells used, left
+     - none, 816
+     - 2 (``spare_lane_northwest_20``, AOI21x1; ``spare_lane_northwest_15``,
+       INVx4), 814
+   * - nets rerouted
+     - 
+     - 7: ``_013359_``, ``_013548_``, ``_022287_``, ``_022306_``, the new
+       ``eco_idcode_29`` and ``eco_idcode_29_n``, and the tie net
+       ``spare_lane_northwest_low_1``, on M1 to M5
+   * - setup and hold at ``u_tap.dr_shift[29]/D``, jtag, SS (FF)
+     - +19,442 ps (+19,690 ps) and +80.0 ps (+31.9 ps)
+     - +19,341 ps (+19,644 ps) and +127.4 ps (+54.0 ps)
+   * - worst setup and hold over every mode and corner (sign-off
+       ``slack``)
+     - +58.7 ps (SS) and +11.0 ps (FF, shift)
+     - the same; 13 of the 108 items moved, by 0.8 ps at most (output setup
+       of ``result_valid`` at SS, +408.3 to +407.5 ps) and by under 0.1 ps
+       elsewhere
+   * - static drop (sign-off ``ir``)
+     - 1.06% (7.41 mV on VSS at the scratch macro)
+     - the same
+   * - chains
+     - 16 chains of 630 to 636 flops, 8 lockup latches, longest hop 26.2 um
+     - the same
+   * - wire length / cells after synthesis of the RTL
+     - 501,503 um / 57,078
+     - 501,545 um / 56,972 (the synthesized 1.3 RTL, which the layout does
+       not use)
+
+The setup and hold rows at ``dr_shift[29]`` come from ``make eco-paths``
+on both layouts, with the flow's extraction at both corners. The capture
+term now drives two more pins, so the setup slack of the other bits of the
+register fell by about 26 ps, against a ``tck`` period of 20 ns. The
+extraction moved the parasitics of 231 nets beside the new wires, and the
+hand-off timing views by 0.04 ps at most.
+
+Proof of the change
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - What it shows
+   * - sign-off ``frozen``
+     - against the routed 1.2 DEF: ports, pins, pin order, outline,
+       placement, base layers and clock tree unchanged, and every layer
+       from V5 to Pad unchanged
+   * - ``make eco-delta`` (``scripts/eco_delta_proof.py``)
+     - the final netlist equals the routed 1.2 netlist in the next state of
+       every flop, latch, clock gate and macro input and at every port,
+       with both cut at their registers and paired by name, but for the D
+       pins of ``dr_shift[28]`` and ``[29]``, which equal the function of
+       ``formal/tap_idcode_eco.v``. Yosys and ABC, 2 min. ``make
+       eco-delta-fault`` builds the change with the spare AOI21's A2 on the
+       complement of the IDCODE decode, and the proof fails on
+       ``dr_shift[29]``.
+   * - ``make equiv-eco`` and sign-off ``equiv``
+     - the final netlist equals the synthesized 1.3 RTL register by
+       register, with ``scan_en`` at 0; ``make equiv-synth`` proves that
+       netlist against the 1.3 RTL. ``make equiv-eco-fault`` shows the
+       routed 1.2 netlist differing from it in the two IDCODE bits alone.
+   * - sign-off ``rtl``
+     - the final netlist against the 1.3 RTL directly, with the points
+       that it leaves to random cycles (section "Undecided points of the
+       rtl check")
+   * - ``make netlist-bist`` and ``make netlist-idcode-fault``
+     - on the final netlist the TAP reads 0x2A6C_5001 and BIST finds every
+       planted macro fault; the same IDCODE check fails on the routed 1.2
+       netlist, which reads 0x1A6C_5001
+
+The project's chain (``equiv-synth`` and ``equiv-eco``) and the sign-off's
+``equiv`` cover the final netlist against the 1.3 RTL in full from a reset
+of all three domains, with ``scan_en`` at 0. Neither looks at the scan
+paths, glitches or the netlist's behaviour before reset, and the delta
+proof is combinational between registers, so it holds in unreachable
+states too and rests on the names of the registers. Timing of the change
+rests on the sign-off's ``slack`` and on ``make eco-paths``.
+
+Testbench memory
+~~~~~~~~~~~~~~~~
+
+One bench build took 7 to 9.7 GB in release 1.2, and the ``faults`` check
+builds one a job. The peak was the compile of one generated function of
+1.17 million lines, the main initial block of the testbench, into which the
+sign-off's simulator inlines every task of all nine tests. Each test now
+runs in a process of its own, and the model's solver functions are kept out
+of line, so a build peaks at 2.3 GB and takes 6 min instead of 11. Every
+run prints the same lines as before. At the default of 4 jobs the machine
+used at most 16.2 GB in ``faults`` in signoff_15, and 17.5 GB in
+signoff_16, against 47.9 GB in signoff_14.
+
+Sign-off runs of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Mode
+     - Result
+   * - signoff_15
+     - ``b978906``
+     - ``--record``, ``SIGNOFF_CORES=4 FLOW_CORES=4``
+     - SIGNOFF PASS, 31 checks passed, ``frozen`` among them, and 3 not
+       applicable (``antenna``, ``levels``, ``record``), 1 h 42 min
+       (``runs/signoff_15.rst``)
+   * - signoff_16
+     - ``e195e03``
+     - ``--release``, the defaults
+     - SIGNOFF PASS at the release bars, 32 checks passed, ``frozen`` and
+       ``record`` (26 of 26) among them, 2 not applicable, nothing pending,
+       1 h 43 min (``runs/signoff_16.rst``)
+
+Both runs rebuilt the routed 1.2 DEF with the hash above.
+
 
 Release 1.2 of ``arauca_gv`` is release 1.1 with one functional change: the
 homography solver marks a sample with three collinear points in either image

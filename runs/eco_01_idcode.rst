@@ -98,7 +98,7 @@ Checks
    * - violation count of the stage
      - a planted M2 wire across the TAP region was counted as one short
    * - sign-off ``slack`` and ``electrical`` (``--only``) on the final
-     layout
+       layout
      - 108 of 108 and 31 of 31 items passed, worst setup +58.7 ps and
        hold +11.0 ps, as on 1.2
 

@@ -51,3 +51,6 @@ signoff_12,ea32a51,sign-off,,,,,,,,make signoff --record SIGNOFF_CORES=4 in a fr
 route_09_outline_r1_1,360554b,gds,0.0484,,,,,9798.0,71414,first layout in the die core and pins of release 1.1 (main build); flow's last setup slack; stitch places a rerouted stretch by domain changes; chains 630 to 636 with 8 lockup latches and longest hop 26.2 um; sign-off's placement to goals checks run with --only passed but goals (bench figures not measured under --only)
 signoff_13,63c7f49,sign-off,0.0587,0.0,0.0110,,0,9798.0,71414,make signoff --record SIGNOFF_CORES=4 in a fresh clone with an empty build folder; release 1.2 in the outline of 1.1; SIGNOFF PASS with 30 checks passed and 4 not applicable; figures recorded in runs/signoff.csv; 4 h 11 min; 46.1 GB at most in faults
 signoff_14,44edeca,sign-off,0.0587,0.0,0.0110,,0,9798.0,71414,make signoff --release SIGNOFF_CORES=4 in a fresh clone with an empty build folder; release 1.2 in the outline of 1.1; SIGNOFF PASS at the release bars with 31 checks passed and 3 not applicable and nothing pending; figures equal to signoff_13 within the record; 2 h 7 min on 2.6 GHz cores; 47.9 GB of 48.3 GB at most in faults
+eco_01_idcode,0614efc,eco,0.0587,0.0,0.0110,,0,9798.0,71414,metal-only change of release 1.3 on the rebuilt routed 1.2 layout (DEF sha256 b0deccfe...); IDCODE version field 2 with one moved pin and two spares (AOI21x1 and INVx4); 7 nets rerouted on M1 to M5 with 0 violations; frozen 17 of 17 with 0 cells added removed resized or moved; delta proof and equivalence with the 1.3 RTL proved and each seen to fail on its fault; slack and electrical with --only passed
+signoff_15,b978906,sign-off,0.0587,0.0,0.0110,,0,9798.0,71414,make signoff --record SIGNOFF_CORES=4 FLOW_CORES=4 in a fresh clone with an empty build folder; release 1.3; SIGNOFF PASS with 31 checks passed (frozen among them) and 3 not applicable; figures recorded in runs/signoff.csv; 1 h 42 min; 16.2 GB at most in faults
+signoff_16,e195e03,sign-off,0.0587,0.0,0.0110,,0,9798.0,71414,make signoff --release at the defaults (SIGNOFF_CORES=4 FLOW_CORES=4) in a fresh clone with an empty build folder; release 1.3; SIGNOFF PASS at the release bars with 32 checks passed (frozen and record among them) and 2 not applicable and nothing pending; final DEF equal to signoff_15; 1 h 43 min; 17.5 GB at most
