@@ -223,7 +223,8 @@ used once a cycle over a four-cycle schedule: three for the ten products of
 l, l2 and g, two for the products of r or e and the squares of D, and one for
 err and P. The coefficients of the pass are held in the lane and loaded from a
 broadcast register, so a pass of at least 8 reads a lane can follow the
-previous one with no gap. A shorter pass starts only after the previous
+previous one with no gap when K is even, and four cycles later when K is
+odd, because a pass starts at sigma = 0. A shorter pass starts only after the previous
 hypothesis has finished, which leaves the stopping check time between
 finishes. The result of a read is ready 15 cycles after the read.
 
@@ -559,7 +560,8 @@ A job runs these steps:
    status fields of STATUS are updated.
 #. Result. The tracker sends the packet.
 
-The banks are free again when the loop has drained, and ``match_ready`` then
+Jobs finish, and update STATUS, JOB_HYP and JOB_BEST, in the order of their
+sets. The banks are free again when the loop has drained, and ``match_ready`` then
 rises, so the next set loads during the finish and result steps of the job
 before it.
 

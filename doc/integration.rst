@@ -658,8 +658,8 @@ the field stays 0 in this block. It is no valid identity for the chip.
 Integration gives the chip a TAP of its own at the pins (or a TAP linking
 module), whose IDCODE holds the company's JEDEC manufacturer code and the
 chip's part number, and reaches the two block TAPs behind it. The chip's
-BSDL describes that TAP, and the test program expects 0x1A6C5001 from each
-instance. Setting the block's own field would need a change of the RTL and a
+BSDL describes that TAP, and the test program expects the IDCODE of the
+table above from each instance. Setting the block's own field would need a change of the RTL and a
 new layout.
 
 Known limits

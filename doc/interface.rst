@@ -50,6 +50,10 @@ before the stated first cycle.
        synchronizer has two flops with asynchronous clear followed by two
        plain flops, and the second plain flop resets every core register
        synchronously. In test mode the port reaches the registers directly.
+       ``match_ready`` and ``result_valid`` then take the reset on the
+       first ``core_clk`` edge at which ``core_rst_n`` is low, the other
+       core registers on the second, and ``match_ready`` rises on the second
+       edge after the release.
      - The job in progress is abandoned and the banks, scratch, count log and
        mask store contents become undefined. ``match_ready`` and
        ``result_valid`` fall on the third ``core_clk`` edge after
@@ -71,8 +75,10 @@ before the stated first cycle.
        The core's copy of the configuration is replaced by the reset values
        within 40 ``core_clk`` cycles after the release, so a job that starts
        later uses them. A job already running continues with the configuration
-       it captured at its first beat. Job-done and BIST-done events that happen
-       while the fabric is in reset are lost.
+       it captured at its first beat. A set whose first beat is taken while
+       ``fab_rst_n`` is low uses the configuration of before the reset or the
+       reset values. Job-done and BIST-done events that happen while the
+       fabric is in reset are lost.
    * - ``trst_n``
      - Asynchronous, as 1149.1 requires.
      - The TAP goes to Test-Logic-Reset, the instruction register to IDCODE
@@ -207,7 +213,8 @@ elsewhere.
 Match port
 ~~~~~~~~~~
 
-A set is a run of beats ending with ``match_last``. Match m of the set (m
+A set is a run of beats ending with ``match_last``. ``match_ready`` stays 1
+through a set, so a set loads at one beat a cycle. Match m of the set (m
 counted from 0) is stored in bank m mod 8 at address m div 8. The load unit
 counts N and sums the statistics of the chapter "Datapath arithmetic". Beats
 after the 2,048th of a set are taken and dropped, and the result header flags
@@ -222,6 +229,9 @@ It rises again once the hypothesis loop of the job has ended and drained
 (models and samples already in the solver are finished and dropped). The next set can then
 load while the previous result packet is still being sent, and its hypothesis
 loop starts after the receiver has taken the last beat of the previous packet.
+While a result packet is pending, at most two more sets are taken: one with
+N < s (s = 8 for F and 4 for H), whose packet comes next, and one more in
+the banks.
 
 A set with fewer matches than the sample size (N < 8 for F, N < 4 for H) ends
 at once with a result packet whose status is SHORT.
@@ -241,7 +251,8 @@ Frame-write bus
 ``fwb_in_data`` two ``fab_clk`` cycles earlier. Data is registered only in a
 cycle whose valid is 1, so ``fwb_out_data`` holds its last valid value while
 ``fwb_out_valid`` is 0. The valid bits are reset by ``fab_rst_n``; the data
-registers are not.
+registers are not. A fabric reset drops the beats in both stages, and at its
+first edge ``fwb_out_data`` may take the data of stage 1.
 
 AHB-Lite slave
 --------------
@@ -272,13 +283,14 @@ response.
   completes with a two-cycle ERROR response (``ahb_hresp`` 1 with
   ``ahb_hreadyout`` 0, then both 1) after the first wait state, and a write
   is lost. A core reset that arrives while a core-side access waits ends that
-  access with ERROR too. The fabric sees the core leave reset about four
-  ``fab_clk`` cycles after ``core_rst_n`` rises, and core-side accesses get
-  ERROR until then.
+  access with ERROR too. The fabric sees the core leave reset on the fourth
+  ``fab_clk`` edge after ``core_rst_n`` rises (the fifth for a release close
+  to an edge), and core-side accesses get ERROR until then.
 * Unmapped addresses read as 0 and ignore writes, with an OKAY response
   after the first wait state.
 * Registers read back the value written. Where a value of 0 is replaced
-  (MAX_HYP, SEED), the replacement happens in the core's copy.
+  (MAX_HYP, SEED), the replacement happens in the core's copy. Bits
+  outside a register's fields read 0, and writes to them are ignored.
 
 Fabric-side registers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -326,7 +338,9 @@ Fabric-side registers
      - IRQ_STATUS
      - RW1C
      - 0
-     - [0] job done (last result beat taken), [1] BIST done
+     - [0] job done (last result beat taken), [1] BIST done. At the
+       nominal clocks an event is shown by the 16th ``fab_clk`` edge after
+       the core's event pulse, and ``irq`` follows one edge later.
    * - 0x01C
      - IRQ_ENABLE
      - RW
@@ -335,20 +349,26 @@ Fabric-side registers
 
 Configuration (CONFIG, THRESHOLD, MAX_HYP, SEED) is copied to the core after
 every write and after each reset. A job uses the copy that the core holds
-when its first beat is taken. A write reaches the core within 40
-``core_clk`` cycles after its data phase, so software that waits that long
-before the first beat of a set knows which values the set uses. A write
-that follows no other configuration write and no reset release within 40
-``core_clk`` cycles finds no copy under way and reaches the core within 7
-``core_clk`` cycles after its data phase. A write during a job affects only
-later jobs.
+when its first beat is taken. At the nominal clocks a write reaches the
+core within 40 ``core_clk`` cycles after its data phase, so software that
+waits that long before the first beat of a set knows which values the set
+uses. A write that follows no other configuration write and no reset release
+within 40 ``core_clk`` cycles finds no copy under way and reaches the core
+within 7 ``core_clk`` cycles after its data phase, at the nominal clocks. A
+write during a job affects only later jobs.
 
 After a core reset the slave sends the configuration it holds again by
-itself, so software need not write it again. The copy reaches the core within
-16 ``core_clk`` cycles after ``core_rst_n`` rises, which is later than the rise
-of ``match_ready``. A set whose first beat is taken before then uses the reset
-values, so software that needs its own configuration offers the first beat no
-earlier than 16 cycles after the release.
+itself, so software need not write it again. At the nominal clocks the copy
+reaches the core within 16 ``core_clk`` cycles after ``core_rst_n`` rises,
+which is later than the rise of ``match_ready``. A set whose first beat is
+taken before then uses the reset values, so software that needs its own
+configuration offers the first beat no earlier than 16 cycles after the
+release, at the nominal clocks. The bounds in this section hold at the
+periods of the clock table. The copy takes both ``core_clk`` and
+``fab_clk`` cycles, so a longer ``fab_clk`` period lengthens every bound:
+with ``fab_clk`` at 5 ns the copy after a core reset takes 22 ``core_clk``
+cycles, and a set that follows the 16-cycle advice runs on the reset
+configuration.
 
 Core-side registers
 ~~~~~~~~~~~~~~~~~~~
@@ -503,8 +523,10 @@ core reset. BIST leaves the macros' contents undefined.
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. The capture
-value of the instruction register is 0001.
+The TAP follows the state machine and the instruction and data register
+rules of IEEE 1149.1. The block has no boundary-scan register, so EXTEST,
+SAMPLE and PRELOAD are left to the chip's TAP (Integration). The instruction
+register has 4 bits, and its capture value is 0001.
 
 .. list-table::
    :header-rows: 1
@@ -520,10 +542,13 @@ value of the instruction register is 0001.
    * - BIST
      - 1000
      - 16 bits. Capture: [10:0] fail flags, [11] BIST running, [12] done,
-       [13] last start refused. Update with bit 15 set requests a BIST start.
-       The request is held until the core acknowledges it, so a TAP reset
-       withdraws a request that the core has not seen and never starts a
-       run.
+       [13] last start refused. Bits 15:14 capture 0. Update with bit 15 set
+       requests a BIST start. The request is held until the core
+       acknowledges it, so a TAP reset withdraws a request that the core has
+       not seen and never starts a run. A request made while the core is in
+       reset, or up to 6 ``core_clk`` cycles after ``core_rst_n`` rises, is
+       acknowledged and dropped: no run starts and no flag is set. A request
+       8 or more cycles after the release is taken.
    * - SCAN_MODE
      - 1001
      - bypass register (1 bit). While this instruction is in the instruction

@@ -86,7 +86,9 @@ The model is presented with ``sol_valid`` and held until ``sol_ready``.
 ``smp_ready`` rises again in the cycle after the model is taken, so the
 solve time of a sample never includes the wait for the lanes. The lanes hold
 a second model in their back buffer, so the next pass still follows the
-current one without a gap as long as a solve is shorter than a pass. A degenerate sample is reported with
+current one without a gap as long as a solve is shorter than a pass. When a
+solve is longer than a pass, passes of consecutive samples that are not
+degenerate start at most the solve budget plus 8 cycles apart. A degenerate sample is reported with
 ``sol_degenerate`` high and all mantissas of ``sol_bfp`` and all words of
 ``sol_fp`` zero. An H sample is degenerate when three of its points are
 collinear in either image (see Collinearity test), when elimination fails

@@ -189,7 +189,7 @@ Test
 
 Scan has 16 chains, one per ``scan_in``/``scan_out`` pair, with lengths within
 2% of each other. Every register is a scan flop except those of the TAP and
-the first two stages of each reset synchronizer. Chains are stitched after
+the four stages of each reset synchronizer. Chains are stitched after
 global placement in placement order by the project's own database scripts,
 with no hop over 30 um and a DLLx1 lockup latch, clocked by the launching
 flop's clock, where a chain passes between ``core_clk`` and ``fab_clk``. The
