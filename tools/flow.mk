@@ -6,9 +6,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 ROUTER        ?= /usr/local/bin/laypnr
 FLOW_CORES    ?= 4
 TIMING_MODE   ?= func
-# Release 1.3 is a metal-only change of the 1.2 layout, so placement and
-# routing start from the 1.2 netlist (tools/synth.mk, base-synth).
-FLOW_NETLIST  ?= $(BASE_NETLIST)
+SYNTH_NETLIST ?= $(BUILD)/synth/arauca_gv.v
 FLOW_WORK     ?= $(BUILD)/flow/work
 FLOW_ARGS     ?=
 FLOW_PLACED   ?= $(BUILD)/flow/placed
@@ -100,13 +98,13 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps
 # Placement starts from an empty work folder, because the flow's own stages
 # go by date. The floorplan check and the copy of the placed netlist run on
 # every call.
-$(FLOW_STAMPS)/place: $(FLOW_NETLIST) FORCE
-	$(call content_stamp,$(FLOW_SETTINGS) $(FLOW_PLACE_INPUTS),$(FLOW_VARIABLES) FLOW_TAPS,$(FLOW_NETLIST),$(FLOW_GROUPS) FLOW_PLACE_SCRIPTS FLOW_PLATFORM_LEF)
+$(FLOW_STAMPS)/place: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(FLOW_SETTINGS) $(FLOW_PLACE_INPUTS),$(FLOW_VARIABLES) FLOW_TAPS,$(SYNTH_NETLIST),$(FLOW_GROUPS) FLOW_PLACE_SCRIPTS FLOW_PLATFORM_LEF)
 
 $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place
 	rm -rf $(addprefix $(FLOW_WORK)/,logs objects reports results) $(FLOW_STAMPS)/*.done
 	mkdir -p $(FLOW_RESULTS)
-	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp constraints/arauca_gv.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) place
 	for stage in $(FLOW_STAGES); do \
@@ -160,9 +158,7 @@ flow-modes:
 # runs again when its stamp changes, that is when the content of the
 # database before it, of its own hooks, of the flow's and the platform's
 # files that it reads or of its make variables changes, and leaves its
-# database and a DEF. The routed 1.2 layout goes to FLOW_START, and the
-# metal-only change of 1.3 on it to FLOW_FINAL.
-FLOW_START ?= $(BUILD)/flow/start
+# database and a DEF.
 FLOW_FINAL ?= $(BUILD)/flow/final
 
 # laypnr's tree builder spends skew on timing unless its own bound holds it.
@@ -241,70 +237,11 @@ flow-grt: $(FLOW_STAMPS)/grt.done
 # A final file is copied only when it differs, so that the steps after it
 # that go by date don't run again.
 flow-route: $(FLOW_STAMPS)/gds.done
-	mkdir -p $(FLOW_START)
-	for kind in $(FLOW_FINAL_FILES); do \
-	  cmp -s $(FLOW_RESULTS)/6_final.$$kind $(FLOW_START)/arauca_gv.$$kind \
-	    || cp $(FLOW_RESULTS)/6_final.$$kind $(FLOW_START)/arauca_gv.$$kind; \
-	done
-	$(call spare_check,$(FLOW_START)/arauca_gv.v)
-	sha256sum $(FLOW_START)/arauca_gv.def
-
-# The metal-only change: the edits of ECO_PATCH on the routed 1.2 database,
-# the changed nets routed again, then the flow's own final report (netlist,
-# DEF, extraction) and GDS on the result, in a work folder of its own.
-ECO_PATCH   ?= flow/eco_r1_3.eco
-ECO_WORK    ?= $(BUILD)/flow/eco
-ECO_RESULTS  = $(ECO_WORK)/results/asap7/arauca_gv/base
-ECO_REPORTS  = $(ECO_WORK)/reports/asap7/arauca_gv/base
-ECO_LOGS     = $(ECO_WORK)/logs/asap7/arauca_gv/base
-ECO_INPUTS   = flow/eco.tcl $(ECO_PATCH) flow/grt_setup.tcl
-ECO_MAKE     = $(FLOW_ROUTE_MAKE) WORK_HOME=$(abspath $(ECO_WORK))
-
-$(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/gds.done FORCE
-	$(call content_stamp,$(FLOW_SETTINGS) $(ECO_INPUTS),$(FLOW_VARIABLES),$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_route.sdc,$(FLOW_GROUPS) FLOW_FINAL_SCRIPTS FLOW_GDS_SCRIPTS FLOW_PLATFORM_LEF FLOW_PLATFORM_GDS FLOW_PLATFORM_RCX)
-
-$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco
-	rm -rf $(ECO_WORK)
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	for name in 5_route 6_1_fill 6_final; do cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/$$name.sdc; done
-	$(ECO_MAKE) ECO_START=$(abspath $(FLOW_RESULTS))/6_final.odb ECO_SDC=$(abspath $(FLOW_RESULTS))/5_route.sdc \
-	  ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_OUTPUT=$(abspath $(ECO_RESULTS))/6_1_fill.odb \
-	  ECO_REPORT=$(abspath $(ECO_REPORTS))/eco.txt ECO_DRC=$(abspath $(ECO_REPORTS))/eco_drc.rpt \
-	  run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
-	  || { tail -30 $(ECO_LOGS)/6_0_eco.log; exit 1; }
-	$(ECO_MAKE) do-6_report
-	$(ECO_MAKE) do-gds
-	touch $@
-
-# The change with the second input of the spare AOI21 on the complement of
-# the IDCODE decode, which the delta proof must refuse. Only its netlist is
-# written.
-ECO_FAULT_DIR ?= $(BUILD)/flow/eco_fault
-ECO_FAULT_LOGS = $(ECO_FAULT_DIR)/logs/asap7/arauca_gv/base
-
-flow-eco-fault: $(FLOW_STAMPS)/gds.done
-	rm -rf $(ECO_FAULT_DIR)
-	mkdir -p $(ECO_FAULT_LOGS)
-	sed 's/^connect idcode_or A2 _013548_$$/connect idcode_or A2 _013547_/' $(ECO_PATCH) > $(ECO_FAULT_DIR)/eco.eco
-	if cmp -s $(ECO_PATCH) $(ECO_FAULT_DIR)/eco.eco; then echo "flow-eco-fault: no edit to plant the fault on"; exit 1; fi
-	$(FLOW_ROUTE_MAKE) WORK_HOME=$(abspath $(ECO_FAULT_DIR)) ECO_START=$(abspath $(FLOW_RESULTS))/6_final.odb \
-	  ECO_SDC=$(abspath $(FLOW_RESULTS))/5_route.sdc ECO_PATCH=$(abspath $(ECO_FAULT_DIR))/eco.eco \
-	  ECO_OUTPUT=$(abspath $(ECO_FAULT_DIR))/eco.odb ECO_REPORT=$(abspath $(ECO_FAULT_DIR))/eco.txt \
-	  ECO_DRC=$(abspath $(ECO_FAULT_DIR))/eco_drc.rpt \
-	  run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
-	  || { tail -30 $(ECO_FAULT_LOGS)/6_0_eco.log; exit 1; }
-	echo "read_db $(abspath $(ECO_FAULT_DIR))/eco.odb; write_verilog $(abspath $(ECO_FAULT_DIR))/arauca_gv.v" \
-	  > $(ECO_FAULT_DIR)/write_netlist.tcl
-	$(ROUTER) -exit $(ECO_FAULT_DIR)/write_netlist.tcl > /dev/null
-	grep 'A2 from\|A2 to' $(ECO_FAULT_DIR)/eco.txt
-
-flow-eco: $(FLOW_STAMPS)/eco.done
 	mkdir -p $(FLOW_FINAL)
 	for kind in $(FLOW_FINAL_FILES); do \
-	  cmp -s $(ECO_RESULTS)/6_final.$$kind $(FLOW_FINAL)/arauca_gv.$$kind \
-	    || cp $(ECO_RESULTS)/6_final.$$kind $(FLOW_FINAL)/arauca_gv.$$kind; \
+	  cmp -s $(FLOW_RESULTS)/6_final.$$kind $(FLOW_FINAL)/arauca_gv.$$kind \
+	    || cp $(FLOW_RESULTS)/6_final.$$kind $(FLOW_FINAL)/arauca_gv.$$kind; \
 	done
-	cat $(ECO_REPORTS)/eco.txt
 	$(call spare_check,$(FLOW_FINAL)/arauca_gv.v)
 
 SPARE_NETLIST ?= $(FLOW_FINAL)/arauca_gv.v
@@ -312,7 +249,7 @@ SPARE_NETLIST ?= $(FLOW_FINAL)/arauca_gv.v
 flow-spares:
 	$(call spare_check,$(SPARE_NETLIST))
 
-.PHONY: flow-cts flow-grt flow-route flow-eco flow-eco-fault flow-spares
+.PHONY: flow-cts flow-grt flow-route flow-spares
 
 # insertion delay and skew of every clock on the routed database
 flow-clocks:

@@ -2,10 +2,9 @@ SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/arauca_gv.v
 # empty keeps the RTL's own NUM_LANES
 SYNTH_LANES ?=
-# the flow's placed netlist after the scan swap, from the 1.2 netlist
+# the flow's placed netlist after the scan swap, from SYNTH_NETLIST
 PLACED_NETLIST ?= build/flow/placed/arauca_gv.v
-# the routed netlist of release 1.2, and that of the final layout, as handed off
-START_NETLIST ?= build/flow/start/arauca_gv.v
+# the netlist of the final layout, as handed off
 ROUTED_NETLIST ?= build/flow/final/arauca_gv.v
 
 SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -74,73 +73,29 @@ $(SYNTH_NETLIST): $(SYNTH_STAMPS)/synth
 
 synth: $(SYNTH_NETLIST)
 
-# The netlist of release 1.2, which the layout of 1.3 keeps. It is the RTL
-# of 1.2, that is today's with the TAP of flow/base_r1_2, synthesized as
-# then, and it must match the hashes of that release: a changed source,
-# script or tool fails here rather than moving the base layout.
-BASE_DIR      ?= build/base
-BASE_NETLIST  := $(BASE_DIR)/arauca_gv.v
-BASE_SOURCES  := $(patsubst rtl/agv_tap.sv,flow/base_r1_2/agv_tap.sv,$(SYNTH_SOURCES))
-BASE_CORES     = 4
-
-$(BASE_DIR)/stamps/synth: FORCE
-	$(call content_stamp,design.json $(BASE_SOURCES) $(SYNTH_INCLUDES) $(SYNTH_SCRIPTS) flow/base_r1_2/sources.sha256 flow/base_r1_2/netlist.sha256,SYNTH_LANES BASE_CORES SYNTH_VERSION,,SYNTH_LIBERTY SYNTH_LEF)
-
-$(BASE_NETLIST): $(BASE_DIR)/stamps/synth
-	sha256sum --quiet -c flow/base_r1_2/sources.sha256
-	mkdir -p $(BASE_DIR)
-	printf '%s\n' $(BASE_SOURCES) > $(BASE_DIR)/files.txt
-	SYNTH_CORES=$(BASE_CORES) $(SYNTH_TOOL) tools/synth.tcl $(BASE_DIR) $(BASE_DIR)/files.txt $(SYNTH_LANES) > $(BASE_DIR)/synth.log 2>&1 \
-	  || { rm -f $@; tail -20 $(BASE_DIR)/synth.log; exit 1; }
-	cd $(BASE_DIR) && sha256sum -c $(CURDIR)/flow/base_r1_2/netlist.sha256 || { rm -f arauca_gv.v; exit 1; }
-
-base-synth: $(BASE_NETLIST)
-
 # eqcheck exits 0 only on a proof, and 2 (no answer) fails like 1
 equiv-synth: $(SYNTH_NETLIST)
 	tclsh tools/eqcheck_job.tcl $(SYNTH_DIR)/eq $(SYNTH_DIR)/reference.v $(SYNTH_NETLIST) $(SYNTH_DIR)/stages
 	cd $(realpath $(SYNTH_DIR))/eq && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	grep -h 'Verdict' $(SYNTH_DIR)/eq/run.log
 
-# the 1.2 netlist against the 1.2 RTL, which its synthesis wrote beside it
-equiv-base: $(BASE_NETLIST)
-	tclsh tools/eqcheck_job.tcl $(BASE_DIR)/eq $(BASE_DIR)/reference.v $(BASE_NETLIST) $(BASE_DIR)/stages
-	cd $(realpath $(BASE_DIR))/eq && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
-	grep -h 'Verdict' $(BASE_DIR)/eq/run.log
-
-# The placed netlist is proved against the 1.2 netlist, which the step
-# above proves against its RTL. Each step takes under a minute at two lanes,
+# The placed netlist is proved against the synthesized one, which the step
+# above proves against the RTL. Each step takes under a minute at two lanes,
 # while a direct proof of a four-lane placed netlist from the RTL was still
 # open after ten minutes.
-equiv-placed: equiv-base
-	tclsh tools/eqcheck_job.tcl $(BASE_DIR)/eq_placed $(BASE_NETLIST) $(PLACED_NETLIST) - scan
-	cd $(realpath $(BASE_DIR))/eq_placed && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
-	grep -h 'Verdict' $(BASE_DIR)/eq_placed/run.log
+equiv-placed: equiv-synth
+	tclsh tools/eqcheck_job.tcl $(SYNTH_DIR)/eq_placed $(SYNTH_NETLIST) $(PLACED_NETLIST) - scan
+	cd $(realpath $(SYNTH_DIR))/eq_placed && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	grep -h 'Verdict' $(SYNTH_DIR)/eq_placed/run.log
 
-# The routed 1.2 netlist is proved against the placed one. Only the clock
-# trees, repair buffers and sized or remapped gates differ, and the step
-# takes seconds. It covers the multiplier registers that the sign-off's own
-# comparison with the RTL leaves to random cycles.
+# The routed netlist is proved against the placed one, so the chain reaches
+# the hand-off from the RTL. Only the clock trees, repair buffers and sized or
+# remapped gates differ, and the step takes seconds. It covers the multiplier
+# registers that the sign-off's own comparison with the RTL leaves to random
+# cycles.
 equiv-routed: equiv-placed
-	tclsh tools/eqcheck_job.tcl $(BASE_DIR)/eq_routed $(PLACED_NETLIST) $(START_NETLIST) - scan
-	cd $(realpath $(BASE_DIR))/eq_routed && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
-	grep -h 'Verdict' $(BASE_DIR)/eq_routed/run.log
+	tclsh tools/eqcheck_job.tcl $(SYNTH_DIR)/eq_routed $(PLACED_NETLIST) $(ROUTED_NETLIST) - scan
+	cd $(realpath $(SYNTH_DIR))/eq_routed && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	grep -h 'Verdict' $(SYNTH_DIR)/eq_routed/run.log
 
-# The netlist of the metal-only change against the synthesized 1.3 RTL,
-# which equiv-synth proves against that RTL, so the chain reaches the
-# hand-off from the RTL of 1.3.
-equiv-eco: equiv-synth
-	tclsh tools/eqcheck_job.tcl $(SYNTH_DIR)/eq_eco $(SYNTH_NETLIST) $(ROUTED_NETLIST) - scan
-	cd $(realpath $(SYNTH_DIR))/eq_eco && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
-	grep -h 'Verdict' $(SYNTH_DIR)/eq_eco/run.log
-
-# The routed 1.2 netlist against the synthesized 1.3 RTL must differ in the
-# two IDCODE bits and nowhere else (about 6 minutes).
-equiv-eco-fault: $(SYNTH_NETLIST)
-	tclsh tools/eqcheck_job.tcl $(SYNTH_DIR)/eq_eco_fault $(SYNTH_NETLIST) $(START_NETLIST) - scan
-	cd $(realpath $(SYNTH_DIR))/eq_eco_fault && if eqcheck --config job.yaml > run.log 2>&1; then exit 1; else test $$? -eq 1; fi
-	grep -h 'Verdict: NOT-EQUIVALENT' $(SYNTH_DIR)/eq_eco_fault/run.log
-	grep -h 'points that differ' $(SYNTH_DIR)/eq_eco_fault/run.log \
-	  | grep -q 'differ, with registers paired by name or behaviour (2): u_tap.dr_shift\[28\]$$_DFFE_PN0P_:data, u_tap.dr_shift\[29\]$$_DFFE_PN0P_:data$$'
-
-.PHONY: synth base-synth equiv-synth equiv-base equiv-placed equiv-routed equiv-eco equiv-eco-fault
+.PHONY: synth equiv-synth equiv-placed equiv-routed
