@@ -28,11 +28,8 @@ help:
 	@echo "make mutant-invariants  the invariant of each surviving mutant (formal/) proved on the RTL"
 	@echo "make mutant-miters  each surviving mutant against the RTL in a two-design miter"
 	@echo "make synth        synthesis (build/synth)"
-	@echo "make base-synth   synthesis of release 1.2, checked against its hashes (build/base)"
 	@echo "make flow-place   floorplan, grid, scan, spares and placement (build/flow)"
-	@echo "make flow-route   the routed layout of release 1.2 (build/flow/start)"
-	@echo "make flow-eco     the metal-only change of release 1.3 on it (build/flow/final)"
-	@echo "make eco-delta    the change's netlist against the 1.2 netlist, and its -fault run"
+	@echo "make flow-route   clock tree, routing, fill and GDS (build/flow/final)"
 	@echo "make early        constraints and taps on the placed layout"
 	@echo "make check-place  floorplan and chain targets on the placed layout"
 	@echo "make model-selftest  the reference model's own test cases"
@@ -104,55 +101,6 @@ ci: bench-ci
 FINAL_DEF = $(FLOW_FINAL)/arauca_gv.def
 FINAL_NETLIST = $(FLOW_FINAL)/arauca_gv.v
 
-# The IDCODE check of the testbench must fail on the routed netlist of
-# release 1.2, which still captures version 1.
-IDCODE_FAULT_DIR = $(BUILD)/sim/idcode_fault
-
-netlist-idcode-fault:
-	mkdir -p $(IDCODE_FAULT_DIR)
-	if $(MAKE) netlist-bist NETLIST=$(FLOW_START)/arauca_gv.v BIST_DIR=$(IDCODE_FAULT_DIR) BIST_TESTS=bist_tap \
-	  > $(IDCODE_FAULT_DIR)/make.log 2>&1; then echo "the 1.2 netlist passed the IDCODE check"; exit 1; fi
-	grep -h 'IDCODE after reset 1a6c5001, expected 2a6c5001' $(IDCODE_FAULT_DIR)/bist_tap.log
-
-# The final netlist against the routed 1.2 netlist, cut at every register:
-# equal next states but for the two IDCODE bits, which must take the
-# function of formal/tap_idcode_eco.v. The fault run wires one spare input
-# wrong and must fail on dr_shift[29].
-ECO_PROOF = python3 scripts/eco_delta_proof.py --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM \
-	--reference $(FLOW_START)/arauca_gv.v
-
-eco-delta:
-	$(ECO_PROOF) --eco $(FINAL_NETLIST) --work $(BUILD)/eco_delta/proof
-
-eco-delta-fault:
-	$(MAKE) flow-eco-fault
-	mkdir -p $(BUILD)/eco_delta
-	if $(ECO_PROOF) --eco $(BUILD)/flow/eco_fault/arauca_gv.v --work $(BUILD)/eco_delta/fault \
-	  > $(BUILD)/eco_delta/fault.log 2>&1; then cat $(BUILD)/eco_delta/fault.log; exit 1; \
-	else test $$? -eq 1 || { cat $(BUILD)/eco_delta/fault.log; exit 1; }; fi
-	grep 'dr_shift\[29\]' $(BUILD)/eco_delta/fault.log
-
-# Setup and hold at the D pins of the TAP's data register around the change,
-# in jtag at both corners, on a routed database and its extraction.
-ECO_PATHS_DB ?= $(FLOW_FINAL)/arauca_gv.odb
-ECO_PATHS_OUT ?= $(BUILD)/eco_paths
-
-eco-paths:
-	mkdir -p $(ECO_PATHS_OUT)
-	for corner in slow fast; do \
-	  $(FLOW_MAKE) WORK_HOME=$(abspath $(ECO_PATHS_OUT))/work TIMING_MODE=jtag CORNERS=$$corner \
-	    ECO_PATHS_DB=$(abspath $(ECO_PATHS_DB)) ECO_PATHS_SPEF=$(abspath $(basename $(ECO_PATHS_DB))).spef \
-	    ECO_PATHS_OUT=$(abspath $(ECO_PATHS_OUT))/$$corner.txt \
-	    run RUN_SCRIPT=$(abspath scripts/eco_paths.tcl) RUN_LOG_NAME_STEM=eco_paths_$$corner > /dev/null \
-	    || { echo "eco-paths: the $$corner session failed"; exit 1; }; \
-	done
-	cat $(ECO_PATHS_OUT)/slow.txt $(ECO_PATHS_OUT)/fast.txt
-
-# the TAP region of the metal-only change with its rerouted nets
-flow-eco-picture:
-	LAYOUT_DEF=$(FINAL_DEF) ECO_REPORT=$(ECO_REPORTS)/eco.txt ECO_PNG=runs/eco_01_idcode.png \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 python3 flow/eco_image.py
-
 # the committed bump sources must be the ones of the layout just built
 flow-bumps-check:
 	mkdir -p $(BUILD)/flow
@@ -162,13 +110,9 @@ flow-bumps-check:
 
 signoff:
 	$(MAKE) synth
-	$(MAKE) base-synth
 	$(MAKE) flow-place
 	$(MAKE) flow-route
-	$(MAKE) flow-eco
 	$(MAKE) equiv-routed
-	$(MAKE) equiv-eco
-	$(MAKE) eco-delta
 	$(MAKE) flow-bumps-check
 	$(MAKE) flow-clocks
 	$(MAKE) flow-figures
@@ -176,11 +120,9 @@ signoff:
 	$(MAKE) scan-chains scan-sim SCAN_DB=$(FLOW_FINAL)/arauca_gv.odb SCAN_DEF=$(FINAL_DEF)
 	$(MAKE) four-state NETLIST=$(FINAL_NETLIST)
 	$(MAKE) netlist-bist NETLIST=$(FINAL_NETLIST)
-	$(MAKE) netlist-idcode-fault
 	$(MAKE) handoff
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/arauca_gv
 	$(MAKE) timing-record TIMING_SIGNOFF_RUN=arauca_gv
 
 .PHONY: help bench mutants bench-ci early check-place ci signoff flow-bumps-check mutant-invariants \
-	netlist-idcode-fault flow-eco-picture eco-delta eco-delta-fault eco-paths \
 	mutant-invariant-fault mutant-miters mutant-miter-fault

@@ -65,14 +65,6 @@ name = ["scan_out*"]
 modes = ["func", "capture", "bist", "jtag"]
 output_ns = [0.0, 4.0]
 
-# Release 1.3 is a metal-only change of the routed 1.2 layout, made on spare
-# cells (flow/eco_r1_3.eco). Its routing may touch M1 to M5 and the vias
-# between them, and every layer above stays as it was.
-[frozen]
-start = "build/flow/start/arauca_gv.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
