@@ -148,11 +148,11 @@ if {!$shift} {
     # no hold relation exists between asynchronous clocks
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 }
-# the TAP's BIST request enters the core through a synchronizer
+# the TAP's BIST start request and its status copy request enter the core through synchronizers
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
 # no hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
-# BIST status reaches the TAP's capture register, bounded like the request
+# the acknowledges and the held BIST state reach the TAP, bounded like the requests
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
 # no hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]

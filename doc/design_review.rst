@@ -175,9 +175,10 @@ them.
 Changes after the RTL freeze
 ----------------------------
 
-The RTL was frozen at ``3dbef1b``. Three changes have been made since, each
+The RTL was frozen at ``3dbef1b``. Five changes have been made since, each
 for the reason given: R19 after release 1.0, R20, the functional change of
-release 1.2, and R21, the metal-only change of release 1.3.
+release 1.2, R21, the metal-only change of release 1.3, and R22 and R23,
+the functional changes of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +232,43 @@ release 1.2, and R21, the metal-only change of release 1.3.
        spare cells and new metal (Floorplan, section "Spare cells").
      - ``test=bist_tap`` on the RTL and on the routed netlist, and its run
        on the 1.2 netlist, which must fail (``make netlist-idcode-fault``)
+   * - R22
+     - The TAP synchronizes the running, done and refused flags into
+       ``tck`` as three separate bits and takes the fail flags live under
+       its synchronized done. A poll that goes from Update-DR straight to
+       Select-DR-Scan captures two ``tck`` edges after the start request,
+       while the synchronizer still holds the flags of the run before, so
+       the program stops at once and records a pass for all 11 macros.
+       Done and running, which change in the same core cycle, can also be
+       captured as a mix. Failing case: ``test=bist_tap``, a second run
+       with a fault in the count log, polled from Update-DR on the RTL of
+       release 1.3, captures 0x1000 two ``tck`` cycles after the request,
+       and a start refused during a load is captured as 0x3200 (the done
+       and fail flags of the run before).
+     - serious
+     - The core holds its BIST state in a register that the TAP copies as
+       one value under a four-phase handshake. Captures read 0 from the
+       request until a copy taken after the core's acknowledge has
+       arrived, and a start refused after a finished run hides that run's
+       done and fail flags until the next grant. The IDCODE version steps
+       to 3 (0x3A6C_5001), on a new layout.
+     - ``test=bist_tap`` (a run polled from Update-DR with a planted fault,
+       and refused starts polled the same way at each delay up to 12
+       ``tck`` cycles) on the RTL and the routed netlist, and the
+       sign-off's crossings check
+   * - R23
+     - STATUS[1] and STATUS[2] leave out a full set that the controller has
+       not yet taken and the cycle in which it issues a packet, which the
+       BIST grant counts as busy, so STATUS reads 0 in bits 3:0 while the
+       engine holds work. Failing case: ``test=ahb``, STATUS read back to
+       back across the last beat of a set of 40 reads 0x0031_0010 two core
+       cycles after the last beat, and across the finish of a job of 60
+       with a set of 8 loaded behind it reads 0x005D_0110 in the cycle of
+       the packet's issue, on the RTL of release 1.3.
+     - minor
+     - STATUS[2:0] are built from the terms of the BIST grant: a first
+       beat or a set loading, a held set or a job, and the packet's issue
+       or streaming.
+     - ``test=ahb`` (STATUS swept one core cycle at a time across the last
+       beat of a set, a SHORT set, and the finish of a job with the next
+       set loaded)

@@ -383,10 +383,16 @@ Core-side registers
    * - 0x020
      - STATUS
      - RO
-     - [0] set loading, [1] job running (waiting for the previous packet,
-       normalization, hypothesis loop or denormalization), [2] result packet pending, [3] BIST running, [4] BIST
-       done since the last start, [5] last BIST start refused, [15:8] status
-       code of the last finished job, [31:16] finished jobs (wraps)
+     - [0] set loading (from the cycle of its first beat), [1] job running
+       (a loaded set waiting for the controller, waiting for the previous
+       packet, normalization, hypothesis loop or denormalization), [2] result
+       packet pending (from the cycle in which the controller issues the
+       packet to its last beat), [3] BIST running, [4] BIST done since the
+       last start, [5] last BIST start refused, [15:8] status code of the
+       last finished job, [31:16] finished jobs (wraps). From the first beat
+       of a set to the last beat of its packet, at least one of bits 2:0 is
+       1, and a BIST start is granted only in a cycle in which all three are
+       0.
    * - 0x024
      - JOB_HYP
      - RO
@@ -536,19 +542,27 @@ register has 4 bits, and its capture value is 0001.
      - Data register
    * - IDCODE
      - 0001 (reset value)
-     - 32 bits, 0x2A6C_5001 (version 2, part 0xA6C5, manufacturer field 0,
+     - 32 bits, 0x3A6C_5001 (version 3, part 0xA6C5, manufacturer field 0,
        to be set at chip integration). The version field tells the
        releases apart (table below).
    * - BIST
      - 1000
-     - 16 bits. Capture: [10:0] fail flags, [11] BIST running, [12] done,
-       [13] last start refused. Bits 15:14 capture 0. Update with bit 15 set
-       requests a BIST start. The request is held until the core
-       acknowledges it, so a TAP reset withdraws a request that the core has
-       not seen and never starts a run. A request made while the core is in
-       reset, or up to 6 ``core_clk`` cycles after ``core_rst_n`` rises, is
-       acknowledged and dropped: no run starts and no flag is set. A request
-       8 or more cycles after the release is taken.
+     - 16 bits. Capture: [10:0] fail flags, read as 0 until the run is
+       done, [11] BIST running, [12] done, [13] last start refused. Bits
+       15:14 capture 0. Update with bit 15 set requests a BIST start. The
+       request is held until the core acknowledges it, so a TAP reset
+       withdraws a request that the core has not seen and never starts a
+       run. A request made while the core is in reset, or up to 6
+       ``core_clk`` cycles after ``core_rst_n`` rises, is acknowledged and
+       dropped: no run starts and no flag is set. A request 8 or more cycles
+       after the release is taken. The TAP copies the core's BIST state as
+       one value every 6 ``tck`` cycles, so a capture shows the state of up
+       to 10 ``tck`` cycles before it at the nominal clocks. From the update
+       that requests a start until a copy taken after the core's answer has
+       arrived, 12 ``tck`` cycles at most at the nominal clocks, bits 13:0
+       capture 0. If the start is refused while done is set, bits 12 and
+       10:0 then capture 0 until the next start is granted, so the capture
+       that ends a poll never shows a run from before the request.
    * - SCAN_MODE
      - 1001
      - bypass register (1 bit). While this instruction is in the instruction
@@ -572,6 +586,9 @@ Shift-IR and Shift-DR.
    * - 1.3
      - 0x2A6C_5001
      - metal and vias alone, on spare cells of the 1.2 layout
+   * - 1.4
+     - 0x3A6C_5001
+     - placement and routing
 
 Requests that meet
 ------------------

@@ -67,7 +67,9 @@ module agv_ctrl #(
   input  logic [87:0] bist_fail_addr,
   input  logic        bist_request,
   output logic        bist_ack,
-  output logic [13:0] bist_status
+  input  logic        status_request,
+  output logic        status_ack,
+  output logic [13:0] status_held
 );
 
   localparam int GROUPS = 8 / NUM_LANES;
@@ -477,11 +479,16 @@ module agv_ctrl #(
   logic tap_edge;
   logic ahb_start;
   logic start_request;
+  logic status_loading;
+  logic status_job;
+  logic status_packet;
   logic engine_idle;
   logic grant;
   logic bist_hold;
   logic bist_done_flag;
   logic bist_refused;
+  logic [13:0] bist_status;
+  logic status_request_sync;
 
   agv_sync u_bist_request_sync (
     .clk   (clk),
@@ -506,10 +513,14 @@ module agv_ctrl #(
   assign bist_ack = tap_request;
   assign ahb_start = creg_req && creg_write && creg_addr == 6'd11 && creg_wdata[0];
   assign start_request = tap_edge || ahb_start;
-  // result_start counts as a pending packet: in its cycle the tracker has not yet left ST_IDLE
-  assign engine_idle = !set_loading && !set_held && job_state == J_IDLE && !result_start && !streaming
-                       && !bist_hold && !bist_busy;
-  assign grant = start_request && engine_idle && !first_beat;
+
+  // STATUS[2:0] and the grant share these terms. A full set waits in set_held until the job takes
+  // it, and in the cycle of result_start the tracker has not yet left ST_IDLE.
+  assign status_loading = set_loading || first_beat;
+  assign status_job = set_held || job_state != J_IDLE;
+  assign status_packet = result_start || streaming;
+  assign engine_idle = !status_loading && !status_job && !status_packet && !bist_hold && !bist_busy;
+  assign grant = start_request && engine_idle;
   assign bist_block = grant || bist_hold;
 
   always_ff @(posedge clk) begin
@@ -542,14 +553,35 @@ module agv_ctrl #(
 
   assign bist_status = {bist_refused, bist_done_flag, bist_hold, bist_fail};
 
+  // The tap copies the status in rounds of a four-phase handshake. It is taken when the request
+  // arrives and held until the next one, and a start grant reaches it two cycles after the grant.
+  agv_sync u_status_request_sync (
+    .clk   (clk),
+    .rst_n (unit_rst_n),
+    .d     (status_request),
+    .q     (status_request_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      status_ack <= 1'b0;
+      status_held <= '0;
+    end else begin
+      status_ack <= status_request_sync;
+      if (status_request_sync && !status_ack) begin
+        status_held <= bist_status;
+      end
+    end
+  end
+
   // core-side registers
   logic [31:0] read_value;
   logic waiting_log;
 
   always_comb begin
     case (creg_addr)
-      6'd8: read_value = {jobs_finished, last_status, 2'd0, bist_refused, bist_done_flag, bist_hold, streaming,
-                          job_state != J_IDLE, set_loading};
+      6'd8: read_value = {jobs_finished, last_status, 2'd0, bist_refused, bist_done_flag, bist_hold, status_packet,
+                          status_job, status_loading};
       6'd9: read_value = {16'd0, last_hyp};
       6'd10: read_value = {4'd0, last_count, 4'd0, last_best};
       6'd11: read_value = {29'd0, bist_refused, bist_done_flag, bist_hold};

@@ -8,10 +8,12 @@ module agv_tap (
   output logic        test_mode,
   output logic        bist_request,
   input  logic        bist_ack,
-  input  logic [13:0] bist_status
+  output logic        status_request,
+  input  logic        status_ack,
+  input  logic [13:0] status_held
 );
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h2A6C_5001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h3A6C_5001;
 
   localparam logic [3:0] IDCODE = 4'b0001;
   localparam logic [3:0] BIST = 4'b1000;
@@ -41,8 +43,17 @@ module agv_tap (
   logic [3:0]  instruction;
   logic [3:0]  ir_shift;
   logic [31:0] dr_shift;
-  logic [2:0]  status_sync;
   logic        ack_sync;
+  logic        request_made;
+  logic        status_ack_sync;
+  logic        round_launch;
+  logic        round_done;
+  logic        round_fresh;
+  logic        ack_seen;
+  logic        status_stale;
+  logic        hide_old;
+  logic [13:0] status_copy;
+  logic [13:0] status_view;
   logic        scan_mode;
 
   // controller
@@ -91,16 +102,74 @@ module agv_tap (
     end
   end
 
-  // the fail flags are held in the core once a run is done, so only the three flags are
-  // synchronized and the fail flags are taken while the synchronized done is set
-  agv_sync #(
-    .WIDTH (3)
-  ) u_status_sync (
+  // BIST status, copied from the core in rounds of a four-phase handshake so that the flags
+  // and the fail bits arrive as one value
+  agv_sync u_status_ack_sync (
     .clk   (tck),
     .rst_n (trst_n),
-    .d     (bist_status[13:11]),
-    .q     (status_sync)
+    .d     (status_ack),
+    .q     (status_ack_sync)
   );
+
+  assign round_launch = !status_request && !status_ack_sync;
+  assign round_done = status_request && status_ack_sync;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_request <= 1'b0;
+      status_copy <= 14'd0;
+    end else if (round_launch) begin
+      status_request <= 1'b1;
+    end else if (round_done) begin
+      status_request <= 1'b0;
+      status_copy <= status_held;
+    end
+  end
+
+  // A copy shows the effect of a start request only if its round began after the core
+  // acknowledged the request, so captures read 0 until such a round ends. A request refused
+  // after a finished run leaves that run's done and fail flags hidden until the next grant.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_stale <= 1'b0;
+      ack_seen <= 1'b0;
+      round_fresh <= 1'b0;
+      hide_old <= 1'b0;
+    end else begin
+      if (request_made) begin
+        status_stale <= 1'b1;
+        ack_seen <= 1'b0;
+        round_fresh <= 1'b0;
+      end else begin
+        if (bist_request && ack_sync) begin
+          ack_seen <= 1'b1;
+        end
+        if (round_launch) begin
+          round_fresh <= ack_seen;
+        end
+        if (round_done && round_fresh) begin
+          status_stale <= 1'b0;
+        end
+      end
+      if (round_done && !(status_held[13] && status_held[12])) begin
+        hide_old <= 1'b0;
+      end else if (round_done && status_stale && round_fresh) begin
+        hide_old <= 1'b1;
+      end
+    end
+  end
+
+  // fail flags read 0 until the run is done
+  always_comb begin
+    if (status_stale) begin
+      status_view = 14'd0;
+    end else begin
+      status_view[13] = status_copy[13];
+      status_view[12] = status_copy[12] && !hide_old;
+      status_view[11] = status_copy[11];
+      status_view[10:0] = (status_copy[12] && !hide_old) ? status_copy[10:0] : 11'd0;
+    end
+  end
 
   // data registers, all shifted out of bit 0
   always_ff @(posedge tck or negedge trst_n) begin
@@ -109,7 +178,7 @@ module agv_tap (
     end else if (state == CAPTURE_DR) begin
       case (instruction)
         IDCODE:  dr_shift <= IDCODE_VALUE;
-        BIST:    dr_shift <= {16'd0, 2'b00, status_sync, status_sync[1] ? bist_status[10:0] : 11'd0};
+        BIST:    dr_shift <= {16'd0, 2'b00, status_view};
         default: dr_shift <= 32'd0;
       endcase
     end else if (state == SHIFT_DR) begin
@@ -129,12 +198,14 @@ module agv_tap (
     .q     (ack_sync)
   );
 
+  assign request_made = (state == UPDATE_DR) && (instruction == BIST) && dr_shift[15] && !ack_sync;
+
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_request <= 1'b0;
     end else if (ack_sync) begin
       bist_request <= 1'b0;
-    end else if ((state == UPDATE_DR) && (instruction == BIST) && dr_shift[15]) begin
+    end else if (request_made) begin
       bist_request <= 1'b1;
     end
   end

@@ -151,7 +151,9 @@ module arauca_gv #(
   // test
   logic        bist_request;
   logic        bist_ack;
-  logic [13:0] bist_status;
+  logic        status_request;
+  logic        status_ack;
+  logic [13:0] status_held;
   logic        bist_start;
   logic        bist_mode;
   logic        bist_busy;
@@ -163,16 +165,18 @@ module arauca_gv #(
   logic [87:0] bist_fail_addr;
 
   agv_tap u_tap (
-    .tck          (tck),
-    .trst_n       (trst_n),
-    .tms          (tms),
-    .tdi          (tdi),
-    .tdo          (tdo),
-    .tdo_en       (tdo_en),
-    .test_mode    (test_mode),
-    .bist_request (bist_request),
-    .bist_ack     (bist_ack),
-    .bist_status  (bist_status)
+    .tck            (tck),
+    .trst_n         (trst_n),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo),
+    .tdo_en         (tdo_en),
+    .test_mode      (test_mode),
+    .bist_request   (bist_request),
+    .bist_ack       (bist_ack),
+    .status_request (status_request),
+    .status_ack     (status_ack),
+    .status_held    (status_held)
   );
 
   agv_bist u_bist (
@@ -712,7 +716,9 @@ module arauca_gv #(
     .bist_fail_addr (bist_fail_addr),
     .bist_request   (bist_request),
     .bist_ack       (bist_ack),
-    .bist_status    (bist_status)
+    .status_request (status_request),
+    .status_ack     (status_ack),
+    .status_held    (status_held)
   );
 
 endmodule

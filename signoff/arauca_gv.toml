@@ -119,8 +119,8 @@ reason = "four-phase handshakes of the configuration copy, the core-side registe
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.bist_request", "u_ctrl.u_bist_request_sync.q", "u_ctrl.bist_done_flag", "u_ctrl.bist_hold", "u_ctrl.bist_refused"]
-reason = "the TAP's BIST request into the core and its acknowledge back, and the BIST state flags into the TAP"
+from = ["u_tap.bist_request", "u_ctrl.u_bist_request_sync.q", "u_tap.status_request", "u_ctrl.status_ack"]
+reason = "four-phase handshakes of the TAP's BIST start request and of its copy of the BIST state"
 
 [[crossing]]
 scheme = "qualified"
@@ -133,9 +133,9 @@ from = ["u_ahb.event_bits", "u_ahb.access_rdata"]
 reason = "core registers held while the fabric takes them under the synchronized event request or access acknowledge"
 
 [[crossing]]
-scheme = "other"
-from = ["u_bist.fail"]
-reason = "the fail flags stand still once BIST is done, and the TAP masks them with its synchronized done flag, so a capture sees either zeros or the final flags"
+scheme = "qualified"
+from = ["u_ctrl.status_held"]
+reason = "the BIST state held in the core from the synchronized copy request until the next one, and taken by the TAP under the synchronized acknowledge"
 
 [[macro]]
 name = "fakeram_256x64"
