@@ -283,6 +283,9 @@
     // BIST start against the end of a packet
     test_bist_against_packet();
 
+    // STATUS busy bits across set and packet ends
+    test_status_busy();
+
     // core-side registers answer ERROR during a core reset
     core_tick();
     #(core_period * 0.43);
@@ -779,7 +782,11 @@
         while (set_beats.size() < 100)
           core_tick();
         tap_data(64'h8000, 16, captured);
-        tap_data(64'h0, 16, captured);
+        polls = 0;
+        do begin
+          tap_data(64'h0, 16, captured);
+          polls++;
+        end while (captured[13:11] === 3'b000 && polls < 4);
         if (captured[13] !== 1'b1 || captured[11] !== 1'b0)
           fail($sformatf("TAP BIST register %h after a start during a load, expected refused", captured[15:0]));
       end
@@ -789,6 +796,9 @@
     core_read(REG_BIST_CTRL, value);
     if (value[2] !== 1'b1)
       fail($sformatf("BIST_CTRL %h does not report the refused TAP start", value));
+
+    // polls straight from Update-DR across a run and refused starts
+    test_bist_tap_polls();
     trst_n = 0;
   endtask
 

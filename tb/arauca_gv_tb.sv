@@ -29,7 +29,7 @@ module arauca_gv_tb;
   localparam bit [11:0] REG_PERF_INTERVAL = 12'h054;
 
   localparam bit [31:0] ID_VALUE          = 32'h4147_5601;
-  localparam bit [31:0] IDCODE_VALUE      = 32'h2A6C_5001;
+  localparam bit [31:0] IDCODE_VALUE      = 32'h3A6C_5001;
   localparam bit [23:0] THRESHOLD_RESET   = 24'h000400;
   localparam bit [15:0] MAX_HYP_RESET     = 16'h0400;
   localparam bit [31:0] SEED_RESET        = 32'h2545_F491;
@@ -1524,6 +1524,7 @@ module arauca_gv_tb;
 
   `include "agv_tb_tests.sv"
   `include "agv_tb_bist_faults.sv"
+  `include "agv_tb_status.sv"
 
   // watchdog, in simulated time
   realtime watchdog_ns = 1000000;

@@ -9,7 +9,7 @@ module four_state_tb;
   localparam bit [11:0] REG_STATUS     = 12'h020;
 
   localparam bit [31:0] ID_VALUE     = 32'h4147_5601;
-  localparam bit [31:0] IDCODE_VALUE = 32'h2A6C_5001;
+  localparam bit [31:0] IDCODE_VALUE = 32'h3A6C_5001;
 
   localparam realtime CORE_PERIOD = 1.25;
   localparam realtime FAB_PERIOD  = 2.5;
