@@ -13,7 +13,7 @@ everything else is kept by hand.
 
 .. generated: run
 
-The figures in this chapter come from the routed layout of run signoff_15 (commit ``0614efc``) and from the views written from it.
+The figures in this chapter come from the routed layout of run signoff_17 (commit ``adfa5b5``) and from the views written from it.
 
 .. end generated
 
@@ -63,13 +63,13 @@ the parasitics are large and are built, not committed.
      - 129.5
    * - ``arauca_gv_<mode>_<corner>.lib``
      - 10
-     - 1,503.0 to 1,675.0
+     - 1,484.4 to 1,631.4
    * - ``arauca_gv_<mode>.sdc``
      - 5
      - 2.8 to 3.1
    * - ``arauca_gv_chains.txt``
      - 1
-     - 373.0
+     - 373.4
    * - ``arauca_gv_tap.txt``
      - 1
      - 1.0
@@ -264,19 +264,19 @@ registers, as the ``func`` models state them for a clock transition of 0 ps.
      - Tree, fast (ps)
    * - ``core_clk``
      - south
-     - 2.72
-     - 188.6 to 270.6
-     - 131.0 to 161.1
+     - 10.17
+     - 169.7 to 241.2
+     - 114.0 to 144.6
    * - ``fab_clk``
      - north
-     - 3.95
-     - 224.7 to 255.7
-     - 139.6 to 158.2
+     - 11.09
+     - 189.4 to 218.1
+     - 113.2 to 132.1
    * - ``tck``
      - north
-     - 11.26
-     - 74.9 to 80.9
-     - 47.9 to 52.1
+     - 10.84
+     - 75.5 to 81.6
+     - 48.4 to 52.2
 
 .. end generated
 
@@ -294,25 +294,25 @@ given in the specification under Clocks and modes.
      - ``fab_clk``, slow / fast (ps)
      - ``tck``, slow / fast (ps)
    * - ``func``
-     - 1,141.9 / 693.0
-     - 696.6 / 373.8
-     - 653.5 / 420.8
+     - 1,135.9 / 683.5
+     - 668.1 / 367.8
+     - 687.3 / 438.4
    * - ``shift``
-     - 1,281.6 / 646.2
-     - 696.6 / 373.8
-     - 653.5 / 420.8
+     - 1,246.8 / 648.3
+     - 668.1 / 367.8
+     - 687.3 / 438.4
    * - ``capture``
-     - 1,141.9 / 646.2
-     - 696.6 / 373.8
-     - 653.5 / 420.8
+     - 1,135.9 / 648.3
+     - 668.1 / 367.8
+     - 687.3 / 438.4
    * - ``bist``
-     - 1,141.9 / 693.0
-     - 696.6 / 373.8
-     - 653.5 / 420.8
+     - 1,135.9 / 683.5
+     - 668.1 / 367.8
+     - 687.3 / 438.4
    * - ``jtag``
-     - 1,141.9 / 693.0
-     - 696.6 / 373.8
-     - 653.5 / 420.8
+     - 1,135.9 / 683.5
+     - 668.1 / 367.8
+     - 687.3 / 438.4
 
 .. end generated
 
@@ -489,99 +489,99 @@ is clocked like the flop before it and adds no shift cycle.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 636
+     - 631
      - 0
      - ``core_clk``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 630
-     - 0
-     - ``core_clk``
+     - 637
+     - 2
+     - ``core_clk`` then ``fab_clk`` then ``core_clk``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 630
-     - 2
-     - ``core_clk`` then ``fab_clk`` then ``core_clk``
+     - 631
+     - 0
+     - ``core_clk``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 630
-     - 1
-     - ``fab_clk`` then ``core_clk``
+     - 631
+     - 0
+     - ``core_clk``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 630
+     - 631
      - 0
      - ``core_clk``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 630
+     - 631
      - 0
      - ``core_clk``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 630
+     - 631
      - 0
      - ``core_clk``
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 630
+     - 631
      - 0
      - ``core_clk``
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
-     - 630
+     - 637
      - 0
      - ``core_clk``
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
-     - 630
+     - 631
      - 0
      - ``core_clk``
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
-     - 630
-     - 2
-     - ``core_clk`` then ``fab_clk`` then ``core_clk``
+     - 633
+     - 0
+     - ``core_clk``
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
      - 630
-     - 2
-     - ``core_clk`` then ``fab_clk`` then ``core_clk``
+     - 0
+     - ``core_clk``
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
-     - 636
-     - 1
-     - ``fab_clk`` then ``core_clk``
+     - 633
+     - 0
+     - ``core_clk``
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
-     - 631
-     - 0
-     - ``core_clk``
+     - 630
+     - 1
+     - ``fab_clk`` then ``core_clk``
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
-     - 630
+     - 631
      - 0
      - ``core_clk``
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
-     - 630
-     - 0
-     - ``core_clk``
+     - 631
+     - 1
+     - ``fab_clk`` then ``core_clk``
 
 .. end generated
 
@@ -643,7 +643,7 @@ Test access port
      - 1111 and every other code
      - BYPASS, 1 bit
 
-The instruction register has 4 bits, captures 0001 and holds IDCODE after a TAP reset. The IDCODE register captures 0x2A6C5001 (version 0x2, part 0xA6C5, manufacturer 0x000).
+The instruction register has 4 bits, captures 0001 and holds IDCODE after a TAP reset. The IDCODE register captures 0x3A6C5001 (version 0x3, part 0xA6C5, manufacturer 0x000).
 
 .. end generated
 
