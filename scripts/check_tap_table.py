@@ -21,14 +21,15 @@ endmodule
 
 module tap_table_tb;
   logic tck = 0, trst_n = 0, tms = 1, tdi = 0;
-  logic tdo, tdo_en, test_mode, bist_request;
+  logic tdo, tdo_en, test_mode, bist_request, status_request;
   logic sample;
   logic [63:0] captured;
   integer code, bit_index, length;
 
   agv_tap dut (
     .tck (tck), .trst_n (trst_n), .tms (tms), .tdi (tdi), .tdo (tdo), .tdo_en (tdo_en),
-    .test_mode (test_mode), .bist_request (bist_request), .bist_ack (1'b0), .bist_status (14'd0)
+    .test_mode (test_mode), .bist_request (bist_request), .bist_ack (1'b0),
+    .status_request (status_request), .status_ack (1'b0), .status_held (14'd0)
   );
 
   // drive on the falling edge, sample tdo before the rising edge
