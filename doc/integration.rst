@@ -13,7 +13,7 @@ everything else is kept by hand.
 
 .. generated: run
 
-The figures in this chapter come from the routed layout of run signoff_17 (commit ``adfa5b5``) and from the views written from it.
+The figures in this chapter come from the routed layout of run signoff_18 (commit ``adfa5b5``) and from the views written from it.
 
 .. end generated
 
