@@ -3,6 +3,7 @@ module agv_tap (
   input  logic        trst_n,
   input  logic        tms,
   input  logic        tdi,
+  input  logic        scan_en,
   output logic        tdo,
   output logic        tdo_en,
   output logic        test_mode,
@@ -52,6 +53,7 @@ module agv_tap (
   logic        ack_seen;
   logic        status_stale;
   logic        hide_old;
+  logic        copy_clk;
   logic [13:0] status_copy;
   logic [13:0] status_view;
   logic        scan_mode;
@@ -117,18 +119,34 @@ module agv_tap (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       status_request <= 1'b0;
-      status_copy <= 14'd0;
     end else if (round_launch) begin
       status_request <= 1'b1;
     end else if (round_done) begin
       status_request <= 1'b0;
+    end
+  end
+
+  // The copy register is clocked only when a round ends, so the core's held value reaches
+  // nothing else in this domain.
+  agv_clock_gate u_copy_gate (
+    .clk     (tck),
+    .enable  (round_done),
+    .scan_en (scan_en),
+    .gclk    (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge trst_n) begin
+    if (!trst_n) begin
+      status_copy <= 14'd0;
+    end else begin
       status_copy <= status_held;
     end
   end
 
   // A copy shows the effect of a start request only if its round began after the core
   // acknowledged the request, so captures read 0 until such a round ends. A request refused
-  // after a finished run leaves that run's done and fail flags hidden until the next grant.
+  // after a finished run leaves that run's done and fail flags hidden until the next grant,
+  // which clears the refused flag.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       status_stale <= 1'b0;
@@ -151,10 +169,10 @@ module agv_tap (
           status_stale <= 1'b0;
         end
       end
-      if (round_done && !(status_held[13] && status_held[12])) begin
-        hide_old <= 1'b0;
-      end else if (round_done && status_stale && round_fresh) begin
+      if (round_done && status_stale && round_fresh && !request_made) begin
         hide_old <= 1'b1;
+      end else if (!(status_copy[13] && status_copy[12])) begin
+        hide_old <= 1'b0;
       end
     end
   end
@@ -165,9 +183,9 @@ module agv_tap (
       status_view = 14'd0;
     end else begin
       status_view[13] = status_copy[13];
-      status_view[12] = status_copy[12] && !hide_old;
+      status_view[12] = status_copy[12] && !(hide_old && status_copy[13]);
       status_view[11] = status_copy[11];
-      status_view[10:0] = (status_copy[12] && !hide_old) ? status_copy[10:0] : 11'd0;
+      status_view[10:0] = status_view[12] ? status_copy[10:0] : 11'd0;
     end
   end
 
