@@ -135,7 +135,7 @@ reason = "core registers held while the fabric takes them under the synchronized
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl.status_held"]
-reason = "the BIST state held in the core from the synchronized copy request until the next one, and taken by the TAP under the synchronized acknowledge"
+reason = "the BIST state held in the core from the synchronized copy request until the next one, and taken by the TAP through a clock gate enabled by the synchronized acknowledge"
 
 [[macro]]
 name = "fakeram_256x64"
