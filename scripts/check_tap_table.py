@@ -19,6 +19,12 @@ module BUFx2_ASAP7_75t_R (input A, output Y);
   assign Y = A;
 endmodule
 
+module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+  logic open;
+  always_latch if (!CLK) open = ENA | SE;
+  assign GCLK = CLK & open;
+endmodule
+
 module tap_table_tb;
   logic tck = 0, trst_n = 0, tms = 1, tdi = 0;
   logic tdo, tdo_en, test_mode, bist_request, status_request;
@@ -129,7 +135,7 @@ def simulate(rtl, width, work):
     bench = os.path.join(work, "tap_table_tb.sv")
     with open(bench, "w") as out:
         out.write(TESTBENCH.replace("WIDTH", str(width)))
-    sources = [rtl, os.path.join(os.path.dirname(rtl), "agv_sync.sv")]
+    sources = [rtl] + [os.path.join(os.path.dirname(rtl), name) for name in ("agv_sync.sv", "agv_clock_gate.sv")]
     objects = os.path.join(work, "obj")
     subprocess.run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                     "-Wno-style", "-j", "4", "--top-module", "tap_table_tb", "-Mdir", objects, bench] + sources,
