@@ -55,3 +55,4 @@ eco_01_idcode,0614efc,eco,0.0587,0.0,0.0110,,0,9798.0,71414,metal-only change of
 signoff_15,b978906,sign-off,0.0587,0.0,0.0110,,0,9798.0,71414,make signoff --record SIGNOFF_CORES=4 FLOW_CORES=4 in a fresh clone with an empty build folder; release 1.3; SIGNOFF PASS with 31 checks passed (frozen among them) and 3 not applicable; figures recorded in runs/signoff.csv; 1 h 42 min; 16.2 GB at most in faults
 signoff_16,e195e03,sign-off,0.0587,0.0,0.0110,,0,9798.0,71414,make signoff --release at the defaults (SIGNOFF_CORES=4 FLOW_CORES=4) in a fresh clone with an empty build folder; release 1.3; SIGNOFF PASS at the release bars with 32 checks passed (frozen and record among them) and 2 not applicable and nothing pending; final DEF equal to signoff_15; 1 h 43 min; 17.5 GB at most
 signoff_17,9d7a2ff,hand-off,,,,,,9909.5,72400,make signoff --record SIGNOFF_CORES=4 FLOW_CORES=4 in a fresh clone; release 1.4; stopped after 15 min in the hand-off's TAP table check (its testbench tied the removed bist_status port); layout equal to the local build (DEF sha256 9d5b6e25...); sign-off command not reached
+signoff_18,c51f223,sign-off,,,,,,9909.5,72400,make signoff --record SIGNOFF_CORES=4 FLOW_CORES=4 in a fresh clone; release 1.4; crossings failed on the qualified entry of u_ctrl.status_held (the copy's enable merged into the register's feedback gates and hide_old took the held bits as control); stopped by hand after 1 h 6 min; lock rebuilt placement size structure grid design lvs equiv rtl power macros passed before the stop
