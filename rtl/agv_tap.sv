@@ -106,9 +106,11 @@ module agv_tap (
 
   // BIST status, copied from the core in rounds of a four-phase handshake so that the flags
   // and the fail bits arrive as one value
+  // No reset here, so that the acknowledge alone reaches the stages whose output clocks the
+  // copy register. tck runs during a TAP reset, and the stages settle within two cycles.
   agv_sync u_status_ack_sync (
     .clk   (tck),
-    .rst_n (trst_n),
+    .rst_n (1'b1),
     .d     (status_ack),
     .q     (status_ack_sync)
   );
