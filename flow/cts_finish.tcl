@@ -233,6 +233,8 @@ report_worst_slack -min >> $::env(REPORTS_DIR)/4_cts_before_repair.rpt
 
 repair_timing_helper
 
+source $::env(FLOW_DIR)/lockup_reach.tcl
+lockups_to_launch
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -27,6 +27,8 @@ if {$routed} {
 }
 repair_design
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+source $::env(FLOW_DIR)/lockup_reach.tcl
+lockups_to_launch
 detailed_placement
 if {$routed} {
   global_route -end_incremental

@@ -2,9 +2,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# The stitch aims 4 um under the 30 um hop limit, because repair and
-# legalization still move the flops after it.
-set max_hop [expr {26 * $dbu}]
+# The stitch aims 7 um under the 30 um hop limit, because repair and
+# legalization still move the flops after it, by up to 6.2 um on one hop
+# of the release 1.4 netlists.
+set max_hop [expr {23 * $dbu}]
 set column_width [expr {2 * $dbu}]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
