@@ -45,8 +45,9 @@ FLOW_PLACE_INPUTS = constraints/arauca_gv.sdc flow/floorplan_setup.tcl flow/chec
 	flow/scan_swap.tcl flow/pdn.tcl flow/check_supply.tcl flow/global_place_finish.tcl \
 	flow/scan_stitch.tcl flow/spare_cells.tcl flow/read_constraints.tcl flow/report_place.tcl \
 	flow/drop_check.tcl flow/outline_r1_1.txt
-FLOW_CTS_INPUTS = constraints/arauca_gv.sdc flow/cts_prepare.tcl flow/cts_finish.tcl flow/repair_modes.tcl
-FLOW_GRT_INPUTS = constraints/arauca_gv.sdc flow/grt_setup.tcl flow/repair_modes.tcl
+FLOW_CTS_INPUTS = constraints/arauca_gv.sdc flow/cts_prepare.tcl flow/cts_finish.tcl flow/repair_modes.tcl \
+	flow/lockup_reach.tcl
+FLOW_GRT_INPUTS = constraints/arauca_gv.sdc flow/grt_setup.tcl flow/repair_modes.tcl flow/lockup_reach.tcl
 
 # make variables that every stage reads
 ROUTER_VERSION = $(shell $(ROUTER) -version)
