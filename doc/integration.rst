@@ -13,7 +13,7 @@ everything else is kept by hand.
 
 .. generated: run
 
-The figures in this chapter come from the routed layout of run signoff_18 (commit ``adfa5b5``) and from the views written from it.
+The figures in this chapter come from the routed layout of run signoff_19 (commit ``8e3faac``) and from the views written from it.
 
 .. end generated
 
@@ -63,13 +63,13 @@ the parasitics are large and are built, not committed.
      - 129.5
    * - ``arauca_gv_<mode>_<corner>.lib``
      - 10
-     - 1,484.4 to 1,631.4
+     - 1,600.1 to 1,664.8
    * - ``arauca_gv_<mode>.sdc``
      - 5
      - 2.8 to 3.1
    * - ``arauca_gv_chains.txt``
      - 1
-     - 373.4
+     - 373.6
    * - ``arauca_gv_tap.txt``
      - 1
      - 1.0
@@ -264,19 +264,19 @@ registers, as the ``func`` models state them for a clock transition of 0 ps.
      - Tree, fast (ps)
    * - ``core_clk``
      - south
-     - 10.17
-     - 169.7 to 241.2
-     - 114.0 to 144.6
+     - 10.37
+     - 170.0 to 228.5
+     - 109.8 to 138.8
    * - ``fab_clk``
      - north
-     - 11.09
-     - 189.4 to 218.1
-     - 113.2 to 132.1
+     - 8.13
+     - 205.0 to 233.9
+     - 123.1 to 142.1
    * - ``tck``
      - north
-     - 10.84
-     - 75.5 to 81.6
-     - 48.4 to 52.2
+     - 5.47
+     - 64.3 to 78.4
+     - 40.1 to 44.3
 
 .. end generated
 
@@ -294,25 +294,25 @@ given in the specification under Clocks and modes.
      - ``fab_clk``, slow / fast (ps)
      - ``tck``, slow / fast (ps)
    * - ``func``
-     - 1,135.9 / 683.5
-     - 668.1 / 367.8
-     - 687.3 / 438.4
+     - 1,157.6 / 701.2
+     - 688.1 / 371.2
+     - 736.9 / 392.5
    * - ``shift``
-     - 1,246.8 / 648.3
-     - 668.1 / 367.8
-     - 687.3 / 438.4
+     - 1,205.4 / 673.3
+     - 688.1 / 371.2
+     - 736.9 / 392.5
    * - ``capture``
-     - 1,135.9 / 648.3
-     - 668.1 / 367.8
-     - 687.3 / 438.4
+     - 1,157.6 / 673.3
+     - 688.1 / 371.2
+     - 736.9 / 392.5
    * - ``bist``
-     - 1,135.9 / 683.5
-     - 668.1 / 367.8
-     - 687.3 / 438.4
+     - 1,157.6 / 701.2
+     - 688.1 / 371.2
+     - 736.9 / 392.5
    * - ``jtag``
-     - 1,135.9 / 683.5
-     - 668.1 / 367.8
-     - 687.3 / 438.4
+     - 1,157.6 / 701.2
+     - 688.1 / 371.2
+     - 736.9 / 392.5
 
 .. end generated
 
@@ -490,12 +490,12 @@ is clocked like the flop before it and adds no shift cycle.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - 631
-     - 0
-     - ``core_clk``
+     - 2
+     - ``core_clk`` then ``fab_clk`` then ``core_clk``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 637
+     - 631
      - 2
      - ``core_clk`` then ``fab_clk`` then ``core_clk``
    * - 2
@@ -508,8 +508,8 @@ is clocked like the flop before it and adds no shift cycle.
      - ``scan_in[3]``
      - ``scan_out[3]``
      - 631
-     - 0
-     - ``core_clk``
+     - 2
+     - ``core_clk`` then ``fab_clk`` then ``core_clk``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
@@ -525,7 +525,7 @@ is clocked like the flop before it and adds no shift cycle.
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 631
+     - 637
      - 0
      - ``core_clk``
    * - 7
@@ -537,7 +537,7 @@ is clocked like the flop before it and adds no shift cycle.
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
-     - 637
+     - 631
      - 0
      - ``core_clk``
    * - 9
@@ -549,39 +549,39 @@ is clocked like the flop before it and adds no shift cycle.
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
-     - 633
+     - 631
      - 0
      - ``core_clk``
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
-     - 630
+     - 631
      - 0
      - ``core_clk``
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
-     - 633
-     - 0
-     - ``core_clk``
+     - 631
+     - 2
+     - ``core_clk`` then ``fab_clk`` then ``core_clk``
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
-     - 630
-     - 1
-     - ``fab_clk`` then ``core_clk``
+     - 631
+     - 0
+     - ``core_clk``
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
-     - 631
+     - 633
      - 0
      - ``core_clk``
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
-     - 631
-     - 1
-     - ``fab_clk`` then ``core_clk``
+     - 637
+     - 2
+     - ``core_clk`` then ``fab_clk`` then ``core_clk``
 
 .. end generated
 
