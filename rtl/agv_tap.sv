@@ -3,7 +3,6 @@ module agv_tap (
   input  logic        trst_n,
   input  logic        tms,
   input  logic        tdi,
-  input  logic        scan_en,
   output logic        tdo,
   output logic        tdo_en,
   output logic        test_mode,
@@ -129,11 +128,12 @@ module agv_tap (
   end
 
   // The copy register is clocked only when a round ends, so the core's held value reaches
-  // nothing else in this domain.
+  // nothing else in this domain. The TAP holds no scan flop, so the gate takes no scan enable,
+  // which would put a path from scan_en onto tck.
   agv_clock_gate u_copy_gate (
     .clk     (tck),
     .enable  (round_done),
-    .scan_en (scan_en),
+    .scan_en (1'b0),
     .gclk    (copy_clk)
   );
 

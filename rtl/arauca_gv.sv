@@ -169,7 +169,6 @@ module arauca_gv #(
     .trst_n         (trst_n),
     .tms            (tms),
     .tdi            (tdi),
-    .scan_en        (scan_en),
     .tdo            (tdo),
     .tdo_en         (tdo_en),
     .test_mode      (test_mode),

@@ -33,7 +33,7 @@ module tap_table_tb;
   integer code, bit_index, length;
 
   agv_tap dut (
-    .tck (tck), .trst_n (trst_n), .tms (tms), .tdi (tdi), .scan_en (1'b0), .tdo (tdo), .tdo_en (tdo_en),
+    .tck (tck), .trst_n (trst_n), .tms (tms), .tdi (tdi), .tdo (tdo), .tdo_en (tdo_en),
     .test_mode (test_mode), .bist_request (bist_request), .bist_ack (1'b0),
     .status_request (status_request), .status_ack (1'b0), .status_held (14'd0)
   );
