@@ -13,7 +13,7 @@ everything else is kept by hand.
 
 .. generated: run
 
-The figures in this chapter come from the routed layout of run signoff_19 (commit ``8e3faac``) and from the views written from it.
+The figures in this chapter come from the routed layout of run signoff_20 (commit ``c3b2062``) and from the views written from it.
 
 .. end generated
 
@@ -63,13 +63,13 @@ the parasitics are large and are built, not committed.
      - 129.5
    * - ``arauca_gv_<mode>_<corner>.lib``
      - 10
-     - 1,600.1 to 1,664.8
+     - 1,436.0 to 1,685.8
    * - ``arauca_gv_<mode>.sdc``
      - 5
      - 2.8 to 3.1
    * - ``arauca_gv_chains.txt``
      - 1
-     - 373.6
+     - 373.4
    * - ``arauca_gv_tap.txt``
      - 1
      - 1.0
@@ -264,19 +264,19 @@ registers, as the ``func`` models state them for a clock transition of 0 ps.
      - Tree, fast (ps)
    * - ``core_clk``
      - south
-     - 10.37
-     - 170.0 to 228.5
-     - 109.8 to 138.8
+     - 12.27
+     - 178.9 to 237.8
+     - 114.3 to 141.0
    * - ``fab_clk``
      - north
-     - 8.13
-     - 205.0 to 233.9
-     - 123.1 to 142.1
+     - 11.66
+     - 184.6 to 214.6
+     - 111.8 to 131.8
    * - ``tck``
      - north
-     - 5.47
-     - 64.3 to 78.4
-     - 40.1 to 44.3
+     - 3.55
+     - 114.5 to 124.5
+     - 70.3 to 80.2
 
 .. end generated
 
@@ -294,25 +294,25 @@ given in the specification under Clocks and modes.
      - ``fab_clk``, slow / fast (ps)
      - ``tck``, slow / fast (ps)
    * - ``func``
-     - 1,157.6 / 701.2
-     - 688.1 / 371.2
-     - 736.9 / 392.5
+     - 1,151.8 / 669.9
+     - 621.8 / 342.8
+     - 710.4 / 459.3
    * - ``shift``
-     - 1,205.4 / 673.3
-     - 688.1 / 371.2
-     - 736.9 / 392.5
+     - 1,298.2 / 661.4
+     - 621.8 / 342.8
+     - 710.4 / 459.3
    * - ``capture``
-     - 1,157.6 / 673.3
-     - 688.1 / 371.2
-     - 736.9 / 392.5
+     - 1,151.8 / 661.4
+     - 621.8 / 342.8
+     - 710.4 / 459.3
    * - ``bist``
-     - 1,157.6 / 701.2
-     - 688.1 / 371.2
-     - 736.9 / 392.5
+     - 1,151.8 / 669.9
+     - 621.8 / 342.8
+     - 710.4 / 459.3
    * - ``jtag``
-     - 1,157.6 / 701.2
-     - 688.1 / 371.2
-     - 736.9 / 392.5
+     - 1,151.8 / 669.9
+     - 621.8 / 342.8
+     - 710.4 / 459.3
 
 .. end generated
 
@@ -489,49 +489,49 @@ is clocked like the flop before it and adds no shift cycle.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 631
-     - 2
-     - ``core_clk`` then ``fab_clk`` then ``core_clk``
+     - 635
+     - 0
+     - ``core_clk``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 631
-     - 2
-     - ``core_clk`` then ``fab_clk`` then ``core_clk``
+     - 636
+     - 0
+     - ``core_clk``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 631
+     - 637
      - 0
      - ``core_clk``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 631
-     - 2
-     - ``core_clk`` then ``fab_clk`` then ``core_clk``
+     - 626
+     - 0
+     - ``core_clk``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 631
+     - 626
      - 0
      - ``core_clk``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 631
-     - 0
-     - ``core_clk``
+     - 626
+     - 2
+     - ``core_clk`` then ``fab_clk`` then ``core_clk``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 637
-     - 0
-     - ``core_clk``
+     - 630
+     - 2
+     - ``core_clk`` then ``fab_clk`` then ``core_clk``
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 631
+     - 637
      - 0
      - ``core_clk``
    * - 8
@@ -543,7 +543,7 @@ is clocked like the flop before it and adds no shift cycle.
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
-     - 631
+     - 637
      - 0
      - ``core_clk``
    * - 10
@@ -556,32 +556,32 @@ is clocked like the flop before it and adds no shift cycle.
      - ``scan_in[11]``
      - ``scan_out[11]``
      - 631
-     - 0
-     - ``core_clk``
+     - 1
+     - ``fab_clk`` then ``core_clk``
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
-     - 631
-     - 2
-     - ``core_clk`` then ``fab_clk`` then ``core_clk``
+     - 637
+     - 0
+     - ``core_clk``
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
-     - 631
+     - 635
      - 0
      - ``core_clk``
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
-     - 633
+     - 626
      - 0
      - ``core_clk``
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
-     - 637
-     - 2
-     - ``core_clk`` then ``fab_clk`` then ``core_clk``
+     - 629
+     - 0
+     - ``core_clk``
 
 .. end generated
 
