@@ -56,3 +56,12 @@ signoff_15,b978906,sign-off,0.0587,0.0,0.0110,,0,9798.0,71414,make signoff --rec
 signoff_16,e195e03,sign-off,0.0587,0.0,0.0110,,0,9798.0,71414,make signoff --release at the defaults (SIGNOFF_CORES=4 FLOW_CORES=4) in a fresh clone with an empty build folder; release 1.3; SIGNOFF PASS at the release bars with 32 checks passed (frozen and record among them) and 2 not applicable and nothing pending; final DEF equal to signoff_15; 1 h 43 min; 17.5 GB at most
 signoff_17,9d7a2ff,hand-off,,,,,,9909.5,72400,make signoff --record SIGNOFF_CORES=4 FLOW_CORES=4 in a fresh clone; release 1.4; stopped after 15 min in the hand-off's TAP table check (its testbench tied the removed bist_status port); layout equal to the local build (DEF sha256 9d5b6e25...); sign-off command not reached
 signoff_18,c51f223,sign-off,,,,,,9909.5,72400,make signoff --record SIGNOFF_CORES=4 FLOW_CORES=4 in a fresh clone; release 1.4; crossings failed on the qualified entry of u_ctrl.status_held (the copy's enable merged into the register's feedback gates and hide_old took the held bits as control); stopped by hand after 1 h 6 min; lock rebuilt placement size structure grid design lvs equiv rtl power macros passed before the stop
+signoff_19,dd20313,sign-off,-3.2044,-3.204,0.0108,,,9779.0,71292,make signoff --record SIGNOFF_CORES=4 FLOW_CORES=4 in a fresh clone; release 1.4; stopped by hand after 29 min once a local --only slack run of the same layout failed shift setup (scan_en into the TAP copy gate's SE against tck; -3.204 ns); lock rebuilt placement size grid structure design lvs equiv passed before the stop; local crossings 20 of 20
+layout_977a54c_aim26,977a54c,route,,,,,,9837.3,71832,local flow of 977a54c with the stitch aiming at 26 um; chain check FAIL: hop of 31.5 um after detailed placement (25.3 um at the stitch) and scan_lockup_3_0 15.7 um from its launching flop after the tree; crossings 20 of 20 on it
+layout_977a54c_aim24,977a54c,route,,,,,,,,local flow with the stitch at 24 um and the lockup reach step; chain check PASS with a longest hop of 29.9 um (23.8 um at the stitch)
+layout_977a54c_aim23,977a54c,route,,,,,,9779.0,71292,local flow with the stitch at 23 um and the lockup reach step; chain check PASS with 28.2 um (23.0 um at the stitch) and 10 lockup latches; the layout of dd20313 and signoff_19
+layout_977a54c_aim22,977a54c,placement,,,,,,,,local flow with the stitch at 22 um; chain check FAIL: chain 15 changes domain three times
+layout_4f8afd2_aim23,4f8afd2,route,,,,,,,,local flow with the stitch at 23 um; chain check FAIL at placement: chain 12 changes domain three times
+layout_4f8afd2_aim24,4f8afd2,placement,,,,,,,,local flow with the stitch at 24 um; chain check FAIL: chain 12 changes domain three times
+layout_4f8afd2_aim26,4f8afd2,placement,,,,,,,,local flow with the stitch at 26 um; chain check FAIL: chain 3 changes domain three times
+layout_4f8afd2_aim25,4f8afd2,route,,,,,,9800.0,71595,local flow with the stitch at 25 um; chain check PASS at placement tree and route with 626 to 637 flops 5 lockup latches and a longest hop of 28.1 um (28.3 um at the stitch); flow setup slack +34 ps; the layout of c3b2062 and signoff_20 (DEF sha256 4b103f0d...)
