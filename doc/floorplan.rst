@@ -328,8 +328,9 @@ and the swap add 880 um2, 11% of the cell area, which raises utilization
 from 54% to 57%. Repair during placement brings it to 59%, and the clock
 trees, the chains, the spare cells and the repairs after them to 62.0% on the
 routed layouts of signoff_03 and signoff_07 (``scripts/layout_figures.py``),
-and to 62.1% on those of signoff_08 and signoff_13 (release 1.2, the second
-in the outline of 1.1), whose netlist holds the solver's collinearity test.
+to 62.1% on those of signoff_08 and signoff_13 (release 1.2, the second
+in the outline of 1.1), whose netlist holds the solver's collinearity test,
+and to 62.1% on that of signoff_20 (release 1.4).
 
 Spare cells
 -----------
@@ -426,97 +427,13 @@ placement. The stage prints one line that a script can read, such as::
 Spares used
 ~~~~~~~~~~~
 
-Release 1.3 is the first change made on the spares. It steps the IDCODE
-version field to 2 (design review, R21) with two of them, both in the
-north-west lane slot beside the TAP logic, 11 to 13 um from the gates that
-they join. Their inputs left the group's low tie net, which keeps its other
-loads.
-
-.. list-table::
-   :header-rows: 1
-
-   * - spare
-     - cell
-     - role
-   * - ``spare_lane_northwest_20``
-     - ``AOI21x1_ASAP7_75t_R``
-     - NOR of the capture of IDCODE and the old next state of
-       ``u_tap.dr_shift[29]``
-   * - ``spare_lane_northwest_15``
-     - ``INVx4_ASAP7_75t_R``
-     - drives the flop's D pin
-
-The other change, to ``u_tap.dr_shift[28]``, moves one pin of an existing
-gate to another net and uses no spare. 814 spares remain:
-
-.. list-table::
-   :header-rows: 1
-
-   * - region
-     - INVx4
-     - NAND2x2
-     - NOR2x2
-     - AOI21x1
-     - AOI22x1
-     - BUFx4
-     - TIEHI, TIELO
-   * - ``north``
-     - 34
-     - 34
-     - 34
-     - 17
-     - 17
-     - 34
-     - 17 each
-   * - ``south``, ``middle_north``
-     - 16
-     - 16
-     - 16
-     - 8
-     - 8
-     - 16
-     - 8 each
-   * - ``middle_south``
-     - 12
-     - 12
-     - 12
-     - 6
-     - 6
-     - 12
-     - 6 each
-   * - ``channel``
-     - 10
-     - 10
-     - 10
-     - 5
-     - 5
-     - 10
-     - 5 each
-   * - ``west``, ``east``, ``lane_southwest``, ``lane_southeast``,
-       ``lane_northeast``
-     - 8
-     - 8
-     - 8
-     - 4
-     - 4
-     - 8
-     - 4 each
-   * - ``lane_northwest``
-     - 7
-     - 8
-     - 8
-     - 3
-     - 4
-     - 8
-     - 4 each
-   * - all
-     - 135
-     - 136
-     - 136
-     - 67
-     - 68
-     - 136
-     - 68 each
+The layout of release 1.4 uses no spare, and all 816 are free. On the
+1.4 netlist the stage prints ``spare cells: count=816 area_um2=89.23
+cell_area_um2=8943.6 share_pct=1.00``. Release 1.3 made the one change so
+far on spares, those of the 1.2 layout: it stepped the IDCODE version field
+to 2 (design review, R21) with an ``AOI21x1`` and an ``INVx4`` of the
+north-west lane slot, 11 to 13 um from the gates that they joined. Its patch
+and script are kept in ``eco/r1_3``.
 
 Checks
 ------

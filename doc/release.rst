@@ -1,8 +1,137 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of ``arauca_gv`` is a new layout of the RTL with two functional
+mends, in the die, core and pins of release 1.1. The TAP copies the
+core's BIST state as one value under a four-phase handshake, and after a
+start request its captures read 0 until a copy taken after the core's
+acknowledge has arrived, so a poll taken straight from Update-DR never
+shows a run from before its request (R22 in the design review). STATUS[2:0]
+are built from the terms of the BIST grant, so they cover every cycle from
+a set's first beat to its packet's last beat (R23). The IDCODE version field
+steps to 3 (0x3A6C_5001). It is the head of main at the end of its session, judged by run
+signoff_20, a whole ``make signoff --record`` in a fresh clone of commit
+``73e979a`` with an empty build folder (see Sign-off runs of release 1.4).
+That run had passed 29 checks and written its figures to
+``runs/signoff.csv`` when the session ended and stopped it during
+``faults``, so release 1.4 is not signed off, and no run has judged it at
+the release bars. The views in ``views/`` are
+written from the 1.4 layout (``views/SOURCE``).
+
+Changes from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Function. The TAP's BIST register and STATUS follow the rules of the
+interface chapter (Test access port, the BIST row; Core-side registers,
+STATUS). The BIST start request, its acknowledge, the grant and every other
+register are unchanged. The TAP has 15 more flops (70 in all) and a clock gate, the core 17 flops, and the
+sign-off's crossings check reads the new handshake as two synchronizers and
+the held state as qualified data.
+
+Verification. ``test=bist_tap`` polls a run with a planted fault and
+refused starts straight from Update-DR and judges every capture, and
+``test=ahb`` sweeps STATUS one core cycle at a time across the ends of
+sets and packets. Both fail on the RTL of release 1.3
+(``runs/bench_03_bist_status.rst``). The invariant proofs of the four
+surviving mutants (``make mutant-invariants``) were run again on the 1.4
+RTL and prove each in seconds.
+
+Layout. ``make signoff`` synthesizes the current RTL and builds the layout
+from it, as for release 1.2, with the same scripts and settings. The ECO
+steps of release 1.3 (``base-synth``, ``flow-eco``, ``equiv-eco``,
+``eco-delta``, ``netlist-idcode-fault``) and the sign-off's ``[frozen]``
+table left the build, and the change's scripts, patch and hashes moved to
+``eco/r1_3``, where nothing runs them. They run from their old places at
+commit ``67dc917``. Two settings of the flow changed, each after a layout
+of 1.4 failed the chain check (``runs/signoff_18.rst``): the stitch aims at
+25 um instead of 26, and a lockup latch that repair moves more than 6 um
+from its launching flop is put back beside it before legalization
+(``flow/lockup_reach.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (signoff_15 and signoff_16)
+     - 1.4 (signoff_20)
+   * - function
+     - IDCODE 0x2A6C_5001
+     - IDCODE 0x3A6C_5001, R22 and R23
+   * - cells after synthesis / placed and routed
+     - 57,078 (the 1.2 netlist) / 71,414 (816 spare cells)
+     - 57,307 / 71,595 (816 spare cells, none used)
+   * - cell area / die
+     - 9,798.0 um2 / 197.183 x 142.082 um (28,016 um2)
+     - 9,800.0 um2 / the same die, core and pins
+   * - utilization after routing / SLVT share
+     - 62.1% / 4.2%
+     - 62.1% / 8.9%
+   * - worst setup at SS: func, capture, bist and jtag / shift
+     - +58.7 ps / +761 ps
+     - +43.9 ps / +610 ps
+   * - worst hold at SS / FF
+     - +39.8 ps / +11.0 ps
+     - +36.8 ps / +13.1 ps, both in shift
+   * - ``core_clk`` insertion at SS, mean and spread
+     - 282.0 ps, 25.7 ps
+     - 264.1 ps, 29.1 ps
+   * - power on the workload run / worst static drop
+     - 65.7 mW / 1.06%
+     - 65.8 mW / 1.06% (VSS)
+   * - scan
+     - 630 to 636 flops, 8 lockup latches, longest hop 26.2 um
+     - 626 to 637 flops, 5 lockup latches, longest hop 28.1 um
+   * - coverage of lines / branches, mutants caught
+     - 97.8% / 94.9%, 28 of 30 and 18 of 20
+     - 98.1% / 95.4%, 28 of 30 and 18 of 20, the same four survivors
+
+Setup at SS is bound by the solver's multiply-add
+(``u_solver.fma_a[24]`` into ``u_solver.u_fma.s1_product_low[27]``), where
+1.2 was bound by the load unit's statistics, and hold at FF by
+``scan_in[4]`` into ``u_bank_1.held_data[10]`` in shift. The bench figures (lane throughput, F and H solves, pass intervals, BIST cycles) are
+those of 1.3.
+
+Sign-off runs of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Mode
+     - Result
+   * - signoff_17
+     - ``9d7a2ff``
+     - ``--record``, the defaults
+     - stopped after 15 min in the hand-off's TAP table check, whose
+       testbench tied a port that the TAP no longer has
+       (``runs/signoff_17.rst``)
+   * - signoff_18
+     - ``c51f223``
+     - ``--record``, the defaults
+     - ``crossings`` failed on the TAP's copy of the held BIST state;
+       stopped by hand after 1 h 6 min (``runs/signoff_18.rst``, which also
+       records the local runs that set the stitch's aim)
+   * - signoff_19
+     - ``dd20313``
+     - ``--record``, the defaults
+     - stopped by hand after 29 min once a local ``slack`` run of the same
+       layout failed shift on ``scan_en`` into the TAP's copy gate
+       (``runs/signoff_19.rst``)
+   * - signoff_20
+     - ``73e979a``
+     - ``--record``, the defaults
+     - 29 checks passed (``slack``, ``crossings``, ``drc``, ``mutants`` among them) and the figures recorded; stopped during ``faults`` when the session ended (``runs/signoff_20.rst``)
+
 Release 1.3
 -----------
+
+The files of the change that this section names lie in ``eco/r1_3`` since
+release 1.4, and run from the places given here at commit ``67dc917``.
 
 Release 1.3 of ``arauca_gv`` is the routed layout of release 1.2 with one
 metal-only change: the IDCODE version field steps from 1 to 2, so the TAP

@@ -444,7 +444,15 @@ pins of 1.1 (commit ``360554b``, the layout of signoff_13): with the rerouted st
 first (Stitching, above), it gives 630 to 636 flops (1.0% apart) with 8 lockup
 latches at the 8 domain changes, a longest hop of 26.2 um on the routed
 layout (25.8 um at the stitch), and every chain ending on a ``core_clk``
-flop.
+flop. On the layout of release 1.4 (signoff_20) the stitch aims at 25 um
+instead of 26, because one hop of an earlier 1.4 layout grew from under
+26 um to 31.5 um in detailed placement, while aims of 23, 24 and 26 um left
+a chain with three domain changes on the final netlist
+(``runs/signoff_18.rst``). It gives 626 to 637 flops (1.7% apart) with 5
+lockup latches, one at each domain change, a longest hop of 28.3 um at the
+stitch and 28.1 um on the routed layout, and every chain ending on a
+``core_clk`` flop. Lockup latches that repair moves more than 6 um from
+their launching flop are put back beside it (``flow/lockup_reach.tcl``).
 Every chain of that layout already ended on a ``core_clk`` flop, and with
 the chain end rule its placed DEF is the same, byte for byte. The stitch was
 also run on its global placement with every ``scan_in`` pin swapped with its
