@@ -555,13 +555,15 @@ register has 4 bits, and its capture value is 0001.
        run. A request made while the core is in reset, or up to 6
        ``core_clk`` cycles after ``core_rst_n`` rises, is acknowledged and
        dropped: no run starts and no flag is set. A request 8 or more cycles
-       after the release is taken. The TAP copies the core's BIST state as
-       one value every 6 ``tck`` cycles, so a capture shows the state of up
-       to 10 ``tck`` cycles before it at the nominal clocks. From the update
-       that requests a start until a copy taken after the core's answer has
-       arrived, 12 ``tck`` cycles at most at the nominal clocks, bits 13:0
-       capture 0. If the start is refused while done is set, bits 12 and
-       10:0 then capture 0 until the next start is granted, so the capture
+       after the release is taken. The TAP copies the core's BIST state
+       as one value every 6 ``tck`` cycles, so a capture shows the state
+       of up to 10 ``tck`` cycles before it at the nominal clocks. While
+       ``core_rst_n`` is low, a capture may keep the state from before
+       the reset. From the update that requests a start until a copy
+       taken after the core's answer has arrived, 12 ``tck`` cycles at
+       most at the nominal clocks, bits 13:0 capture 0. If the start is
+       refused while done is set, bits 12 and 10:0 then capture 0 until
+       the next start is granted or ``trst_n`` falls, so the capture
        that ends a poll never shows a run from before the request.
    * - SCAN_MODE
      - 1001

@@ -761,7 +761,7 @@ Known weaknesses
 RTL changes
 -----------
 
-The RTL was frozen at commit ``3dbef1b`` and has changed twice since.
+The RTL was frozen at commit ``3dbef1b``. It has changed since in these commits.
 
 .. list-table::
    :header-rows: 1
@@ -777,6 +777,15 @@ The RTL was frozen at commit ``3dbef1b`` and has changed twice since.
      - R20. The homography solver marks a sample with three collinear points
        in either image degenerate.
      - 1.2
+   * - ``6a65341``
+     - R21. The IDCODE version field steps to 2 (0x2A6C_5001).
+     - 1.3
+   * - ``ca7b830``, ``457254c``, ``977a54c``, ``4f8afd2``
+     - R22. The TAP copies the core's BIST state as one value under a
+       handshake, and hides an old run after a start request. R23.
+       STATUS[2:0] take the terms of the BIST grant. The IDCODE version field
+       steps to 3 (0x3A6C_5001).
+     - 1.4
 
 .. list-table::
    :header-rows: 1
