@@ -12,7 +12,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
-from write_chains import BUFFERS, Design, lef_paths, next_elements, read_lefs, trace_chains  # noqa: E402
+from write_chains import BUFFERS, INVERTERS, Design, lef_paths, next_elements, read_lefs, trace_chains  # noqa: E402
 
 SEQUENTIAL = ("SDF", "DFF", "DLL", "DHL", "ICG")
 NOT_CELLS = ("TAPCELL", "FILLER", "DECAP", "fake")
@@ -191,13 +191,15 @@ def scan_input(element):
 
 
 def port_load(design, chain):
-    """Pin on the last element's output net that leads to scan_out."""
+    """Pin on the last element's output net that leads to scan_out, directly
+    or through buffers and inverters."""
     last = chain["elements"][-1]
     net = design.net_of[(last["name"], "QN" if last["kind"] == "flop" else "Q")]
     for inst, pin in design.nets[net]:
         if inst == "PIN" and pin == chain["scan_out"]:
             return inst, pin
-        if inst != "PIN" and pin == "A" and BUFFERS.match(design.master(inst)):
+        if inst != "PIN" and pin == "A" and (BUFFERS.match(design.master(inst))
+                                             or INVERTERS.match(design.master(inst))):
             reached = next_elements(design, design.net_of.get((inst, "Y")))
             if any(kind == "port" for kind, *_ in reached):
                 return inst, pin
