@@ -67,3 +67,4 @@ layout_4f8afd2_aim26,4f8afd2,placement,,,,,,,,local flow with the stitch at 26 u
 layout_4f8afd2_aim25,4f8afd2,route,,,,,,9800.0,71595,local flow with the stitch at 25 um; chain check PASS at placement tree and route with 626 to 637 flops 5 lockup latches and a longest hop of 28.1 um (28.3 um at the stitch); flow setup slack +34 ps; the layout of c3b2062 and signoff_20 (DEF sha256 4b103f0d...)
 signoff_20,73e979a,sign-off,0.0439,0.0,0.0131,,0,9800.0,71595,make signoff --record SIGNOFF_CORES=4 FLOW_CORES=4 in a fresh clone; release 1.4; 29 checks passed and figures recorded in runs/signoff.csv; stopped during faults when the session ended; no verdict; not signed off; 24.0 GB at most
 signoff_21,b622ece,sign-off,0.0439,0.0,0.0131,,0,9800.0,71595,make signoff --release SIGNOFF_CORES=4 FLOW_CORES=4 in a fresh clone; release 1.4; SIGNOFF FAIL: 30 checks passed and faults failed because the planter of chain_end_fab_clk found no buffer-only path to scan_out[11] (two inverters); mended in f3a7aaa; record 26 of 26 within 2%; DEF sha256 4b103f0d... as signoff_20
+signoff_22,f3a7aaa,sign-off,0.0439,0.0,0.0131,,0,9800.0,71595,make signoff --release SIGNOFF_CORES=4 FLOW_CORES=4 in a fresh clone; release 1.4; SIGNOFF PASS with 31 checks passed and frozen antenna levels not applicable; faults 25 of 25; record 26 of 26 within 2%; DEF sha256 4b103f0d... as signoff_20
