@@ -12,14 +12,15 @@ acknowledge has arrived, so a poll taken straight from Update-DR never
 shows a run from before its request (R22 in the design review). STATUS[2:0]
 are built from the terms of the BIST grant, so they cover every cycle from
 a set's first beat to its packet's last beat (R23). The IDCODE version field
-steps to 3 (0x3A6C_5001). It is the head of main at the end of its session, judged by run
-signoff_20, a whole ``make signoff --record`` in a fresh clone of commit
-``73e979a`` with an empty build folder (see Sign-off runs of release 1.4).
-That run had passed 29 checks and written its figures to
-``runs/signoff.csv`` when the session ended and stopped it during
-``faults``, so release 1.4 is not signed off, and no run has judged it at
-the release bars. The views in ``views/`` are
-written from the 1.4 layout (``views/SOURCE``).
+steps to 3 (0x3A6C_5001). It is signed off by run signoff_22, a whole
+``make signoff --release`` in a fresh clone of commit ``f3a7aaa`` with an
+empty build folder, which gave ``SIGNOFF PASS``, with the project's own
+scripts passing, and nothing is pending. Its figures lie within 2% of those
+that run signoff_20 (``--record``, commit ``73e979a``) wrote to
+``runs/signoff.csv``, and both runs built the same routed DEF (see Sign-off
+runs of release 1.4). The commits after ``f3a7aaa`` change only records and
+documents. The views in ``views/`` are written from the 1.4 layout
+(``views/SOURCE``).
 
 Changes from release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -56,7 +57,7 @@ from its launching flop is put back beside it before legalization
 
    * - Figure
      - 1.3 (signoff_15 and signoff_16)
-     - 1.4 (signoff_20)
+     - 1.4 (signoff_20 and signoff_22)
    * - function
      - IDCODE 0x2A6C_5001
      - IDCODE 0x3A6C_5001, R22 and R23
@@ -126,6 +127,21 @@ Sign-off runs of release 1.4
      - ``73e979a``
      - ``--record``, the defaults
      - 29 checks passed (``slack``, ``crossings``, ``drc``, ``mutants`` among them) and the figures recorded; stopped during ``faults`` when the session ended (``runs/signoff_20.rst``)
+   * - signoff_21
+     - ``b622ece``
+     - ``--release``, the defaults
+     - ``SIGNOFF FAIL``: 30 checks passed, ``record`` among them; ``faults``
+       failed because the planter of ``chain_end_fab_clk`` found no path of
+       buffers alone from the last flop of chain 11 to ``scan_out[11]``
+       (two inverters), so the fault was never planted; the planter was
+       mended in ``f3a7aaa`` (``runs/signoff_21.rst``)
+   * - signoff_22
+     - ``f3a7aaa``
+     - ``--release``, the defaults
+     - ``SIGNOFF PASS``: 31 checks passed, ``faults`` 25 of 25 and
+       ``record`` 26 of 26; ``frozen``, ``antenna`` and ``levels`` had
+       nothing to judge (``runs/signoff_22.rst``, timing record
+       ``runs/signoff_22_timing.rst``)
 
 Release 1.3
 -----------
@@ -808,5 +824,15 @@ The RTL was frozen at commit ``3dbef1b``. It has changed since in these commits.
    * - 1.2
      - ``44edeca``
      - signoff_13, signoff_14
+     - fixed
+     - fixed
+   * - 1.3
+     - ``e195e03``
+     - signoff_15, signoff_16
+     - fixed
+     - fixed
+   * - 1.4
+     - ``f3a7aaa``
+     - signoff_20, signoff_22
      - fixed
      - fixed
